@@ -1,0 +1,314 @@
+Tone rendition engine interface
+===============================
+
+This document gives what is seen at the ports and in the registers of
+``tone_engine``, enough to verify the block from. Function, rounding and
+pipeline are in *Tone rendition engine specification*.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 941 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 5 ns
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``s_axis_pix_tdata``
+     - in
+     - 48
+     - ``clk``
+     - R [15:0], G [31:16], B [47:32], unsigned
+   * - ``s_axis_pix_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - pixel valid
+   * - ``s_axis_pix_tready``
+     - out
+     - 1
+     - ``clk``
+     - low exactly while the core is in reset
+   * - ``s_axis_pix_tuser``
+     - in
+     - 1
+     - ``clk``
+     - start of frame
+   * - ``s_axis_pix_tlast``
+     - in
+     - 1
+     - ``clk``
+     - end of line
+   * - ``m_axis_out0_tdata``
+     - out
+     - 32
+     - ``clk``
+     - R [9:0], G [19:10], B [29:20], zero [31:30]
+   * - ``m_axis_out0_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - pixel valid
+   * - ``m_axis_out0_tuser``
+     - out
+     - 1
+     - ``clk``
+     - start of frame
+   * - ``m_axis_out0_tlast``
+     - out
+     - 1
+     - ``clk``
+     - end of line
+   * - ``m_axis_out1_*``
+     - out
+     - as port 0
+     - ``clk``
+     - second writer port
+   * - ``apb_psel``
+     - in
+     - 1
+     - ``pclk``
+     - APB3 select
+   * - ``apb_penable``
+     - in
+     - 1
+     - ``pclk``
+     - APB3 enable
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - write when high
+   * - ``apb_paddr``
+     - in
+     - 14
+     - ``pclk``
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data, valid with PREADY
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - access complete
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - access refused, valid with PREADY
+   * - ``apb_irq``
+     - out
+     - 1
+     - ``pclk``
+     - histogram swap interrupt, level
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, low in function
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - reset synchronizer bypass, low in function
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - scan chain outputs, low in the RTL
+
+Pixel streams
+-------------
+
+Pixels are accepted one a cycle while ``tready`` is high. ``tready`` is driven by the core reset synchronizer's output flop, so it
+is low exactly while the core is in reset: from the second ``clk`` edge
+after ``rst_n`` falls until the second edge after it rises (one edge later
+where ``rst_n`` changes too close to an edge). The stream may have gaps of any length,
+and a frame may have any number of pixels, one included. SOF and EOL are
+passed through and not checked.
+
+Each accepted pixel appears on both writer ports 16 cycles later: a pixel
+accepted at edge ``E`` is sampled by the writers at edge ``E + 16``, with
+``tvalid`` high for exactly that one cycle. Gaps are kept. Both ports carry
+the same pixel in the same cycle, each in the rendition its route bit
+selects.
+
+APB
+---
+
+The slave is APB3. An access that reaches the core has wait states. Addresses are
+byte addresses of 32-bit registers. An access to an unmapped address, an
+address with bits [1:0] not zero, a write to a read-only register and a
+refused write complete with PSLVERR, and a read then returns zero. A write
+with PSLVERR changes nothing.
+
+While the APB side sees the core in reset, every access completes with
+PSLVERR in its first access cycle and is not performed.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x000``
+     - ID
+     - RO
+     - ``0x54520001``
+     - block identity and revision
+   * - ``0x004``
+     - COMMIT
+     - RW
+     - 0
+     - [0] write 1 to request a commit; reads 1 while pending
+   * - ``0x008``
+     - STATUS
+     - RO
+     - 0
+     - [0] commit pending, [1] idle histogram bank
+   * - ``0x00C``
+     - FRAME_COUNT
+     - RO
+     - 0
+     - [15:0] histogram swaps since reset, wrapping
+   * - ``0x010``
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - [0] swap flag
+   * - ``0x014``
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [0] swap interrupt enable
+   * - ``0x018``
+     - ROUTE
+     - RW, shadowed
+     - ``0x2``
+     - [0] port 0 source, [1] port 1 source (0 SDR, 1 HDR)
+   * - ``0x020`` to ``0x040``
+     - MATRIX0 to MATRIX8
+     - RW, shadowed
+     - identity
+     - [10:0] coefficient ``M[r][c]`` at ``0x020 + 4 (3 r + c)``, S2.8;
+       reset 256 on the diagonal, 0 elsewhere
+   * - ``0x080``
+     - LUT_INDEX
+     - RW
+     - 0
+     - [3:0] node r, [7:4] node g, [11:8] node b, each 0 to 8
+   * - ``0x084``
+     - LUT_SDR
+     - RW
+     - 0
+     - [9:0] R, [19:10] G, [29:20] B of the SDR node
+   * - ``0x088``
+     - LUT_HDR
+     - RW
+     - 0
+     - [9:0] R, [19:10] G, [29:20] B of the HDR node; a write also writes
+       the node
+   * - ``0x400`` to ``0x7FC``
+     - HIST0 to HIST255
+     - RO
+     - none
+     - [31:0] bin ``(address - 0x400) / 4`` of the idle bank
+   * - ``0x1000`` to ``0x1BFC``
+     - CURVE
+     - RW, shadowed
+     - none
+     - [9:0] knot ``k`` of curve ``c`` at ``0x1000 + 0x200 c + 4 k``;
+       curves 0 to 2 are SDR R, G, B and 3 to 5 HDR R, G, B; ``k`` runs
+       from 0 to ``CURVE_SEGMENTS``
+
+Unused bits read as zero and are ignored on write. The knots have no reset,
+so firmware must write all of them and commit before the first frame.
+
+Shadowed registers read back their shadow copy. A write to a shadowed
+register or to COMMIT while commit is pending completes with PSLVERR and
+changes nothing. Writing 0 to COMMIT does nothing.
+
+LUT node write. Firmware writes LUT_INDEX, then LUT_SDR and LUT_HDR for each
+node. The write of LUT_HDR writes the 60-bit node ``{HDR, SDR}`` into the
+bank and address that LUT_INDEX selects and then advances LUT_INDEX, with b
+fastest, then g, then r, and (8, 8, 8) followed by (0, 0, 0). A write of
+LUT_INDEX with any field above 8 completes with PSLVERR and changes nothing.
+LUT_SDR and LUT_HDR read back the staging registers.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - LUT node write and a pixel read of the same node on one edge
+     - The pixel gets the old node. A pixel gets either the old or the new
+       node, never a mix of the two.
+   * - LUT read-back
+     - Not provided. LUT_SDR and LUT_HDR read the staging registers, so no
+       read waits for the pixel path.
+   * - Histogram read at a swap
+     - The read returns the complete count of the frame that the idle bank
+       holds in the cycle the core issues it. The core waits until no pixel
+       of that bank's frame is still in flight (at most two cycles).
+   * - Histogram read while the core accumulates
+     - Served from the idle bank's own read port, never delayed by pixels.
+   * - Shadow write or COMMIT write while commit is pending
+     - Refused with PSLVERR. Nothing changes.
+   * - COMMIT write and an SOF pixel on one edge
+     - The pixel does not carry the token. The next SOF pixel does.
+   * - IRQ_STATUS clear and a swap on one edge
+     - The flag stays set.
+   * - Register write and a pixel that uses its shadow
+     - No effect on the pixel. Pixels use active copies only.
+   * - APB access while ``clk`` is in reset
+     - Completes with PSLVERR at once, not performed.
+   * - Access in flight when ``presetn`` asserts
+     - May or may not be performed. The next access after the reset is
+       performed normally and is completed by its own acknowledge.
+   * - Access in flight when ``rst_n`` asserts
+     - Completes with PSLVERR when the APB side sees the core in reset, or
+       completes normally if the core had finished it. A write that was
+       performed is then cleared by the reset where its register has one.

@@ -1,0 +1,430 @@
+Tone rendition engine specification
+===================================
+
+The tone rendition engine takes one linear camera pixel per core clock and
+renders it twice, once for an SDR output and once for an HDR output. Both
+renditions share the color matrix, the log2 shaper and one read of the 3D LUT,
+and part at the tetrahedral interpolators. A luminance histogram taps the
+matrix output for the firmware that rewrites the SDR tone curve every frame.
+The block is one flat hard macro, ``tone_engine``, on ASAP7, closed at 941 ps
+at SS 0.63 V 100 C with 5% OCV.
+
+Ports and registers are given in the interface document (*Tone rendition
+engine interface*). This document gives the function, the clocking, the
+pipeline, the memories and the floorplan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 941 ps (1.0625 GHz)
+     - pixel path, histogram, register file, LUT and histogram macros
+   * - ``pclk``
+     - 5 ns (200 MHz), asynchronous to ``clk``
+     - APB slave side of the bridge and ``apb_irq``
+
+In scan shift (mode ``shift``) every clock port runs at 5 ns.
+
+Each domain has its own reset synchronizer (``reset_sync``). The raw reset
+enters the D input of the first of two plain flops, so both assertion and
+release are synchronous to the domain clock. Every other flop with a reset
+uses a synchronous reset from the synchronizer output, and every clock gate's
+enable includes that reset, so gated registers are reset too. With
+``test_mode`` high the synchronizer is bypassed and the raw reset drives the
+domain directly, for scan capture.
+
+Both clocks must run while either reset is asserted.
+
+.. list-table:: Reset lengths and effects
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - ``rst_n``
+     - 32 ``clk`` cycles (30.1 ns)
+     - Clears the pixel path valid flags, the histogram state and valid
+       bits, commit state, LUT index, IRQ flag, frame counter, matrix and
+       route registers. ``s_axis_pix_tready`` is the synchronizer's output, so it
+       is low exactly while the core is in reset. APB
+       accesses complete at once with PSLVERR while the APB side sees the
+       core in reset.
+   * - ``presetn``
+     - 8 ``pclk`` cycles (40 ns)
+     - Clears the APB side of the bridge. An access in flight may or may not
+       be performed. The core drops a waiting access when the request falls,
+       and the APB side raises no new request until the returned acknowledge
+       is low, so no acknowledge left from the old access can complete a
+       later one.
+
+The ``rst_n`` length covers two edges of its synchronizer, one edge for the
+synchronous reset to act, and two ``pclk`` periods for the core-in-reset flag
+to pass the APB side's synchronizer (about 13 ns), with margin. The ``presetn``
+length covers its synchronizer (two ``pclk`` edges), the request falling,
+the core seeing it (three ``clk`` edges) and the acknowledge falling through
+the APB side's synchronizer (two ``pclk`` edges).
+
+After ``rst_n`` rises, the APB side still sees the core in reset for up to
+four ``pclk`` cycles, and accesses started then complete with PSLVERR and are
+not performed. After ``presetn`` rises, an access that starts in the first
+cycle is held with PREADY low until the internal reset has ended and is then
+performed.
+
+Pixel format
+------------
+
+The input carries 16-bit unsigned R, G and B in ``s_axis_pix_tdata`` bits
+[15:0], [31:16] and [47:32]. ``tuser`` marks the first pixel of a frame
+(SOF) and ``tlast`` the last pixel of a line (EOL). A pixel is accepted at a
+``clk`` edge where ``tvalid`` and ``tready`` are both high. ``tready`` is low
+only while the core is in reset.
+
+Each writer port carries one 10:10:10 pixel in ``tdata`` bits [9:0] (R),
+[19:10] (G) and [29:20] (B), with bits [31:30] zero. ``tuser`` and ``tlast``
+are the input pixel's. There is no ``tready`` and no backpressure.
+
+Datapath
+--------
+
+All arithmetic is on integers. ``>>>`` is an arithmetic shift (floor
+division by a power of two), and ``clip(v, lo, hi)`` limits ``v`` to the
+range. The reference model implements each equation as written.
+
+Color matrix
+~~~~~~~~~~~~
+
+The nine coefficients ``M[r][c]`` are 11-bit two's complement S2.8 values
+(``-1024`` to ``1023``, that is -4.0 to 3.996). With input ``x = (R, G, B)``
+and output channel ``r``:
+
+.. math::
+
+   a_r = \sum_{c=0}^{2} M[r][c] \cdot x_c
+
+   y_r = clip((a_r + 128) >>> 8,\ 0,\ 65535)
+
+The products are 17 x 11 bit signed and the sum fits 30 bits signed.
+
+Luminance
+~~~~~~~~~
+
+From the matrix output, with the BT.2020 weights scaled to 256:
+
+.. math::
+
+   Y = (67 y_0 + 174 y_1 + 15 y_2 + 128) >> 8
+
+The weights add to 256, so ``Y`` needs no clip.
+
+Log2 shaper
+~~~~~~~~~~~
+
+Each of ``y_0``, ``y_1``, ``y_2`` and ``Y`` passes through the same fixed
+shaper, which gives a 12-bit code. For a 16-bit input ``v``:
+
+* If ``v = 0``, ``code = 0``.
+* Otherwise ``e`` is the position of the leading one (0 to 15),
+  ``t = (v << (15 - e)) mod 2^15`` the 15 bits below it, ``m = t >> 7`` the
+  8-bit mantissa, ``i = m >> 5`` and ``f = m mod 32``.
+* ``q = L[i] + (((L[i+1] - L[i]) \cdot f + 16) >> 5)``, with the fixed table
+  ``L = (0, 44, 82, 118, 150, 179, 207, 232, 256)``, where
+  ``L[i] = round(256 log2(1 + i/8))``.
+* ``code = 256 e + q``.
+
+``q`` never exceeds 255, so the code runs from 0 to 4095. The histogram bin is
+``code_Y >> 4``.
+
+3D LUT
+~~~~~~
+
+The LUT has 9 x 9 x 9 nodes. Node ``(nr, ng, nb)`` holds an SDR and an HDR
+triple of 10-bit values. For each channel ``c`` of the shaped pixel, the node
+index is ``i_c = code_c >> 9`` (0 to 7) and the fraction
+``f_c = code_c mod 512``.
+
+Banking. Node ``(nr, ng, nb)`` lives in bank
+``k = 4 (nr mod 2) + 2 (ng mod 2) + (nb mod 2)`` at address
+``25 (nr >> 1) + 5 (ng >> 1) + (nb >> 1)``, at most 124. The eight corners
+``(i_r + dr, i_g + dg, i_b + db)`` have eight different parities, so each
+pixel reads every bank once. For bank ``k`` with bits ``(kr, kg, kb)``, the
+corner offset is ``d_c = k_c xor (i_c mod 2)``.
+
+The 64-bit word holds SDR R, G, B in bits [9:0], [19:10], [29:20], HDR R, G,
+B in bits [39:30], [49:40], [59:50], and zero in bits [63:60].
+
+Tetrahedron. The fractions are sorted into ``f_a >= f_b >= f_c`` with axes
+``a``, ``b``, ``c``. Ties go to R before G before B, which gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Order a, b, c
+   * - ``fr >= fg`` and ``fg >= fb``
+     - R, G, B
+   * - ``fr >= fg``, ``fg < fb`` and ``fr >= fb``
+     - R, B, G
+   * - ``fr >= fg`` and ``fr < fb``
+     - B, R, G
+   * - ``fr < fg`` and ``fr >= fb``
+     - G, R, B
+   * - ``fr < fg``, ``fr < fb`` and ``fg >= fb``
+     - G, B, R
+   * - ``fr < fg`` and ``fg < fb``
+     - B, G, R
+
+The corners are ``V0 = (i_r, i_g, i_b)``, ``V1 = V0 + e_a``,
+``V2 = V1 + e_b`` and ``V3 = V0 + (1, 1, 1)``. With bank bit 4 for R, 2 for G
+and 1 for B and ``p`` the bank of ``V0``, the banks are ``p``,
+``p xor bit(a)``, ``p xor bit(a) xor bit(b)`` and ``p xor 7``.
+
+For each rendition and channel, with ``n_j`` the channel's value at
+``V_j``:
+
+.. math::
+
+   out = n_0 + (((n_1 - n_0) f_a + (n_2 - n_1) f_b + (n_3 - n_2) f_c + 256) >>> 9)
+
+The differences are 11-bit signed and the fractions 9-bit unsigned. The result
+is a convex combination of four 10-bit values and lies in 0 to 1023, so it is
+not clipped. Equal fractions give the same result for either order.
+
+Tone curves
+~~~~~~~~~~~
+
+Each rendition has one curve a channel, six in all. A curve has
+``N = CURVE_SEGMENTS`` segments (16, 32 or 64) and ``N + 1`` knots ``k[0]``
+to ``k[N]`` of 10 bits. With ``s = 10 - log2 N`` and input ``x``:
+
+.. math::
+
+   i = x >> s, \quad f = x \bmod 2^s
+
+   y = k[i] + (((k[i+1] - k[i]) f + 2^{s-1}) >>> s)
+
+The result lies between ``k[i]`` and ``k[i+1]``, so it is not clipped.
+The SDR curves carry the global tone curve with its OETF, and the HDR curves
+PQ or HLG. Both are plain knot tables to the hardware.
+
+Output crossbar
+~~~~~~~~~~~~~~~
+
+Bit 0 of the route register selects the source of port 0 and bit 1 that of
+port 1 (0 for SDR, 1 for HDR). Both ports may carry the same rendition.
+
+Pipeline
+--------
+
+A pixel accepted at edge ``E`` is loaded into stage ``n``'s registers at
+edge ``E + n - 1``. Stage 16's registers drive the writer ports, so the
+writer samples the pixel at edge ``E + 16`` on both ports. The latency is 16
+cycles against the limit of 19, and equal on both ports by construction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Registered at the end of the stage
+   * - 1
+     - pixel input
+     - tdata, SOF, EOL, valid, commit token
+   * - 2
+     - color matrix
+     - nine products
+   * - 3
+     - color matrix
+     - three sums with the rounding constant
+   * - 4
+     - color matrix
+     - shifted and clipped ``y_0``, ``y_1``, ``y_2``
+   * - 5
+     - shaper (x3), luminance
+     - ``e`` and ``m`` a channel, ``Y``
+   * - 6
+     - shaper (x3), luminance shaper
+     - three codes, ``e`` and ``m`` of ``Y``
+   * - 7
+     - LUT addressing, luminance shaper
+     - eight bank addresses, ``p``, order, three fractions, ``code_Y``
+   * - 8
+     - LUT banks, histogram H0
+     - (macro access) bin and bank tag
+   * - 9
+     - read registers, histogram H1
+     - eight 60-bit read words
+   * - 10
+     - corner crossbar, histogram H2
+     - four corner words
+   * - 11
+     - interpolators (x2)
+     - nine differences a rendition
+   * - 12
+     - interpolators (x2)
+     - nine products a rendition
+   * - 13
+     - interpolators (x2)
+     - three 10-bit channels a rendition
+   * - 14
+     - tone curves (x6)
+     - ``k[i]``, ``k[i+1]`` and ``f`` a curve
+   * - 15
+     - tone curves (x6)
+     - three 10-bit channels a rendition
+   * - 16
+     - output crossbar
+     - both ports' ``tdata``, ``tvalid``, ``tuser``, ``tlast``
+
+Every stage's valid flop runs on the free clock with a synchronous reset.
+The data flops of a stage are behind a ``clock_gate`` enabled by the
+incoming valid or the reset, so they hold their value in gaps.
+
+Histogram
+---------
+
+The histogram has 256 bins of 32 bits, two to a macro word. Bin ``b`` is in
+word ``b >> 1``, bits [31:0] for even ``b`` and [63:32] for odd ``b``, and a
+write touches only its half through the write mask. Two macros alternate:
+the active bank accumulates the current frame and the idle bank holds the
+previous frame for APB reads. Bins wrap at 2^32.
+
+Each bin of each bank has a valid flop. A bin whose valid flop is clear reads
+as zero, both to the increment and to APB.
+
+Swap. The active bank toggles at the edge that loads an SOF pixel into H0,
+and the pixel is tagged with the new bank. At that edge the valid flops of
+the new bank are cleared (the clear wins over a set on the same edge), the
+frame counter increments and the swap IRQ flag is set. Pixels of the older
+frames in H1 and H2 that carry the new bank's tag are dropped at that edge:
+they neither write the macro, nor set a valid flop, nor match a later pixel.
+This happens only after a frame of one or two pixels, and the histogram of
+the frame before that short frame is then discarded.
+
+Read-modify-write. The loop takes one pixel every cycle.
+
+* H0 (stage 8) holds the bin and bank tag and drives the read address
+  ``bin >> 1`` of its bank. It reads the bin's valid flop, and compares
+  ``{bank, bin}`` with the valid pixels in H1 and H2. For an SOF pixel both
+  compares and the valid flop are taken as zero. The three results are
+  registered.
+* H1 takes the macro's read word, selects the half, and forces it to zero if
+  the bin was not valid. It then takes the H2 count if the pixel one ahead
+  had the same bin, else the H3 count if the pixel two ahead had it, else
+  the read value. That value plus one is registered as the H2 count.
+* H2 writes the count through the half's mask and sets the valid flop.
+* H3 keeps the count that was written, for the second forward. The macro
+  returns the old word for a read on the edge of a write, so the pixel two
+  ahead is taken from H3 and not from the macro.
+
+APB reads of the histogram use the idle bank's read port, which the pixel
+path never uses. The core issues the read only in a cycle where neither H1
+nor H2 holds a pixel tagged with the idle bank, so a read returns the
+complete count of the frame that the idle bank holds in that cycle. That is
+at most two cycles of wait, after a swap.
+
+LUT macros
+----------
+
+Each of the eight LUT banks is one macro. The pixel path reads all eight in
+stage 8. APB writes a node through the write port, all 64 bits at once, at
+the address of the node given by the LUT index register. A pixel read and a
+write of the same word on one edge return the old word to the pixel, so a
+pixel gets either the old or the new node, never a mix. The LUT is not
+double-buffered, and firmware that rewrites it during a frame accepts that
+some pixels of that frame see the old values. There is no LUT read-back.
+
+Macro model
+~~~~~~~~~~~
+
+All ten macros are ``fakeregfile_128x64`` (1R1W, 128 words of 64 bits),
+instantiated through ``sram_128x64``. ``rclk`` and ``wclk`` are both ``clk``.
+A read with ``ren_in`` high returns ``mem[raddr_in]`` after the edge, and
+``rdata_out`` holds otherwise. A write with ``wen_in`` high replaces the bits
+of ``mem[waddr_in]`` whose ``wmask_in`` bit is one. A read of a word that is
+written on the same edge returns the old word. The kit's own model has other
+port names and ORs writes, so the project's model is used in every
+simulation, and every timing figure through a macro rests on a typical-only
+view with a 10% derate and is an estimate.
+
+Configuration
+-------------
+
+APB runs on ``pclk``. One bridge carries each access into the ``clk``
+domain with a four-phase handshake, and every register lives in ``clk``.
+
+1. The APB side holds the address, data and direction and raises the
+   request, but only while the returned acknowledge is low.
+2. The core synchronizes the request, copies the held words when it sees the
+   request rise, performs the access and raises the acknowledge with the
+   read data and error held. A register access takes one core cycle. A
+   histogram read takes two (address, then capture), and the LUT node write
+   one.
+3. The APB side sees the acknowledge, completes the access with PREADY and
+   drops the request. The core drops the acknowledge when the request falls,
+   and drops an access that it has not yet performed.
+
+The held words cross with the request as their qualifier. The read data and
+error cross with the acknowledge as theirs.
+
+Commit. The matrix, the route register and all curve knots have a shadow and
+an active copy. Firmware writes the shadows and then writes 1 to COMMIT,
+which sets commit pending. The next SOF pixel accepted at the input carries a
+commit token down the pipeline, and each active copy loads from its shadow
+as the token pixel reaches the point where the copy is used:
+
+* the matrix at the edge that accepts the token pixel,
+* the curve knots at the edge that loads the token pixel into stage 13,
+* the route at the edge that loads it into stage 15.
+
+Pending clears at the edge after the token pixel leaves stage 16. While it is
+set, a write to a shadow register or to COMMIT is refused with PSLVERR and
+changes nothing, so a frame never mixes two parameter sets. Reads are always
+served.
+
+Frame counter and interrupt. The frame counter counts histogram swaps. The
+IRQ flag is set at each swap and cleared by writing 1 to it (a set on the
+same edge wins). ``apb_irq`` is the flag ANDed with the enable, passed
+through a synchronizer into ``pclk``.
+
+Design for test
+---------------
+
+Every flop but the reset synchronizers' is a scan flop, in 16 chains
+stitched by location from west to east, one of them for the ``pclk``
+domain. ``scan_en`` switches the chains to shift and drives the SE pin of
+every clock gate. ``test_mode`` bypasses the reset synchronizers. A
+synchronizer's two stages stay next to each other in chain order, and no
+chain ends on one. The RTL carries ``scan_in`` and ``scan_out`` as ports with
+``scan_out`` tied low, and the chains are made in the layout flow.
+
+Floorplan
+---------
+
+The block is a 4:1 east-west strip between the demosaic partition to the
+north and the statistics block to the south. Pixel input, APB, clocks,
+resets and scan inputs have their pins on the west edge, and the writer
+ports and scan outputs on the east edge. The long edges have no pins.
+
+Data flow west to east. The input registers, the APB bridge and the reset
+logic sit at the west edge, then the matrix and the shapers in the full strip
+height. The ten macros run in one row along the north edge in five mirrored
+pairs whose pin edges face a shared channel of about 10 um: the two
+histogram macros first, then the eight LUT banks. The address registers,
+read registers and hold buffers sit in the band under the row, with the LUT
+addressing at its west end and the corner crossbar under its middle. The
+interpolators, then the tone curves and the output crossbar take the full
+height east of the row.
+
+Power uses M1 and M2 rails, straps on M5 to M7, and M8 and M9 for power
+only, with the supply pins on M9. Signals route on M1 to M7.
+
+``clk`` enters at the middle of the west edge. An untapped feeder runs to
+the middle of the strip, and a balanced tree spreads from there both ways,
+so the input and output registers arrive near the mean. Macro clock pins
+hang on the register tree. ``pclk`` stays at the west end.

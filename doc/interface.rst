@@ -177,8 +177,10 @@ address with bits [1:0] not zero, a write to a read-only register and a
 refused write complete with PSLVERR, and a read then returns zero. A write
 with PSLVERR changes nothing.
 
-While the APB side sees the core in reset, every access completes with
-PSLVERR in its first access cycle and is not performed.
+The bridge takes an access in its first access cycle (PSEL and PENABLE
+high). While the APB side sees the core in reset, every access completes
+with PSLVERR after one wait state and is not performed. PRDATA is not
+defined for a write that completes without PSLVERR.
 
 Registers
 ---------
@@ -304,7 +306,7 @@ Requests that meet
    * - Register write and a pixel that uses its shadow
      - No effect on the pixel. Pixels use active copies only.
    * - APB access while ``clk`` is in reset
-     - Completes with PSLVERR at once, not performed.
+     - Completes with PSLVERR after one wait state, not performed.
    * - Access in flight when ``presetn`` asserts
      - May or may not be performed. The next access after the reset is
        performed normally and is completed by its own acknowledge.

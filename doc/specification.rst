@@ -50,8 +50,8 @@ Both clocks must run while either reset is asserted.
    * - ``rst_n``
      - 32 ``clk`` cycles (30.1 ns)
      - Clears the pixel path valid flags, the histogram state and valid
-       bits, commit state, LUT index, IRQ flag, frame counter, matrix and
-       route registers. ``s_axis_pix_tready`` is the synchronizer's output, so it
+       bits, commit state, LUT index and staging registers, IRQ flag and
+       enable, frame counter, matrix and route registers. ``s_axis_pix_tready`` is the synchronizer's output, so it
        is low exactly while the core is in reset. APB
        accesses complete at once with PSLVERR while the APB side sees the
        core in reset.
@@ -300,11 +300,14 @@ as zero, both to the increment and to APB.
 Swap. The active bank toggles at the edge that loads an SOF pixel into H0,
 and the pixel is tagged with the new bank. At that edge the valid flops of
 the new bank are cleared (the clear wins over a set on the same edge), the
-frame counter increments and the swap IRQ flag is set. Pixels of the older
-frames in H1 and H2 that carry the new bank's tag are dropped at that edge:
-they neither write the macro, nor set a valid flop, nor match a later pixel.
-This happens only after a frame of one or two pixels, and the histogram of
-the frame before that short frame is then discarded.
+frame counter increments and the swap IRQ flag is set. A pixel of an older
+frame that carries the new bank's tag and leaves H1 at that edge is dropped:
+it neither writes the macro, nor sets a valid flop, nor matches a later
+pixel. A pixel with that tag that leaves H2 at the swap edge still writes its
+word, and the cleared valid flop hides it. This happens only after a frame
+of one or two pixels, and the histogram of the frame before that short
+frame is then discarded. After reset bank 0 is idle, so pixels before the
+first SOF count in bank 1, which the first SOF makes idle.
 
 Read-modify-write. The loop takes one pixel every cycle.
 
@@ -363,8 +366,11 @@ domain with a four-phase handshake, and every register lives in ``clk``.
 2. The core synchronizes the request, copies the held words when it sees the
    request rise, performs the access and raises the acknowledge with the
    read data and error held. A register access takes one core cycle. A
-   histogram read takes two (address, then capture), and the LUT node write
-   one.
+   histogram read waits at most two cycles, then takes an address cycle and
+   a capture cycle, and the count reaches the register file in the cycle
+   after the capture. A LUT node write loads the bank, address and word into
+   flops at one edge and writes the macro at the next, because the LUT banks
+   are far from the register file.
 3. The APB side sees the acknowledge, completes the access with PREADY and
    drops the request. The core drops the acknowledge when the request falls,
    and drops an access that it has not yet performed.

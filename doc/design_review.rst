@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Each finding below shows a failing case in
+the plan as first written. The table keeps the fix that is now in the
+specification and the test or run that covers it. Findings S1 to S3 come from
+a second review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With ``rst_n`` low no clock gate opens when its enable is only the
+       stage valid or a register write, so the IRQ flag, commit pending,
+       histogram bank and valid bits and the frame counter keep old or
+       unknown values after the reset.
+     - high
+     - Every clock gate's enable includes the synchronized reset. Valid
+       flops run on the free clock.
+     - bench runs ``reset_core`` and ``reset_both`` from a random start, and
+       the four-state run
+   * - R2
+     - ``presetn`` pulses while the core waits to serve an access. After
+       release a new write raises the request, the old acknowledge completes
+       it, and the write is never done while APB reports success.
+     - high
+     - Four-phase handshake. The core copies the held words on the
+       request's rise, acknowledges only while it is high and drops a waiting
+       access when it falls. The APB side requests only with the
+       acknowledge low.
+     - bench run ``reset_apb``, reset in each cycle of a transfer, then an
+       access in the first cycle after release
+   * - R3
+     - A clock trunk tapped along the strip from the west pin puts the input
+       registers about 100 ps early and the output registers about 50 ps late
+       against the mean arrival, outside the ASAP7 window for port registers.
+     - high
+     - Untapped feeder to the middle of the strip, then a balanced tree both
+       ways, with every gated net given to the tree builder.
+     - sign-off clocks check on the first full layout (not run yet)
+   * - R4
+     - Gating a stage's own valid flop with its input valid replays the last
+       pixel of a line on every blanking cycle, at both ports and into the
+       histogram.
+     - medium
+     - Valid flops are ungated with a synchronous reset. Only data flops are
+       gated by the incoming valid.
+     - bench run ``gaps``
+   * - R5
+     - An APB read of a macro in one cycle latches the previous read word,
+       because the data follow the clock edge after the address. A LUT
+       read-back during a line never finds a free port.
+     - medium
+     - A histogram read takes two core cycles, acknowledged after the
+       capture. LUT read-back is removed (S2).
+     - bench runs ``hist_flat`` and ``hist_gradient`` (reads after each
+       swap), ``registers`` (access during a line)
+   * - R6
+     - Stage 8 was counted both as issuing the LUT read and as registering
+       its data, so the planned latency was one cycle short.
+     - medium
+     - Stage 7 registers the addresses, stage 8 is the macro access and
+       stage 9 registers the words. Latency is 16 against the limit of 19.
+     - bench run ``workload`` (``latency_cycles`` and the equality of both
+       ports)
+   * - R7
+     - A frame of one or two pixels swaps the histogram back into a bank
+       while the frame before last still writes to it, so the new frame's
+       bin starts from an old count.
+     - medium
+     - A swap into a bank drops the in-flight pixels tagged with it, and the
+       clear of its valid flops wins over a set on the same edge.
+     - bench run ``short_frames``
+   * - R8
+     - Clearing commit pending when the SOF pixel takes the token lets a
+       shadow write land before the token reaches the curves, so one frame
+       mixes two parameter sets.
+     - medium
+     - Pending clears when the token leaves stage 16.
+     - bench run ``commit``, a shadow write in every cycle of the token's
+       flight
+   * - R9
+     - A macro row of 115 um leaves channels of about 6 um, too narrow for
+       the pin escapes, taps, ties, read registers and hold buffers.
+     - medium
+     - Channels of about 10 um, a row of about 134 um, rows cut in the
+       channels, registers in the band under the row, escapes over the
+       macros on M5 to M7.
+     - placement run and its global route overflow, early check's tap rule
+       (runs record of the first placement)
+   * - R10
+     - Setting ``CURVE_SEGMENTS`` after the outline is sized moves the
+       utilization from 54% to about 64% (64 segments) or 49% (16).
+     - medium
+     - The segment count is set from the first synthesis counts, the design
+       is synthesized again, and the outline is sized from that netlist.
+     - first synthesis run record
+   * - R11
+     - Stitching by location can end the ``pclk`` chain on a synchronizer's
+       first stage, which fails the crossings check.
+     - low
+     - A synchronizer's stages stay adjacent in chain order and no chain
+       ends on one.
+     - the floorplan and scan check in CI
+   * - S1
+     - ``presetn`` falls close to the ``pclk`` edge that loads the held words
+       and raises the request. An asynchronously asserted synchronizer
+       output reaches the flops' D logic at different times, so the request
+       can rise with a partly reset address, and the core writes a wrong
+       register or LUT node. ``rst_n`` has the same fault, and clock-gate
+       latches can emit short pulses. Timing analysis sees only the release.
+     - high
+     - Both resets are synchronized in assertion as well as release (the raw
+       reset enters the first flop's D input). Synchronous resets and gate
+       enables come only from the synchronizer output. The minimum lengths
+       include the added cycles.
+     - bench runs ``reset_apb``, ``reset_core`` and ``reset_both``; the
+       crossings check (reset scheme)
+   * - S2
+     - A LUT read-back waits for a cycle with the pixel path idle, but the
+       input can run a whole 3840 x 2160 frame without a gap, so PREADY stays
+       low for up to 7.8 ms and blocks the histogram read and the curve
+       update of that frame.
+     - medium
+     - LUT read-back is removed. APB only writes the LUT, and LUT_SDR and
+       LUT_HDR read the staging registers.
+     - bench run ``registers`` (reads of the staging registers during a line)
+   * - S3
+     - Frame A ends on bin X in bank 0, frame B has one pixel, and frame C
+       starts on bin X in bank 0. When C's first pixel is in H0, A's pixel is
+       in H2 with a matching ``{bank, bin}``, and the forward carries A's
+       count into frame C.
+     - medium
+     - For an SOF pixel in H0 both compares and the valid flop are taken as
+       zero. A pixel dropped at a swap also matches nothing later.
+     - bench run ``short_frames`` (the A, B, C sequence)

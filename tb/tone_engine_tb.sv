@@ -1,0 +1,1757 @@
+module tone_engine_tb;
+  import tone_model_pkg::*;
+  import tone_bench_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int SEGMENTS = 32;
+  localparam int HIST_WAIT = 12;        // cycles from an SOF acceptance to a settled idle bank
+  localparam int APB_TIMEOUT = 400;     // pclk cycles
+  localparam int ERRORS_SHOWN = 25;
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int    seed = 1;
+  real   period_ns = 0.941;
+  real   clk_period = 0.941;
+  real   clk_high_ns = 0.470;
+  real   clk_low_ns = 0.471;
+  real   pclk_period = 5.0;
+  real   pclk_phase = 1.3;
+  real   watchdog_us = 2500.0;
+
+  // CLOCKS AND RESETS
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  // PIXEL INPUT
+  logic [47:0] pix_tdata = '0;
+  logic        pix_tvalid = 1'b0;
+  logic        pix_tuser = 1'b0;
+  logic        pix_tlast = 1'b0;
+  wire         pix_tready;
+
+  // WRITER PORTS
+  wire [31:0] out0_tdata, out1_tdata;
+  wire        out0_tvalid, out1_tvalid;
+  wire        out0_tuser, out1_tuser;
+  wire        out0_tlast, out1_tlast;
+
+  // APB AND TEST PORTS
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [13:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire  [31:0] apb_prdata;
+  wire         apb_pready;
+  wire         apb_pslverr;
+  wire         apb_irq;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire  [15:0] scan_out;
+
+  tone_engine dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .pclk               (pclk),
+    .presetn            (presetn),
+    .s_axis_pix_tdata   (pix_tdata),
+    .s_axis_pix_tvalid  (pix_tvalid),
+    .s_axis_pix_tready  (pix_tready),
+    .s_axis_pix_tuser   (pix_tuser),
+    .s_axis_pix_tlast   (pix_tlast),
+    .m_axis_out0_tdata  (out0_tdata),
+    .m_axis_out0_tvalid (out0_tvalid),
+    .m_axis_out0_tuser  (out0_tuser),
+    .m_axis_out0_tlast  (out0_tlast),
+    .m_axis_out1_tdata  (out1_tdata),
+    .m_axis_out1_tvalid (out1_tvalid),
+    .m_axis_out1_tuser  (out1_tuser),
+    .m_axis_out1_tlast  (out1_tlast),
+    .apb_psel           (apb_psel),
+    .apb_penable        (apb_penable),
+    .apb_pwrite         (apb_pwrite),
+    .apb_paddr          (apb_paddr),
+    .apb_pwdata         (apb_pwdata),
+    .apb_prdata         (apb_prdata),
+    .apb_pready         (apb_pready),
+    .apb_pslverr        (apb_pslverr),
+    .apb_irq            (apb_irq),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // CASE DATA
+  bit [63:0] lut_case[NODE_COUNT];
+  bit [9:0]  curve_case[4 * CURVE_COUNT * (SEGMENTS + 1)];
+  bit [10:0] matrix_case[8 * 9];
+  bit [63:0] histogram_list[64];
+  bit [63:0] short_list[64];
+  int        bin_low[BIN_COUNT];
+  int        bin_high[BIN_COUNT];
+  int        identity[9] = '{256, 0, 0, 0, 256, 0, 0, 0, 256};
+
+  // MODEL STATE
+  tone_regs     regs;
+  tone_lut      lut;
+  tone_hist     hist;
+  lut_change    lut_changes[$];
+  commit_record commits[$];
+  write_window  irq_clears[$];
+  write_window  enable_changes[$];
+  pixel_entry   out_queue0[$];
+  pixel_entry   out_queue1[$];
+  frame_stats   stats[int];
+  tone_params   frame_alt;
+  int           frame_group = 0;
+  bit           token_waiting = 1'b0;
+  bit           commit_in_flight = 1'b0;
+  bit           race_open = 1'b0;
+  int           group_count = 0;
+  int           lut_change_count = 0;
+  int           commit_choice[int];
+  int           lut_choice[int];
+
+  // MONITOR STATE
+  longint  cycle = 0;
+  bit      checking = 1'b0;
+  bit      tready_known = 1'b0;
+  bit      core_in_reset = 1'b0;
+  realtime rst_change_time = 0.0;
+  realtime presetn_change_time = 0.0;
+  realtime core_reset_time = -1.0e9;
+  int      edges_since_rst_change = 0;
+  int      frame_in = -1;
+  int      accepted = 0;
+  int      max_latency[2] = '{0, 0};
+  longint  first_output_cycle = -1;
+  realtime traffic_start = -1.0;
+  realtime traffic_end = -1.0;
+  event    sof_accepted;
+
+  // BENCH STATE
+  int  errors = 0;
+  int  pixels_checked = 0;
+  int  reads_checked = 0;
+  int  bins_checked = 0;
+  int  accesses = 0;
+  bit  read_busy = 1'b0;
+  bit  traffic_stop = 1'b0;
+  bit  traffic_running = 1'b0;
+  int  walk = 2048;
+  realtime apb_edge_time = -1.0;
+
+  // REPORTING
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERRORS_SHOWN)
+      $display("ERROR %0.3f ns test=%s seed=%0d: %s", $realtime, test_name, seed, message);
+  endfunction
+
+  function automatic string hex_pixel(bit [31:0] value);
+    return $sformatf("%08h (R %0d G %0d B %0d)", value, value[9:0], value[19:10], value[29:20]);
+  endfunction
+
+  // CLOCK TIMES
+  function automatic realtime next_clk_rise(realtime t);
+    longint count;
+    count = longint'($ceil((t - clk_low_ns) / clk_period));
+    return clk_low_ns + count * clk_period;
+  endfunction
+
+  function automatic bit near_pclk_rise(realtime t, real margin);
+    real phase;
+    phase = (t - pclk_phase) - $floor((t - pclk_phase) / pclk_period) * pclk_period;
+    return phase < margin || phase > pclk_period - margin;
+  endfunction
+
+  function automatic bit near_clk_rise(realtime t, real margin);
+    real phase;
+    phase = (t - clk_low_ns) - $floor((t - clk_low_ns) / clk_period) * clk_period;
+    return phase < margin || phase > clk_period - margin;
+  endfunction
+
+  // A time after t that is clear of the rising edges of both clocks.
+  function automatic realtime between_clocks(realtime t);
+    realtime rise;
+    rise = next_clk_rise(t);
+    if (!near_pclk_rise(rise + 0.27 * clk_period, 0.2)) return rise + 0.27 * clk_period;
+    return rise + 0.74 * clk_period;
+  endfunction
+
+  // PIXEL CHOICE
+  function automatic int exp_value(int log_code);
+    int exponent, fraction;
+    if (log_code <= 0) return 0;
+    if (log_code >= 4096) return 65535;
+    exponent = log_code >> 8;
+    fraction = log_code & 255;
+    return clip(((256 + fraction) << exponent) >> 8, 0, 65535);
+  endfunction
+
+  function automatic bit [47:0] natural_pixel();
+    int roll, channel[3];
+    roll = $urandom_range(255);
+    if (roll == 0) return 48'hFFFF_FFFF_FFFF;
+    if (roll == 1) return 48'h0;
+    if (roll < 6) return {$urandom, $urandom};
+    walk = clip(walk + $urandom_range(64) - 32, 0, 4095);
+    if ($urandom_range(63) == 0) walk = $urandom_range(4095);
+    for (int c = 0; c < 3; c++)
+      channel[c] = exp_value(walk + $urandom_range(320) - 160);
+    return {channel[2][15:0], channel[1][15:0], channel[0][15:0]};
+  endfunction
+
+  function automatic void build_bin_table();
+    foreach (bin_low[b]) begin
+      bin_low[b] = -1;
+      bin_high[b] = -1;
+    end
+    for (int value = 0; value < 65536; value++) begin
+      int bin = histogram_bin(shaper(value));
+      if (bin_low[bin] < 0) bin_low[bin] = value;
+      bin_high[bin] = value;
+    end
+  endfunction
+
+  // Gray pixels with the identity matrix land in the bin of their value.
+  // A small tint is tried first to vary the LUT corners.
+  function automatic bit [47:0] pixel_in_bin(int bin);
+    int target, value, red, blue;
+    bit [47:0] tinted;
+    target = bin;
+    while (bin_low[target] < 0) target = (target + 1) % BIN_COUNT;
+    value = bin_low[target] + int'($urandom_range(bin_high[target] - bin_low[target]));
+    red = clip(value + int'($urandom_range(value / 32 + 1)) - value / 64, 0, 65535);
+    blue = clip(value + int'($urandom_range(value / 32 + 1)) - value / 64, 0, 65535);
+    tinted = {blue[15:0], value[15:0], red[15:0]};
+    if (pixel_bin(identity, tinted) == target) return tinted;
+    return {value[15:0], value[15:0], value[15:0]};
+  endfunction
+
+  // A value whose shaped code has node index node (0 to 7).
+  function automatic int value_near_node(int node);
+    int low, high;
+    if (node == 0) return $urandom_range(3);
+    low = 1 << (2 * node);
+    high = (node == 7) ? 65535 : (1 << (2 * node + 2)) - 1;
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  function automatic bit [47:0] pixel_near_node(int nr, int ng, int nb);
+    int node[3], value[3];
+    node = '{nr, ng, nb};
+    for (int c = 0; c < 3; c++)
+      value[c] = value_near_node(clip(node[c] - int'($urandom_range(1)), 0, 7));
+    return {value[2][15:0], value[1][15:0], value[0][15:0]};
+  endfunction
+
+  // MODEL TIME LINES
+  function automatic int pending_mask(realtime start, realtime done);
+    int mask = 0;
+    bit surely_set = 0;
+    foreach (commits[i]) begin
+      if (commits[i].start > done || commits[i].clear_max < start) continue;
+      mask |= 2;
+      if (commits[i].done <= start && done < commits[i].clear_min) surely_set = 1;
+    end
+    if (!surely_set) mask |= 1;
+    return mask;
+  endfunction
+
+  function automatic int flag_at(realtime t);
+    write_window clear;
+    realtime after;
+    bit set, maybe;
+    after = core_reset_time;
+    foreach (irq_clears[i])
+      if (irq_clears[i].start <= t) clear = irq_clears[i];
+    if (clear != null) begin
+      if (t <= clear.done) return 3;
+      after = clear.done;
+    end
+    foreach (hist.frames[i]) begin
+      realtime swap;
+      if (hist.frames[i].number < 0) continue;
+      swap = hist.frames[i].idle_from;
+      if (clear != null && swap >= clear.start - clk_period && swap <= clear.done + clk_period)
+        maybe = 1;
+      else if (swap > after + clk_period && swap < t - clk_period) set = 1;
+      else if (swap >= t - clk_period && swap <= t + clk_period) maybe = 1;
+    end
+    if (set) return 2;
+    if (maybe) return 3;
+    return 1;
+  endfunction
+
+  function automatic int flag_mask(realtime start, realtime done);
+    int mask;
+    mask = flag_at(start) | flag_at(done);
+    foreach (hist.frames[i])
+      if (hist.frames[i].number >= 0 && hist.frames[i].idle_from >= start &&
+          hist.frames[i].idle_from <= done) mask |= 2;
+    return mask;
+  endfunction
+
+  function automatic int enable_at(realtime t);
+    write_window last;
+    if (enable_changes.size() == 0) return regs.irq_enable[0] ? 2 : 1;
+    if (enable_changes[0].start > t) return enable_changes[0].old_value ? 2 : 1;
+    foreach (enable_changes[i])
+      if (enable_changes[i].start <= t) last = enable_changes[i];
+    if (t <= last.done) return (last.old_value ? 2 : 1) | (last.new_value ? 2 : 1);
+    return last.new_value ? 2 : 1;
+  endfunction
+
+  function automatic int irq_mask(realtime start, realtime done);
+    int flag, enable, level;
+    flag = flag_mask(start, done);
+    enable = enable_at(start) | enable_at(done);
+    foreach (enable_changes[i])
+      if (enable_changes[i].start <= done && enable_changes[i].done >= start) enable = 3;
+    if ((flag & 2) && (enable & 2)) level |= 2;
+    if ((flag & 1) || (enable & 1)) level |= 1;
+    return level;
+  endfunction
+
+  function automatic void prune_records();
+    while (lut_changes.size() > 1 && lut_changes[0].done + 40 * clk_period < $realtime)
+      void'(lut_changes.pop_front());
+    while (commits.size() > 8) void'(commits.pop_front());
+    while (irq_clears.size() > 8) void'(irq_clears.pop_front());
+    while (enable_changes.size() > 8) void'(enable_changes.pop_front());
+  endfunction
+
+  // Everything that rst_n clears, at the edge where it acts.
+  function automatic void core_reset_model();
+    regs.reset_core();
+    hist.reset($realtime);
+    commits.delete();
+    irq_clears.delete();
+    enable_changes.delete();
+    token_waiting = 0;
+    race_open = 0;
+    frame_alt = null;
+    frame_group = 0;
+    core_reset_time = $realtime;
+  endfunction
+
+  function automatic void start_checking(bit forget_all);
+    if (forget_all) begin
+      regs = new(SEGMENTS);
+      lut = new();
+      lut_changes.delete();
+    end
+    core_reset_model();
+    out_queue0.delete();
+    out_queue1.delete();
+    checking = 1;
+  endfunction
+
+  // INPUT MONITOR
+  task automatic sample_input();
+    pixel_entry entry;
+    int bin, other_bin;
+    if (!checking || pix_tvalid !== 1'b1 || pix_tready !== 1'b1) return;
+    entry = new();
+    entry.accept_cycle = cycle;
+    entry.accept_time = $realtime;
+    entry.pixel = pix_tdata;
+    entry.sof = pix_tuser;
+    entry.eol = pix_tlast;
+    entry.number = accepted++;
+
+    // frame and commit token
+    if (pix_tuser) begin
+      frame_in++;
+      stats[frame_in] = new();
+      stats[frame_in].gapless = 1;
+      stats[frame_in].first_cycle = '{-1, -1};
+      frame_alt = null;
+      frame_group = 0;
+      if (commit_in_flight) begin
+        frame_alt = regs.active;
+        regs.take_token();
+        frame_group = ++group_count;
+        race_open = 1;
+        commits[$].clear_min = $realtime + 16 * clk_period - 0.1;
+      end else if (token_waiting) begin
+        regs.take_token();
+        token_waiting = 0;
+        commits[$].clear_min = $realtime + 16 * clk_period - 0.1;
+        commits[$].clear_max = $realtime + 18 * clk_period + 0.1;
+      end else if (race_open) begin
+        regs.take_token();
+        race_open = 0;
+        commits[$].clear_max = $realtime + 18 * clk_period + 0.1;
+      end
+      ->sof_accepted;
+    end else if (stats.exists(frame_in) && stats[frame_in].last_accept != cycle - 1) begin
+      stats[frame_in].gapless = 0;
+    end
+    if (stats.exists(frame_in)) begin
+      stats[frame_in].last_accept = cycle;
+      stats[frame_in].inputs++;
+    end
+    entry.frame = frame_in;
+
+    if (frame_group != 0) begin
+      entry.params[0] = frame_alt;
+      entry.params[1] = regs.active;
+      entry.param_count = 2;
+      entry.commit_group = frame_group;
+    end else begin
+      entry.params[0] = regs.active;
+      entry.param_count = 1;
+    end
+
+    // histogram, at the pixel's H0 edge
+    bin = pixel_bin(entry.params[0].matrix, entry.pixel);
+    other_bin = (entry.param_count == 2) ? pixel_bin(entry.params[1].matrix, entry.pixel) : bin;
+    hist.add_pixel(entry.sof, bin, bin == other_bin, $realtime + 7 * clk_period);
+
+    out_queue0.push_back(entry);
+    out_queue1.push_back(entry);
+  endtask
+
+  // OUTPUT MONITOR
+  // The LUT version is chosen at output time, when every node write that
+  // could meet the pixel's read edge has at least started.
+  function automatic void evaluate(pixel_entry entry);
+    realtime read_time;
+    tone_lut version[2];
+    int version_count = 1;
+    read_time = entry.accept_time + 7 * clk_period;
+    version[0] = lut;
+    entry.lut_group = 0;
+    foreach (lut_changes[i]) begin
+      if (read_time > lut_changes[i].done + clk_period) continue;
+      version[0] = lut_changes[i].old_version;
+      if (read_time >= lut_changes[i].start) begin
+        version[1] = lut_changes[i].new_version;
+        version_count = 2;
+        entry.lut_group = lut_changes[i].id;
+      end
+      break;
+    end
+
+    entry.alternative_count = 0;
+    entry.data_known = 1;
+    for (int p = 0; p < entry.param_count; p++)
+      for (int v = 0; v < version_count; v++) begin
+        bit [31:0] port0, port1;
+        int bin, a;
+        a = entry.alternative_count;
+        entry.alternative_count++;
+        if (!render_pixel(entry.params[p], version[v], SEGMENTS, entry.pixel, port0, port1, bin))
+          entry.data_known = 0;
+        entry.expected[a][0] = port0;
+        entry.expected[a][1] = port1;
+        entry.param_of[a] = p;
+        entry.lut_of[a] = v;
+      end
+    entry.mask = (1 << entry.alternative_count) - 1;
+    entry.evaluated = 1;
+  endfunction
+
+  function automatic void check_output(int port);
+    pixel_entry entry;
+    bit [31:0] data;
+    bit user, last;
+    int match = 0, latency, params_seen = 0, versions_seen = 0;
+    data = port ? out1_tdata : out0_tdata;
+    user = port ? out1_tuser : out0_tuser;
+    last = port ? out1_tlast : out0_tlast;
+    if ((port ? out_queue1.size() : out_queue0.size()) == 0) begin
+      fail($sformatf("port %0d tvalid with no pixel in flight (data %08h)", port, data));
+      return;
+    end
+    entry = port ? out_queue1.pop_front() : out_queue0.pop_front();
+    entry.out_cycle[port] = cycle;
+    latency = int'(cycle - entry.accept_cycle);
+    if (latency > max_latency[port]) max_latency[port] = latency;
+    if (first_output_cycle < 0) first_output_cycle = cycle;
+    if (latency != PIPE_LATENCY)
+      fail($sformatf("port %0d pixel %0d came %0d cycles after acceptance, not %0d",
+                     port, entry.number, latency, PIPE_LATENCY));
+    if (port == 1 && entry.out_cycle[0] != 0 && entry.out_cycle[0] != cycle)
+      fail($sformatf("pixel %0d left port 0 at cycle %0d and port 1 at cycle %0d",
+                     entry.number, entry.out_cycle[0], cycle));
+    if (user !== entry.sof || last !== entry.eol)
+      fail($sformatf("port %0d pixel %0d tuser/tlast %b%b, expected %b%b",
+                     port, entry.number, user, last, entry.sof, entry.eol));
+
+    if (stats.exists(entry.frame)) begin
+      if (stats[entry.frame].first_cycle[port] < 0) stats[entry.frame].first_cycle[port] = cycle;
+      stats[entry.frame].last_cycle[port] = cycle;
+      stats[entry.frame].outputs[port]++;
+    end
+
+    if (!entry.evaluated) evaluate(entry);
+    if (!entry.data_known) return;
+    pixels_checked++;
+    for (int a = 0; a < entry.alternative_count; a++)
+      if (entry.expected[a][port] === data) match |= 1 << a;
+    if (match == 0) begin
+      fail($sformatf("port %0d pixel %0d of frame %0d (input %012h, SOF %0b) is %s, expected %s%s",
+                     port, entry.number, entry.frame, entry.pixel, entry.sof, hex_pixel(data),
+                     hex_pixel(entry.expected[0][port]),
+                     entry.alternative_count > 1 ?
+                       $sformatf(" or %s", hex_pixel(entry.expected[entry.alternative_count-1][port])) : ""));
+      return;
+    end
+    entry.mask &= match;
+    if (entry.mask == 0) begin
+      fail($sformatf("pixel %0d shows one version on port 0 and another on port 1", entry.number));
+      return;
+    end
+    for (int a = 0; a < entry.alternative_count; a++)
+      if (entry.mask & (1 << a)) begin
+        params_seen |= 1 << entry.param_of[a];
+        versions_seen |= 1 << entry.lut_of[a];
+      end
+
+    // a frame takes one parameter set
+    if (entry.param_count == 2) begin
+      if (commit_choice.exists(entry.commit_group)) begin
+        if (!(params_seen & (1 << commit_choice[entry.commit_group])))
+          fail($sformatf("frame %0d mixes the old and new parameter sets at pixel %0d",
+                         entry.frame, entry.number));
+      end else if (params_seen != 3) commit_choice[entry.commit_group] = (params_seen == 2);
+    end
+
+    // a node is old until it is new
+    if (entry.lut_group != 0) begin
+      if (lut_choice.exists(entry.lut_group) && versions_seen == 1)
+        fail($sformatf("pixel %0d read the old node after an earlier pixel read the new one",
+                       entry.number));
+      else if (versions_seen == 2) lut_choice[entry.lut_group] = 1;
+    end
+  endfunction
+
+  function automatic void sample_outputs();
+    logic valid;
+    if (!checking) return;
+    for (int port = 0; port < 2; port++) begin
+      valid = port ? out1_tvalid : out0_tvalid;
+      if (valid !== 1'b0 && valid !== 1'b1) fail($sformatf("port %0d tvalid is %b", port, valid));
+      else if (valid) check_output(port);
+    end
+  endfunction
+
+  // tready must fall at the second clk edge after rst_n falls and rise at
+  // the second edge after it rises, one edge later when rst_n moved within
+  // 100 ps of an edge.
+  function automatic void check_ready();
+    bit expected, either;
+    either = near_clk_rise(rst_change_time, 0.1) && edges_since_rst_change == 3;
+    expected = (rst_n === 1'b1) ? (edges_since_rst_change >= 3) : (edges_since_rst_change <= 2);
+    if (tready_known && !either && pix_tready !== expected)
+      fail($sformatf("tready is %b, expected %b at edge %0d after rst_n went %b",
+                     pix_tready, expected, edges_since_rst_change, rst_n));
+    if (tready_known && either && pix_tready !== 1'b0 && pix_tready !== 1'b1)
+      fail($sformatf("tready is %b", pix_tready));
+    if (rst_n === 1'b0 && edges_since_rst_change >= 3) tready_known = 1;
+
+    // the valid flops clear one edge after tready falls
+    if (checking && rst_n === 1'b0 && pix_tready === 1'b0 && !core_in_reset) begin
+      core_in_reset = 1;
+      out_queue0.delete();
+      out_queue1.delete();
+      core_reset_model();
+    end
+    if (pix_tready === 1'b1) core_in_reset = 0;
+  endfunction
+
+  always @(rst_n) begin
+    rst_change_time = $realtime;
+    edges_since_rst_change = 0;
+  end
+
+  always @(presetn) presetn_change_time = $realtime;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    edges_since_rst_change = edges_since_rst_change + 1;
+    sample_outputs();
+    check_ready();
+    sample_input();
+  end
+
+  // The interrupt is judged only where its level has been steady for long
+  // enough to pass the pclk synchronizer.
+  always @(posedge pclk) begin
+    int mask;
+    if (checking && presetn === 1'b1 && $realtime - presetn_change_time > 30.0) begin
+      if (apb_irq !== 1'b0 && apb_irq !== 1'b1) fail($sformatf("apb_irq is %b", apb_irq));
+      else if (rst_n === 1'b1 && $realtime - rst_change_time > 40.0 &&
+               $realtime - core_reset_time > 40.0) begin
+        mask = irq_mask($realtime - 25.0, $realtime);
+        if (mask == 1 && apb_irq !== 1'b0) fail("apb_irq is high with the flag or the enable clear");
+        if (mask == 2 && apb_irq !== 1'b1) fail("apb_irq is low with the flag and the enable set");
+      end
+    end
+    if (checking && presetn === 1'b1 && $realtime - presetn_change_time > 30.0 &&
+        ((apb_pready !== 1'b0 && apb_pready !== 1'b1) || (apb_pready === 1'b1 && apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1)))
+      fail($sformatf("pready %b pslverr %b", apb_pready, apb_pslverr));
+  end
+
+  // APB MASTER
+  task automatic apb_access(input bit write, input bit [13:0] address, input bit [31:0] data,
+                            output bit [31:0] read_data, output bit error, output int waits,
+                            output realtime start, output realtime done, output bit completed,
+                            input int timeout = APB_TIMEOUT);
+    completed = 0;
+    read_data = 0;
+    error = 0;
+    waits = 0;
+    while (presetn !== 1'b1) @(posedge pclk);
+    if (apb_edge_time != $realtime) @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= data;
+    start = $realtime;
+    @(posedge pclk);
+    if (presetn === 1'b1) begin
+      apb_penable <= 1'b1;
+      forever begin
+        @(posedge pclk);
+        if (presetn !== 1'b1) break;
+        if (apb_pready === 1'b1) begin
+          completed = 1;
+          break;
+        end
+        waits++;
+        if (waits >= timeout) break;
+      end
+    end
+    done = $realtime;
+    if (completed) begin
+      read_data = apb_prdata;
+      error = apb_pslverr;
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_edge_time = $realtime;
+    accesses++;
+  endtask
+
+  // CHECKED REGISTER ACCESS
+  task automatic serve_write(input bit [13:0] address, input bit [31:0] data, output bit error);
+    int kind, allowed;
+    bit [31:0] read_data;
+    int waits;
+    realtime start, done;
+    bit completed;
+    lut_change change;
+    commit_record record;
+    write_window clear, enable;
+    kind = regs.classify(address, 1'b1, data);
+
+    // effects that land somewhere inside the access
+    if (kind == REG_PLAIN && address == ADDR_LUT_HDR) begin
+      change = new();
+      change.old_version = lut;
+      change.new_version = lut.copy();
+      change.new_version.write_node(regs.lut_r, regs.lut_g, regs.lut_b, regs.lut_sdr, data[29:0]);
+      change.start = $realtime;
+      change.done = NEVER;
+      change.id = ++lut_change_count;
+      lut_changes.push_back(change);
+    end
+    if (kind == REG_SHADOWED && address == ADDR_COMMIT && data[0]) begin
+      record = new();
+      record.start = $realtime;
+      record.done = NEVER;
+      record.clear_min = NEVER;
+      record.clear_max = NEVER;
+      commits.push_back(record);
+      commit_in_flight = 1;
+    end
+    if (kind == REG_PLAIN && address == ADDR_IRQ_STATUS && data[0]) begin
+      clear = new();
+      clear.start = $realtime;
+      clear.done = NEVER;
+      irq_clears.push_back(clear);
+    end
+    if (kind == REG_PLAIN && address == ADDR_IRQ_ENABLE) begin
+      enable = new();
+      enable.start = $realtime;
+      enable.done = NEVER;
+      enable.old_value = regs.irq_enable[0];
+      enable.new_value = data[0];
+      enable_changes.push_back(enable);
+    end
+
+    apb_access(1'b1, address, data, read_data, error, waits, start, done, completed);
+    if (!completed) begin
+      fail($sformatf("write of %08h to %04h did not complete", data, address));
+      error = 1;
+    end
+
+    case (kind)
+      REG_UNMAPPED, REG_MISALIGNED, REG_READ_ONLY, REG_BAD_INDEX: allowed = 2;
+      REG_SHADOWED: allowed = pending_mask(start, done);
+      default: allowed = 1;
+    endcase
+    if (completed && !(allowed & (error ? 2 : 1)))
+      fail($sformatf("write of %08h to %04h %s", data, address,
+                     error ? "was refused with PSLVERR" : "completed without PSLVERR"));
+
+    // land the effects
+    if (change != null) begin
+      if (error) change.new_version = change.old_version;
+      else begin
+        regs.apply_write(address, data, change.new_version);
+        lut = change.new_version;
+      end
+      change.done = done;
+    end else if (record != null) begin
+      commit_in_flight = 0;
+      if (error) begin
+        void'(commits.pop_back());
+        race_open = 0;
+      end else begin
+        record.done = done;
+        if (!race_open) token_waiting = 1;
+      end
+    end else if (clear != null) begin
+      if (error) void'(irq_clears.pop_back());
+      else clear.done = done;
+    end else if (enable != null) begin
+      if (error) void'(enable_changes.pop_back());
+      else begin
+        enable.done = done;
+        regs.apply_write(address, data, lut);
+      end
+    end else if (!error) begin
+      if (address != ADDR_COMMIT && address != ADDR_IRQ_STATUS) regs.apply_write(address, data, lut);
+    end
+    prune_records();
+  endtask
+
+  task automatic write_reg(input bit [13:0] address, input bit [31:0] data);
+    bit error;
+    write_reg_result(address, data, error);
+  endtask
+
+  function automatic void check_read(bit [13:0] address, bit [31:0] value, realtime start,
+                                     realtime done, bit exact_histogram);
+    bit [31:0] expected;
+    bit known;
+    int mask, low, high;
+    int unsigned candidates[$];
+    realtime early, late;
+    early = start - clk_period;
+    late = done + clk_period;
+    reads_checked++;
+    if (regs.static_read(address, expected, known)) begin
+      if (known && value !== expected)
+        fail($sformatf("read of %04h gave %08h, expected %08h", address, value, expected));
+      return;
+    end
+    if (address == ADDR_COMMIT || address == ADDR_STATUS) begin
+      mask = pending_mask(start, done);
+      if (!(mask & (value[0] ? 2 : 1)))
+        fail($sformatf("read of %04h shows pending %0b", address, value[0]));
+    end
+    if (address == ADDR_COMMIT && value[31:1] != 0)
+      fail($sformatf("COMMIT reads %08h", value));
+    if (address == ADDR_STATUS || address == ADDR_FRAME_COUNT) begin
+      hist.swap_range(early, late, low, high);
+      if (address == ADDR_STATUS) begin
+        if (value[31:2] != 0 || (low == high && value[1] != low[0]))
+          fail($sformatf("STATUS reads %08h, idle bank %0d expected", value, low % 2));
+      end else if (value[31:16] != 0 || !(value[15:0] == low[15:0] ||
+               (high != low && (value[15:0] - low[15:0]) <= (high - low))))
+        fail($sformatf("FRAME_COUNT reads %0d, expected %0d to %0d", value, low % 65536, high % 65536));
+    end
+    if (address == ADDR_IRQ_STATUS) begin
+      mask = flag_mask(start, done);
+      if (value[31:1] != 0 || !(mask & (value[0] ? 2 : 1)))
+        fail($sformatf("IRQ_STATUS reads %08h", value));
+    end
+    if (address >= ADDR_HIST && address < ADDR_HIST + 4 * BIN_COUNT) begin
+      int bin = int'(address - ADDR_HIST) >> 2;
+      if (!hist.bin_candidates(bin, early, late, candidates)) return;
+      if (exact_histogram && candidates.size() != 1)
+        fail($sformatf("bin %0d was read across a swap", bin));
+      if (!(value inside {candidates}))
+        fail($sformatf("bin %0d reads %0d, expected %0d%s", bin, value, candidates[0],
+                       candidates.size() > 1 ? $sformatf(" or %0d", candidates[$]) : ""));
+      else bins_checked++;
+    end
+  endfunction
+
+  task automatic serve_read(input bit [13:0] address, output bit [31:0] value,
+                            input bit exact_histogram);
+    int kind, waits;
+    bit error, completed;
+    realtime start, done;
+    kind = regs.classify(address, 1'b0, 32'h0);
+    apb_access(1'b0, address, 32'h0, value, error, waits, start, done, completed);
+    if (!completed) begin
+      fail($sformatf("read of %04h did not complete", address));
+      return;
+    end
+    if (kind == REG_UNMAPPED || kind == REG_MISALIGNED) begin
+      if (!error || value != 0)
+        fail($sformatf("read of %04h gave %08h with PSLVERR %0b, expected zero with PSLVERR",
+                       address, value, error));
+      return;
+    end
+    if (error) begin
+      fail($sformatf("read of %04h was refused with PSLVERR", address));
+      return;
+    end
+    check_read(address, value, start, done, exact_histogram);
+  endtask
+
+  // ACCESS SERVER
+  // Checked accesses queue up for one server process, so the checking code is
+  // built once rather than at every call.
+  class apb_request;
+    bit        write;
+    bit [13:0] address;
+    bit [31:0] data;
+    bit        exact_histogram;
+    bit [31:0] value;
+    bit        error;
+    bit        done;
+  endclass
+
+  apb_request apb_requests[$];
+  event       apb_requested;
+  event       apb_served;
+
+  task automatic apb_server();
+    apb_request request;
+    forever begin
+      if (apb_requests.size() == 0) @(apb_requested);
+      if (apb_requests.size() == 0) continue;
+      request = apb_requests.pop_front();
+      if (request.write) serve_write(request.address, request.data, request.error);
+      else serve_read(request.address, request.value, request.exact_histogram);
+      request.done = 1;
+      -> apb_served;
+    end
+  endtask
+
+  task automatic queue_access(apb_request request);
+    apb_requests.push_back(request);
+    -> apb_requested;
+    while (!request.done) @(apb_served);
+  endtask
+
+  task automatic write_reg_result(input bit [13:0] address, input bit [31:0] data, output bit error);
+    apb_request request = new();
+    request.write = 1'b1;
+    request.address = address;
+    request.data = data;
+    queue_access(request);
+    error = request.error;
+  endtask
+
+  task automatic read_reg(input bit [13:0] address, output bit [31:0] value,
+                          input bit exact_histogram = 0);
+    apb_request request = new();
+    request.write = 1'b0;
+    request.address = address;
+    request.exact_histogram = exact_histogram;
+    queue_access(request);
+    value = request.value;
+  endtask
+
+  task automatic read_check(input bit [13:0] address);
+    bit [31:0] value;
+    read_reg(address, value);
+  endtask
+
+  task automatic wait_commit_clear();
+    bit [31:0] value;
+    repeat (100) begin
+      read_reg(ADDR_COMMIT, value);
+      if (value[0] == 1'b0) return;
+    end
+    fail("COMMIT stays pending");
+  endtask
+
+  // CONFIGURATION
+  task automatic load_lut();
+    write_reg(ADDR_LUT_INDEX, 32'h0);
+    for (int n = 0; n < NODE_COUNT; n++) begin
+      write_reg(ADDR_LUT_SDR, {2'b0, lut_case[n][29:0]});
+      write_reg(ADDR_LUT_HDR, {2'b0, lut_case[n][59:30]});
+    end
+  endtask
+
+  task automatic load_curves(int set);
+    for (int c = 0; c < CURVE_COUNT; c++)
+      for (int k = 0; k <= SEGMENTS; k++)
+        write_reg(ADDR_CURVE + 14'(c * 512 + 4 * k),
+                  {22'b0, curve_case[(set * CURVE_COUNT + c) * (SEGMENTS + 1) + k]});
+  endtask
+
+  task automatic load_matrix(int set);
+    for (int i = 0; i < 9; i++)
+      write_reg(ADDR_MATRIX + 14'(4 * i), {21'b0, matrix_case[set * 9 + i]});
+  endtask
+
+  task automatic configure(int curve_set, int matrix_set, int route);
+    load_lut();
+    load_curves(curve_set);
+    load_matrix(matrix_set);
+    write_reg(ADDR_ROUTE, route);
+    write_reg(ADDR_COMMIT, 32'h1);
+  endtask
+
+  task automatic commit_set(int curve_set, int matrix_set, int route);
+    wait_commit_clear();
+    load_curves(curve_set);
+    load_matrix(matrix_set);
+    write_reg(ADDR_ROUTE, route);
+    write_reg(ADDR_COMMIT, 32'h1);
+  endtask
+
+  // PIXEL DRIVER
+  task automatic send_pixel(input bit [47:0] pixel, input bit sof, input bit eol);
+    pix_tdata <= pixel;
+    pix_tuser <= sof;
+    pix_tlast <= eol;
+    pix_tvalid <= 1'b1;
+    @(posedge clk);
+    while (pix_tready !== 1'b1) @(posedge clk);
+  endtask
+
+  task automatic idle_input(int cycles);
+    if (cycles <= 0) return;
+    pix_tvalid <= 1'b0;
+    pix_tdata <= {$urandom, $urandom};
+    pix_tuser <= $urandom_range(1);
+    pix_tlast <= $urandom_range(1);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic send_frame(ref bit [47:0] pixels[$], input int width, input int gap_percent = 0,
+                            input int line_gap = 0);
+    for (int i = 0; i < pixels.size(); i++) begin
+      if (i > 0 && gap_percent > 0 && $urandom_range(99) < gap_percent)
+        idle_input($urandom_range(3, 1));
+      if (i > 0 && i % width == 0 && line_gap > 0) idle_input($urandom_range(line_gap));
+      send_pixel(pixels[i], i == 0, (i + 1) % width == 0 || i == pixels.size() - 1);
+    end
+    pix_tvalid <= 1'b0;
+  endtask
+
+  task automatic natural_frame(input int lines, input int width, output bit [47:0] pixels[$]);
+    pixels.delete();
+    for (int y = 0; y < lines; y++) begin
+      walk = $urandom_range(4095);
+      for (int x = 0; x < width; x++) pixels.push_back(natural_pixel());
+    end
+  endtask
+
+  task automatic send_natural_frame(int lines, int width, int gap_percent = 0, int line_gap = 0);
+    bit [47:0] pixels[$];
+    natural_frame(lines, width, pixels);
+    send_frame(pixels, width, gap_percent, line_gap);
+  endtask
+
+  task automatic drain();
+    repeat (PIPE_LATENCY + 8) @(posedge clk);
+  endtask
+
+  // FRAME DESCRIPTIONS
+  // [63:60] kind, [59:52] lines, [51:40] width, [39:32] bin A, [31:24] bin B,
+  // [23] first bin given, [22:15] first bin, [14] last bin given,
+  // [13:6] last bin, [0] read the idle bank after the SOF
+  task automatic described_frame(input bit [63:0] word, output bit [47:0] pixels[$], output int width);
+    int kind, count, bin, run;
+    kind = word[63:60];
+    width = word[51:40];
+    count = int'(word[59:52]) * width;
+    pixels.delete();
+    run = 0;
+    bin = word[39:32];
+    for (int i = 0; i < count; i++) begin
+      bit [47:0] pixel;
+      case (kind)
+        0: bin = word[39:32];
+        1: begin
+          int value;
+          value = exp_value(((i % width) * 4096) / width + 64 * (i / width) % 512);
+          pixel = {value[15:0], value[15:0], value[15:0]};
+        end
+        2: bin = word[39:32] ^ (i % 2);
+        3: bin = (i % 2) ? word[31:24] : word[39:32];
+        4: begin
+          if (run == 0) begin
+            run = $urandom_range(4, 1);
+            case ($urandom_range(2))
+              0: bin = word[39:32];
+              1: bin = word[39:32] ^ 1;
+              default: bin = word[31:24];
+            endcase
+          end
+          run--;
+        end
+        default: pixel = natural_pixel();
+      endcase
+      if (i == 0 && word[23]) bin = word[22:15];
+      if (i == count - 1 && word[14]) bin = word[13:6];
+      if (kind == 0 || kind == 2 || kind == 3 || kind == 4 ||
+          (i == 0 && word[23]) || (i == count - 1 && word[14]))
+        pixel = pixel_in_bin(bin);
+      pixels.push_back(pixel);
+    end
+  endtask
+
+  task automatic read_idle_histogram();
+    bit [31:0] value;
+    repeat (HIST_WAIT) @(posedge clk);
+    for (int b = 0; b < BIN_COUNT; b++) read_reg(ADDR_HIST + 14'(4 * b), value, 1'b1);
+    read_check(ADDR_FRAME_COUNT);
+    read_check(ADDR_STATUS);
+    read_busy = 0;
+  endtask
+
+  // Frames go back to back. A frame whose read bit is set has the bank of
+  // the frame before it read while it streams, and the next frame waits
+  // for that read.
+  task automatic run_frame_list(ref bit [63:0] list[64]);
+    for (int f = 0; f < 64 && list[f][63:60] != 4'hF; f++) begin
+      bit [47:0] pixels[$];
+      int width;
+      described_frame(list[f], pixels, width);
+      while (read_busy) @(posedge clk);
+      send_pixel(pixels[0], 1'b1, width == 1 || pixels.size() == 1);
+      if (list[f][0]) begin
+        read_busy = 1;
+        fork
+          read_idle_histogram();
+        join_none
+      end
+      for (int i = 1; i < pixels.size(); i++)
+        send_pixel(pixels[i], 1'b0, (i + 1) % width == 0 || i == pixels.size() - 1);
+      pix_tvalid <= 1'b0;
+    end
+    while (read_busy) @(posedge clk);
+    drain();
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int frames = 5;
+    configure(0, 1, 2);
+    traffic_start = $realtime;
+    fork
+      begin
+        for (int f = 0; f < frames; f++) send_natural_frame(80, 112);
+        traffic_end = $realtime;
+      end
+      begin
+        // firmware: read the histogram, bend the SDR curves, commit
+        for (int f = 0; f < frames - 1; f++) begin
+          int unsigned counts[BIN_COUNT];
+          longint total, running;
+          bit [31:0] value;
+          @(sof_accepted);
+          repeat (HIST_WAIT) @(posedge clk);
+          wait_commit_clear();
+          total = 0;
+          for (int b = 0; b < BIN_COUNT; b += 4) begin
+            read_reg(ADDR_HIST + 14'(4 * b), value);
+            counts[b] = value;
+            total += value;
+          end
+          running = 0;
+          for (int k = 0; k <= SEGMENTS; k++) begin
+            int knot;
+            for (int b = (k - 1) * 8; b < k * 8 && k > 0; b += 4) running += counts[b];
+            knot = (1023 * k / SEGMENTS + (total == 0 ? 0 : int'(1023 * running / total))) / 2;
+            for (int c = 0; c < 3; c++)
+              write_reg(ADDR_CURVE + 14'(c * 512 + 4 * k), clip(knot + 8 * c - 8, 0, 1023));
+          end
+          write_reg(ADDR_ROUTE, (f == 2) ? 1 : 2);
+          write_reg(ADDR_COMMIT, 32'h1);
+        end
+      end
+    join
+    drain();
+  endtask
+
+  task automatic test_histogram();
+    configure(0, 0, 2);
+    run_frame_list(histogram_list);
+  endtask
+
+  task automatic test_short_frames();
+    configure(1, 0, 2);
+    run_frame_list(short_list);
+    read_check(ADDR_FRAME_COUNT);
+    read_check(ADDR_IRQ_STATUS);
+  endtask
+
+  // A shadow write lands before, inside and after the token's flight.
+  task automatic shadow_write_sweep();
+    for (int offset = -12; offset <= 18; offset++) begin
+      realtime reference;
+      bit [13:0] address;
+      bit [31:0] value;
+      int trial = offset + 12;
+      commit_set(trial % 4, trial % 8, trial % 4);
+      case (trial % 4)
+        0: address = ADDR_ROUTE;
+        1: address = ADDR_MATRIX + 14'(4 * (trial % 9));
+        2: address = ADDR_CURVE + 14'(512 * (trial % 6) + 4 * (trial % 33));
+        default: address = ADDR_COMMIT;
+      endcase
+      value = (address == ADDR_COMMIT) ? 32'h1 : $urandom;
+      @(posedge clk);
+      reference = $realtime + 20 * clk_period;
+      fork
+        begin
+          repeat (19) @(posedge clk);
+          send_natural_frame(2, 12);
+        end
+        begin
+          #(reference + offset * clk_period - $realtime);
+          write_reg(address, value);
+        end
+      join
+      drain();
+      // a COMMIT that got through needs a frame to clear
+      if (token_waiting || race_open) begin
+        send_natural_frame(1, 8);
+        drain();
+      end
+    end
+  endtask
+
+  // COMMIT meets the SOF pixel before, inside and after its access.
+  task automatic commit_race_sweep();
+    for (int offset = -4; offset <= 40; offset++) begin
+      realtime reference;
+      wait_commit_clear();
+      load_matrix((offset + 8) % 8);
+      write_reg(ADDR_ROUTE, (offset + 8) % 4);
+      load_curves((offset + 8) % 4);
+      @(posedge pclk);
+      reference = $realtime + pclk_period;
+      fork
+        write_reg(ADDR_COMMIT, 32'h1);
+        begin
+          #(reference + offset * clk_period - $realtime);
+          send_natural_frame(2, 10);
+          idle_input(3);
+          send_natural_frame(2, 10);
+        end
+      join
+      drain();
+      while (token_waiting || race_open) begin
+        send_natural_frame(1, 6);
+        drain();
+      end
+    end
+  endtask
+
+  task automatic test_commit();
+    configure(0, 1, 2);
+    send_natural_frame(2, 16);
+    drain();
+    shadow_write_sweep();
+    commit_race_sweep();
+    drain();
+  endtask
+
+  // Reads of every register in its reset state, then read-back of every
+  // writable one.
+  task automatic check_reset_values();
+    read_check(ADDR_ID);
+    read_check(ADDR_COMMIT);
+    read_check(ADDR_STATUS);
+    read_check(ADDR_FRAME_COUNT);
+    read_check(ADDR_IRQ_STATUS);
+    read_check(ADDR_IRQ_ENABLE);
+    read_check(ADDR_ROUTE);
+    for (int i = 0; i < 9; i++) read_check(ADDR_MATRIX + 14'(4 * i));
+    read_check(ADDR_LUT_INDEX);
+    read_check(ADDR_LUT_SDR);
+    read_check(ADDR_LUT_HDR);
+  endtask
+
+  task automatic check_writable();
+    read_check(ADDR_ROUTE);
+    read_check(ADDR_IRQ_ENABLE);
+    for (int i = 0; i < 9; i++) read_check(ADDR_MATRIX + 14'(4 * i));
+    read_check(ADDR_LUT_INDEX);
+    read_check(ADDR_LUT_SDR);
+    read_check(ADDR_LUT_HDR);
+    read_check(ADDR_COMMIT);
+    read_check(ADDR_ID);
+  endtask
+
+  task automatic lut_index_advance(int r, int g, int b);
+    int node;
+    write_reg(ADDR_LUT_INDEX, (b << 8) | (g << 4) | r);
+    node = 81 * r + 9 * g + b;
+    write_reg(ADDR_LUT_SDR, {2'b0, lut_case[node][29:0]});
+    write_reg(ADDR_LUT_HDR, {2'b0, lut_case[node][59:30]});
+    read_check(ADDR_LUT_INDEX);
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [13:0] unmapped[$] = '{14'h01C, 14'h044, 14'h048, 14'h07C, 14'h08C, 14'h090, 14'h0FC,
+                              14'h100, 14'h200, 14'h3FC, 14'h800, 14'hFFC, 14'h1084, 14'h11FC,
+                              14'h1BFC, 14'h1C00, 14'h2000, 14'h3FFC};
+    bit [13:0] aligned[$] = '{ADDR_ID, ADDR_COMMIT, ADDR_ROUTE, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE,
+                             ADDR_MATRIX, ADDR_LUT_INDEX, ADDR_LUT_SDR, ADDR_LUT_HDR,
+                             ADDR_HIST + 14'h8, ADDR_CURVE + 14'h4};
+
+    // reset state
+    check_reset_values();
+    for (int b = 0; b < BIN_COUNT; b++) read_reg(ADDR_HIST + 14'(4 * b), value, 1'b1);
+
+    // unused bits
+    write_reg(ADDR_ROUTE, 32'hFFFF_FFFD);
+    write_reg(ADDR_IRQ_ENABLE, 32'hFFFF_FFFE);
+    for (int i = 0; i < 9; i++) write_reg(ADDR_MATRIX + 14'(4 * i), $urandom);
+    write_reg(ADDR_LUT_INDEX, 32'hFFFF_F000 | (7 << 8) | (3 << 4) | 5);
+    write_reg(ADDR_LUT_SDR, 32'hFFFF_FFFF);
+    write_reg(ADDR_LUT_HDR, 32'hC000_0000 | $urandom);
+    check_writable();
+    write_reg(ADDR_IRQ_ENABLE, 32'h1);
+    read_check(ADDR_IRQ_ENABLE);
+    write_reg(ADDR_IRQ_ENABLE, 32'h0);
+
+    // full set-up and knot read-back
+    configure(1, 2, 1);
+    for (int c = 0; c < CURVE_COUNT; c++)
+      for (int k = 0; k <= SEGMENTS; k++) read_check(ADDR_CURVE + 14'(c * 512 + 4 * k));
+    send_natural_frame(4, 32);
+    drain();
+
+    // refused accesses change nothing
+    foreach (unmapped[i]) begin
+      read_reg(unmapped[i], value);
+      write_reg(unmapped[i], 32'hFFFF_FFFF);
+    end
+    foreach (aligned[i])
+      for (int offset = 1; offset < 4; offset++) begin
+        read_reg(aligned[i] + 14'(offset), value);
+        write_reg(aligned[i] + 14'(offset), (aligned[i] == ADDR_COMMIT) ? 32'h1 : $urandom);
+      end
+    write_reg(ADDR_ID, 32'h0);
+    write_reg(ADDR_STATUS, 32'hFFFF_FFFF);
+    write_reg(ADDR_FRAME_COUNT, 32'h1234);
+    write_reg(ADDR_HIST, 32'h55);
+    write_reg(ADDR_HIST + 14'h3FC, 32'h55);
+    check_writable();
+    read_check(ADDR_FRAME_COUNT);
+    for (int b = 0; b < BIN_COUNT; b += 17) read_check(ADDR_HIST + 14'(4 * b));
+
+    // LUT index fields above 8
+    write_reg(ADDR_LUT_INDEX, 32'h0000_0412);
+    for (int field = 0; field < 3; field++)
+      for (int bad = 9; bad < 16; bad++)
+        write_reg(ADDR_LUT_INDEX, (32'h0000_0412 & ~(32'hF << (4 * field))) | (bad << (4 * field)));
+    read_check(ADDR_LUT_INDEX);
+
+    // auto-advance and wrap, rewriting the nodes with their own values
+    lut_index_advance(8, 8, 7);
+    lut_index_advance(8, 8, 8);
+    lut_index_advance(2, 3, 8);
+    lut_index_advance(2, 8, 8);
+    lut_index_advance(0, 0, 0);
+
+    // accesses during a line leave the pixels alone
+    fork
+      send_natural_frame(3, 400);
+      begin
+        repeat (40) @(posedge clk);
+        write_reg(ADDR_ROUTE, 32'h0);
+        for (int i = 0; i < 9; i++) write_reg(ADDR_MATRIX + 14'(4 * i), $urandom);
+        for (int k = 0; k <= SEGMENTS; k += 8) write_reg(ADDR_CURVE + 14'(512 + 4 * k), $urandom);
+        write_reg(ADDR_LUT_INDEX, 32'h0000_0345);
+        write_reg(ADDR_LUT_SDR, $urandom);
+        check_writable();
+        read_check(ADDR_STATUS);
+        read_check(ADDR_FRAME_COUNT);
+        read_check(ADDR_CURVE + 14'(512 + 4 * 16));
+      end
+    join
+    drain();
+
+    // pending commit refuses shadow and COMMIT writes, never reads
+    write_reg(ADDR_COMMIT, 32'h0);
+    read_check(ADDR_COMMIT);
+    load_matrix(5);
+    write_reg(ADDR_COMMIT, 32'h1);
+    read_check(ADDR_COMMIT);
+    read_check(ADDR_STATUS);
+    write_reg(ADDR_ROUTE, 32'h3);
+    write_reg(ADDR_MATRIX + 14'h10, 32'h155);
+    write_reg(ADDR_CURVE + 14'h404, 32'h3FF);
+    write_reg(ADDR_COMMIT, 32'h1);
+    write_reg(ADDR_COMMIT, 32'h0);
+    write_reg(ADDR_IRQ_ENABLE, 32'h0);
+    write_reg(ADDR_LUT_SDR, 32'h1234_5678);
+    check_writable();
+    read_check(ADDR_CURVE + 14'h404);
+    send_natural_frame(2, 24);
+    drain();
+    wait_commit_clear();
+    write_reg(ADDR_ROUTE, 32'h3);
+    read_check(ADDR_ROUTE);
+    write_reg(ADDR_COMMIT, 32'h1);
+    send_natural_frame(2, 24);
+    drain();
+
+    // swap flag, enable and interrupt
+    write_reg(ADDR_IRQ_ENABLE, 32'h0);
+    write_reg(ADDR_IRQ_STATUS, 32'h1);
+    read_check(ADDR_IRQ_STATUS);
+    send_natural_frame(1, 16);
+    drain();
+    repeat (8) @(posedge pclk);
+    read_check(ADDR_IRQ_STATUS);
+    if (apb_irq !== 1'b0) fail("apb_irq high with the enable clear");
+    write_reg(ADDR_IRQ_ENABLE, 32'h1);
+    repeat (8) @(posedge pclk);
+    if (apb_irq !== 1'b1) fail("apb_irq low with the flag and the enable set");
+    write_reg(ADDR_IRQ_STATUS, 32'h0);
+    read_check(ADDR_IRQ_STATUS);
+    write_reg(ADDR_IRQ_STATUS, 32'h1);
+    read_check(ADDR_IRQ_STATUS);
+    repeat (8) @(posedge pclk);
+    if (apb_irq !== 1'b0) fail("apb_irq high after the flag was cleared");
+    send_natural_frame(1, 16);
+    drain();
+    repeat (8) @(posedge pclk);
+    if (apb_irq !== 1'b1) fail("apb_irq low after a swap with the enable set");
+    read_check(ADDR_FRAME_COUNT);
+    read_check(ADDR_STATUS);
+
+    // the frame counter wraps at 2^16, one-pixel frames back to back
+    for (int f = 0; f < 65540; f++) send_pixel(natural_pixel(), 1'b1, 1'b1);
+    pix_tvalid <= 1'b0;
+    drain();
+    read_check(ADDR_FRAME_COUNT);
+    read_check(ADDR_STATUS);
+    read_check(ADDR_IRQ_STATUS);
+    write_reg(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // Node writes while pixels read the same node.
+  task automatic test_lut_traffic();
+    configure(0, 0, 2);
+    send_natural_frame(2, 16);
+    drain();
+    for (int trial = 0; trial < 48; trial++) begin
+      int node[3];
+      for (int c = 0; c < 3; c++) node[c] = $urandom_range(8);
+      fork
+        begin
+          bit [47:0] pixels[$];
+          for (int i = 0; i < 160; i++) pixels.push_back(pixel_near_node(node[0], node[1], node[2]));
+          send_frame(pixels, 40, trial % 3 == 0 ? 20 : 0, 0);
+        end
+        begin
+          repeat ($urandom_range(60, 4)) @(posedge clk);
+          write_reg(ADDR_LUT_INDEX, (node[2] << 8) | (node[1] << 4) | node[0]);
+          write_reg(ADDR_LUT_SDR, $urandom);
+          write_reg(ADDR_LUT_HDR, $urandom);
+          if (trial % 4 == 1) begin
+            write_reg(ADDR_LUT_SDR, $urandom);
+            write_reg(ADDR_LUT_HDR, $urandom);
+          end
+          if (trial % 8 == 5) write_reg(ADDR_LUT_INDEX, 32'h0000_0009);
+        end
+      join
+      drain();
+    end
+  endtask
+
+  task automatic test_gaps();
+    configure($urandom_range(3), $urandom_range(7), $urandom_range(3));
+    for (int f = 0; f < 70; f++) begin
+      int lines, width, frame_gap;
+      lines = $urandom_range(6, 1);
+      width = $urandom_range(48, 1);
+      if ($urandom_range(2) == 0) begin
+        idle_input(2);
+        commit_set($urandom_range(3), $urandom_range(7), $urandom_range(3));
+      end
+      if ($urandom_range(4) == 0) write_reg(ADDR_IRQ_ENABLE, $urandom_range(1));
+      fork
+        send_natural_frame(lines, width, $urandom_range(60), $urandom_range(12));
+        begin
+          repeat ($urandom_range(30)) @(posedge clk);
+          case ($urandom_range(3))
+            0: read_check(ADDR_HIST + 14'(4 * $urandom_range(255)));
+            1: read_check(ADDR_STATUS);
+            2: read_check(ADDR_FRAME_COUNT);
+            default: begin
+              read_check(ADDR_IRQ_STATUS);
+              write_reg(ADDR_IRQ_STATUS, $urandom_range(1));
+            end
+          endcase
+        end
+      join
+      frame_gap = $urandom_range(3) == 0 ? 0 : $urandom_range(40);
+      idle_input(frame_gap);
+    end
+    drain();
+  endtask
+
+  // RESETS
+  bit reset_done_flag = 1'b0;
+
+  task automatic assert_resets(int kind);
+    if (kind != 1) rst_n = 1'b0;
+    if (kind != 0) begin
+      presetn = 1'b0;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
+  endtask
+
+  // Holds each reset for exactly its minimum, or both for the longer one.
+  task automatic hold_and_release(int kind, bit together);
+    realtime fall = $realtime;
+    if (kind == 0) begin
+      #(32 * clk_period);
+      rst_n = 1'b1;
+    end else if (kind == 1) begin
+      #(8 * pclk_period);
+      presetn = 1'b1;
+    end else if (together) begin
+      #(8 * pclk_period);
+      rst_n = 1'b1;
+      presetn = 1'b1;
+    end else begin
+      #(32 * clk_period);
+      rst_n = 1'b1;
+      #(fall + 8 * pclk_period - $realtime);
+      presetn = 1'b1;
+    end
+  endtask
+
+  task automatic background_traffic();
+    traffic_running = 1;
+    while (!traffic_stop) begin
+      send_natural_frame($urandom_range(4, 1), $urandom_range(40, 1), $urandom_range(3) == 0 ? 0 : 20,
+                         $urandom_range(6));
+      idle_input($urandom_range(8));
+    end
+    traffic_running = 0;
+  endtask
+
+  task automatic random_accesses(int count);
+    bit [13:0] choices[$] = '{ADDR_COMMIT, ADDR_ROUTE, ADDR_MATRIX, ADDR_MATRIX + 14'h10,
+                             ADDR_LUT_INDEX, ADDR_LUT_SDR, ADDR_LUT_HDR, ADDR_IRQ_ENABLE,
+                             ADDR_IRQ_STATUS, ADDR_HIST + 14'h40, ADDR_CURVE + 14'h8,
+                             ADDR_CURVE + 14'h604, ADDR_STATUS, ADDR_FRAME_COUNT};
+    for (int i = 0; i < count; i++) begin
+      bit [31:0] value;
+      bit error, completed;
+      int waits;
+      realtime start, done;
+      apb_access($urandom_range(1), choices[$urandom_range(choices.size() - 1)], $urandom, value,
+                 error, waits, start, done, completed, 24);
+    end
+  endtask
+
+  // Clocks run and traffic flows before any reset, then both resets fall
+  // in the middle of it.
+  task automatic random_start();
+    bit [31:0] value;
+    bit error, completed;
+    int waits;
+    realtime start, done;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    fork
+      begin
+        repeat (600) begin
+          pix_tvalid <= $urandom_range(1);
+          pix_tdata <= {$urandom, $urandom};
+          pix_tuser <= ($urandom_range(15) == 0);
+          pix_tlast <= $urandom_range(1);
+          @(posedge clk);
+        end
+      end
+      random_accesses(20);
+    join_any
+    #(between_clocks($realtime) - $realtime);
+    assert_resets(2);
+    pix_tvalid <= 1'b0;
+    repeat (5) @(posedge clk);
+    start_checking(1);
+    hold_and_release(2, 1'b0);
+
+    // first access after both resets: performed, or refused while the
+    // APB side still sees the core in reset
+    apb_access(1'b0, ADDR_ID, 32'h0, value, error, waits, start, done, completed);
+    if (!completed) fail("first access after the resets did not complete");
+    else if (!error && value != ID_VALUE) fail($sformatf("first read of ID gave %08h", value));
+    else if (error && waits != 0) fail("PSLVERR after the resets came after wait states");
+    repeat (6) @(posedge pclk);
+  endtask
+
+  function automatic bit [31:0] fresh_value(bit [13:0] address);
+    bit [31:0] current;
+    bit known;
+    void'(regs.static_read(address, current, known));
+    if (address == ADDR_ROUTE) return (current + 1) % 4;
+    if (address == ADDR_LUT_INDEX)
+      return ((((current >> 8) + 1 + $urandom_range(6)) % 9) << 8) | ($urandom_range(8) << 4) |
+             $urandom_range(8);
+    if (address == ADDR_LUT_SDR) return {2'b0, ~current[29:0]};
+    return {21'b0, ~current[10:0]};
+  endfunction
+
+  // One trial: access A is under way when the reset falls step clk cycles
+  // after its setup edge, and access B starts in the first pclk cycle after
+  // the reset ends.
+  task automatic reset_trial(int kind, int step);
+    bit [13:0] targets[$] = '{ADDR_ROUTE, ADDR_MATRIX, ADDR_LUT_INDEX, ADDR_MATRIX + 14'h14,
+                             ADDR_LUT_SDR};
+    bit [13:0] address_a, address_b;
+    bit [31:0] value_a, value_b, before_a, read_data, value;
+    bit write_a, error_a, completed_a, error_b, completed_b, known, together;
+    int waits_a, waits_b;
+    realtime start_a, done_a, start_b, done_b, reset_time;
+
+    address_a = targets[step % (kind == 1 ? 5 : 4)];
+    address_b = targets[(step + 1) % 3];
+    write_a = (step % 2 == 0);
+    together = (step % 3 == 0);
+    value_a = fresh_value(address_a);
+    void'(regs.static_read(address_a, before_a, known));
+
+    @(posedge pclk);
+    reset_time = between_clocks($realtime + pclk_period + step * clk_period);
+    completed_a = 0;
+    fork
+      apb_access(write_a, address_a, value_a, read_data, error_a, waits_a, start_a, done_a, completed_a);
+      begin
+        #(reset_time - $realtime);
+        assert_resets(kind);
+        hold_and_release(kind, together);
+      end
+    join
+
+    if (kind == 0) begin
+      if (!completed_a) fail("access in flight at rst_n did not complete");
+      else if (!error_a && !write_a && read_data != before_a)
+        fail($sformatf("read of %04h in flight at rst_n gave %08h, expected %08h",
+                       address_a, read_data, before_a));
+    end
+
+    // first access after the reset
+    value_b = fresh_value(address_b);
+    if (kind == 1) begin
+      read_check(ADDR_MATRIX + 14'(4 * (step % 9)));
+      write_reg(address_b, value_b);
+      read_check(address_b);
+      // A may or may not have been performed
+      if (write_a) begin
+        bit [31:0] seen;
+        read_reg_raw(address_a, seen);
+        if (seen == value_a) regs.apply_write(address_a, value_a, lut);
+        else if (seen != before_a)
+          fail($sformatf("%04h reads %08h after presetn, expected %08h or %08h",
+                         address_a, seen, before_a, value_a));
+      end
+      check_writable();
+    end else begin
+      apb_access(1'b1, address_b, value_b, read_data, error_b, waits_b, start_b, done_b, completed_b);
+      if (!completed_b) fail("first access after the reset did not complete");
+      else if (error_b && waits_b != 0)
+        fail($sformatf("first access after the reset got PSLVERR after %0d wait states", waits_b));
+      else if (!error_b) regs.apply_write(address_b, value_b, lut);
+      repeat (6) @(posedge pclk);
+      check_writable();
+      read_check(ADDR_STATUS);
+      read_check(ADDR_FRAME_COUNT);
+      read_check(ADDR_IRQ_STATUS);
+    end
+  endtask
+
+  task automatic read_reg_raw(input bit [13:0] address, output bit [31:0] value);
+    bit error, completed;
+    int waits;
+    realtime start, done;
+    apb_access(1'b0, address, 32'h0, value, error, waits, start, done, completed);
+    if (!completed || error) fail($sformatf("read of %04h failed", address));
+  endtask
+
+  // Accesses that start well inside rst_n complete at once with PSLVERR.
+  task automatic access_inside_reset();
+    bit [31:0] value;
+    bit error, completed;
+    int waits;
+    realtime start, done, fall;
+    @(posedge clk);
+    #(between_clocks($realtime) - $realtime);
+    fall = $realtime;
+    rst_n = 1'b0;
+    while ($realtime < fall + 13.0) @(posedge pclk);
+    apb_access(1'b1, ADDR_ROUTE, 32'h3, value, error, waits, start, done, completed);
+    if (!completed || !error || waits != 0)
+      fail($sformatf("write inside rst_n: completed %0b, PSLVERR %0b, %0d wait states",
+                     completed, error, waits));
+    #(fall + 32 * clk_period - $realtime);
+    rst_n = 1'b1;
+    repeat (6) @(posedge pclk);
+    read_check(ADDR_ROUTE);
+  endtask
+
+  task automatic test_reset(int kind);
+    int steps;
+    bit [31:0] value;
+    realtime start;
+    random_start();
+    configure(2, 1, 2);
+    send_natural_frame(2, 16);
+    drain();
+
+    // the sweep covers one whole access and a few cycles more
+    start = $realtime;
+    read_check(ADDR_ID);
+    steps = int'(($realtime - start) / clk_period) + 6;
+    $display("reset sweep over %0d clk cycles", steps);
+
+    fork
+      background_traffic();
+    join_none
+
+    // reset values that only the register table gives
+    if (kind != 1) begin
+      write_reg(ADDR_IRQ_ENABLE, 32'h1);
+      write_reg(ADDR_LUT_SDR, 32'h2AAA_AAAA);
+    end
+    for (int step = 0; step < steps; step++) reset_trial(kind, step);
+    if (kind != 1) access_inside_reset();
+
+    traffic_stop = 1;
+    while (traffic_running) @(posedge clk);
+    drain();
+    commit_set(1, 2, 1);
+    send_natural_frame(3, 20);
+    drain();
+  endtask
+
+  // MAIN
+  initial begin : main
+    int period_ps;
+    bit [47:0] unused;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($urandom(seed));
+    period_ps = int'(period_ns * 1000.0 + 0.5);
+    clk_period = period_ps / 1000.0;
+    clk_high_ns = (period_ps / 2) / 1000.0;
+    clk_low_ns = (period_ps - period_ps / 2) / 1000.0;
+    pclk_phase = 0.2 + ($urandom_range(4500) / 1000.0);
+
+    $readmemh("tests/cases/lut_nodes.hex", lut_case);
+    $readmemh("tests/cases/curves.hex", curve_case);
+    $readmemh("tests/cases/matrices.hex", matrix_case);
+    $readmemh("tests/cases/histogram_frames.hex", histogram_list);
+    $readmemh("tests/cases/short_frames.hex", short_list);
+    build_bin_table();
+    regs = new(SEGMENTS);
+    lut = new();
+    hist = new();
+    $display("test %s seed %0d clk %0.3f ns pclk %0.3f ns", test_name, seed, clk_period, pclk_period);
+
+    fork
+      apb_server();
+      forever begin
+        #(clk_low_ns) clk = 1'b1;
+        #(clk_high_ns) clk = 1'b0;
+      end
+      begin
+        #(pclk_phase);
+        forever begin
+          pclk = 1'b1;
+          #(pclk_period / 2.0) pclk = 1'b0;
+          #(pclk_period / 2.0);
+        end
+      end
+      begin
+        #(watchdog_us * 1000.0);
+        fail("watchdog expired");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    if (test_name == "reset_core" || test_name == "reset_apb" || test_name == "reset_both") begin
+      test_reset(test_name == "reset_core" ? 0 : test_name == "reset_apb" ? 1 : 2);
+    end else begin
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      repeat (6) @(posedge clk);
+      start_checking(1);
+      #(between_clocks($realtime + 64 * clk_period) - $realtime);
+      rst_n = 1'b1;
+      presetn = 1'b1;
+      repeat (8) @(posedge pclk);
+      case (test_name)
+        "workload":     test_workload();
+        "histogram":    test_histogram();
+        "short_frames": test_short_frames();
+        "commit":       test_commit();
+        "registers":    test_registers();
+        "lut_traffic":  test_lut_traffic();
+        "gaps":         test_gaps();
+        default:        fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
+
+    // RESULTS
+    drain();
+    if (out_queue0.size() != 0 || out_queue1.size() != 0)
+      fail($sformatf("%0d and %0d pixels never left ports 0 and 1", out_queue0.size(), out_queue1.size()));
+    if (pixels_checked == 0) fail("no pixel was compared");
+    if (test_name == "workload") begin
+      int lowest;
+      int rate;
+      lowest = 1000000;
+      foreach (stats[f])
+        if (stats[f].gapless && stats[f].inputs >= 16)
+          for (int port = 0; port < 2; port++) begin
+            rate = int'((64'(stats[f].outputs[port]) * 1000) /
+                            (stats[f].last_cycle[port] - stats[f].first_cycle[port] + 1));
+            if (rate < lowest) lowest = rate;
+          end
+      if (max_latency[0] != max_latency[1])
+        fail($sformatf("latency is %0d on port 0 and %0d on port 1", max_latency[0], max_latency[1]));
+      $display("FIGURE pixels_per_kilocycle %0d", lowest);
+      $display("FIGURE latency_cycles %0d", max_latency[0] > max_latency[1] ? max_latency[0] : max_latency[1]);
+      $display("FIGURE traffic_start_ns %0d", int'(traffic_start));
+      $display("FIGURE traffic_end_ns %0d", int'(traffic_end));
+    end
+    $display("checked %0d pixel outputs, %0d register reads, %0d histogram bins in %0d accesses",
+             pixels_checked, reads_checked, bins_checked, accesses);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule

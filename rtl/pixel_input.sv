@@ -1,0 +1,23 @@
+// Input pixel register, stage 1.
+module pixel_input (
+  input  logic            clk,
+  input  logic            reset_n,
+  input  logic            scan_en,
+  input  logic            accept,
+  input  logic [47:0]     tdata,
+  output logic [2:0][15:0] pixel     // stage 1 R, G, B
+);
+
+  logic stage_clk;
+
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (accept | ~reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk)
+    pixel <= tdata;
+
+endmodule

@@ -1,0 +1,75 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# DESIGN
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = tone_engine
+export DESIGN_NICKNAME  = tone_engine
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/tone_engine.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/tone_engine_func.sdc
+
+# LIBRARIES
+
+# LVT is the main flavour and gives the taps, ties and fillers. Synthesis uses
+# SLVT too, which stays under a quarter of the cells.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+
+SRAM_LEF     = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIBERTY = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+export ADDITIONAL_LEFS += $(SRAM_LEF)
+export ADDITIONAL_LIBS += $(SRAM_LIBERTY)
+
+# The SRAM has a typical view only, so the same file serves both corners.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBERTY)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBERTY)
+
+# The fakeregfile has no layout of its own.
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# RUN
+
+export NUM_CORES = 8
+
+# FLOORPLAN
+
+# The floorplan script sizes the die from the netlist. Once the outline is
+# frozen, DIE_AREA and CORE_AREA are given here and the script only reports.
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+export CORE_TARGET_UTILIZATION = 54   # cells with scan flops, plus macros
+export CORE_TARGET_ASPECT      = 4    # width over height
+
+# MACROS
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+# POWER GRID
+
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+
+# The chains are stitched on the first placement, which leaves the pins free.
+# Pins are then placed by script ahead of the timing-driven placement.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ROUTING
+
+# M1 carries the cell pins and rails, so signal wires between cells start on M2.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

@@ -1,0 +1,349 @@
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Driver behind buffers, inverters and optionally clock gates
+proc scan_stitch_source {net through_gates} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return $bterm
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$through_gates && [string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend inputs $pin
+      }
+    }
+    if {[llength $inputs] != 1 || ![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      return $driver
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return NULL
+}
+
+proc scan_stitch_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Register on another clock in the D cone
+proc scan_stitch_crosses {inst clocks} {
+  set clock [dict get $clocks $inst]
+  set nets [list [[$inst findITerm D] getNet]]
+  set seen {}
+  for {set depth 0} {$depth < 12 && $nets ne {}} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        if {[dict exists $clocks $driver]} {
+          if {[dict get $clocks $driver] ne $clock} {
+            return 1
+          }
+        } elseif {![[$driver getMaster] isBlock]} {
+          foreach pin [$driver getITerms] {
+            if {[$pin isInputSignal]} {
+              lappend next [$pin getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+# CLOCK OF EVERY REGISTER
+
+set domains {}
+set clocks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(SDF|DFF)} $master]} {
+    continue
+  }
+  set root [scan_stitch_source [[$inst findITerm CLK] getNet] 1]
+  if {$root eq "NULL" || ![string match *dbBTerm $root]} {
+    utl::error FLW 931 "Clock of [$inst getName] does not trace back to a port."
+  }
+  dict set clocks $inst [$root getName]
+  if {[string match SDF* $master]} {
+    dict lappend domains [$root getName] $inst
+  }
+}
+foreach clock [dict keys $domains] {
+  puts "Scan stitch: [llength [dict get $domains $clock]] scan flops on $clock"
+}
+
+# SYNCHRONIZERS
+
+# A synchronizer is a pair of flops on one clock whose first stage drives only
+# the second and takes its D from logic that starts on another clock.
+set second_stage {}
+dict for {clock insts} $domains {
+  foreach inst $insts {
+    set source [scan_stitch_source [[$inst findITerm D] getNet] 0]
+    if {$source eq "NULL" || ![string match *dbITerm $source]} {
+      continue
+    }
+    set first [$source getInst]
+    if {![string match SDF* [[$first getMaster] getName]] || [dict get $clocks $first] ne $clock} {
+      continue
+    }
+    set loads 0
+    foreach iterm [[$source getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 1 && [scan_stitch_crosses $first $clocks]} {
+      dict set second_stage $first $inst
+    }
+  }
+}
+puts "Scan stitch: [dict size $second_stage] synchronizers kept whole"
+
+# CHAIN ORDER
+
+# pclk gets one chain and clk the other fifteen. The clk flops are cut into
+# fifteen bands by height with equal counts, and each band runs west to east
+# from its scan_in pin to its scan_out pin.
+set apb_clock pclk
+set core_clock clk
+set chain_count 16
+if {[lsort [dict keys $domains]] ne [lsort [list $apb_clock $core_clock]]} {
+  utl::error FLW 932 "Scan flops are clocked by [dict keys $domains], expected $core_clock and $apb_clock."
+}
+
+# Flops and whole synchronizers with their places
+proc scan_stitch_units {insts second_stage_name} {
+  upvar $second_stage_name second_stage
+  set seconds [dict values $second_stage]
+  set units {}
+  foreach inst $insts {
+    if {$inst in $seconds} {
+      continue
+    }
+    lassign [scan_stitch_centre $inst] x y
+    if {[dict exists $second_stage $inst]} {
+      lappend units [list [list $inst [dict get $second_stage $inst]] $x $y]
+    } else {
+      lappend units [list [list $inst] $x $y]
+    }
+  }
+  return $units
+}
+
+# A chain must not end on a synchronizer, so the last single flop of the chain
+# moves behind a synchronizer that would otherwise close it.
+proc scan_stitch_order {units} {
+  set units [lsort -integer -index 1 $units]
+  if {[llength [lindex $units end 0]] == 1} {
+    return $units
+  }
+  for {set position [expr {[llength $units] - 2}]} {$position >= 0} {incr position -1} {
+    if {[llength [lindex $units $position 0]] == 1} {
+      set single [lindex $units $position]
+      set units [lreplace $units $position $position]
+      return [linsert $units end $single]
+    }
+  }
+  utl::error FLW 933 "A chain holds only synchronizers."
+}
+
+set chains {}
+set core_units [lsort -integer -index 2 [scan_stitch_units [dict get $domains $core_clock] second_stage]]
+set core_flops [llength [dict get $domains $core_clock]]
+set band_count [expr {$chain_count - 1}]
+set band {}
+set band_flops 0
+set band_index 0
+foreach unit $core_units {
+  lappend band $unit
+  incr band_flops [llength [lindex $unit 0]]
+  if {$band_index < $band_count - 1 && $band_flops * $band_count >= $core_flops * ($band_index + 1)} {
+    lappend chains [scan_stitch_order $band]
+    set band {}
+    incr band_index
+  }
+}
+lappend chains [scan_stitch_order $band]
+lappend chains [scan_stitch_order [scan_stitch_units [dict get $domains $apb_clock] second_stage]]
+if {[llength $chains] != $chain_count} {
+  utl::error FLW 934 "Built [llength $chains] chains, expected $chain_count."
+}
+
+# STITCH
+
+set tie_net [$block findNet scan_chain_tie]
+
+# Dead buffers and ties behind a net
+proc scan_stitch_sweep {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return
+    }
+    odb::dbNet_destroy $net
+    if {$driver eq "NULL"} {
+      return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB|TIE)} [[$inst getMaster] getName]]} {
+      return
+    }
+    set next NULL
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        set next [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set net $next
+  }
+}
+
+for {set index 0} {$index < $chain_count} {incr index} {
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    utl::error FLW 935 "Port scan_in\[$index\] or scan_out\[$index\] is missing."
+  }
+
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_chain_in$index"]
+    $scan_in connect $previous
+  }
+  set length 0
+  foreach unit [lindex $chains $index] {
+    foreach inst [lindex $unit 0] {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set qn [$inst findITerm QN]
+      set previous [$qn getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+        $qn connect $previous
+      }
+      incr length
+    }
+  }
+
+  # The RTL ties scan_out low. The tie and its port buffer go, and the port
+  # moves onto the net of the last flop.
+  set old_net [$scan_out getNet]
+  $scan_out disconnect
+  if {$old_net ne "NULL"} {
+    scan_stitch_sweep $old_net
+  }
+  $scan_out connect $previous
+
+  puts "Scan stitch: chain $index has $length flops"
+}
+
+if {$tie_net ne "NULL"} {
+  scan_stitch_sweep $tie_net
+}
+
+# SCAN ENABLE TREE
+
+# scan_en reaches every scan flop and clock gate. Loads are split by location
+# into groups of at most 24, each behind a buffer at its centre, level by level
+# until the port drives no more than 24. The buffers are dont_touch, because
+# timing-driven placement removes every other buffer before it starts.
+set fanout 24
+set tree_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set scan_enable [$block findNet scan_en]
+
+# Split by location into groups of at most fanout
+proc scan_stitch_split {items fanout} {
+  set groups [expr {([llength $items] + $fanout - 1) / $fanout}]
+  if {$groups <= 1} {
+    return [list $items]
+  }
+  set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set cut [expr {[llength $sorted] * ($groups / 2) / $groups}]
+  return [concat [scan_stitch_split [lrange $sorted 0 [expr {$cut - 1}]] $fanout] \
+    [scan_stitch_split [lrange $sorted $cut end] $fanout]]
+}
+
+set loads {}
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [scan_stitch_centre [$iterm getInst]] x y
+    lappend loads [list $iterm $x $y]
+  }
+}
+set level 0
+set tree {}
+while {[llength $loads] > $fanout} {
+  set next_loads {}
+  set group_index 0
+  foreach group [scan_stitch_split $loads $fanout] {
+    set name "scan_en_tree_${level}_$group_index"
+    set buffer [odb::dbInst_create $block $tree_buffer $name]
+    set net [odb::dbNet_create $block $name]
+    set x 0
+    set y 0
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $net
+      set x [expr {$x + [lindex $load 1]}]
+      set y [expr {$y + [lindex $load 2]}]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $scan_enable
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend tree $buffer
+    lappend next_loads [list [$buffer findITerm A] $x $y]
+    incr group_index
+  }
+  set loads $next_loads
+  incr level
+}
+foreach buffer $tree {
+  $buffer setDoNotTouch 1
+}
+global_connect
+puts "Scan stitch: scan_en tree of [llength $tree] buffers in $level levels"

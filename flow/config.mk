@@ -63,9 +63,22 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 
+export POST_RESIZE_TCL               = $(FLOW_DIR)/place_repair.tcl
+
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# CLOCK TREE
+
+# The hooks build a feeder from the clk pin to the middle of the strip and
+# hang the SRAMs on the tree afterwards. Timing is repaired in the post hook,
+# once the constraints are read again with the tree in place.
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_feeder.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC_FILE        = $(SDC_FILE)
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40
 
 # ROUTING
 

@@ -44,7 +44,7 @@ if {[info exists ::env(DIE_AREA)] && [info exists ::env(CORE_AREA)]} {
   puts "Floorplan: outline frozen in the flow settings"
 } else {
   set core_area [expr {($cell_area + $macro_area) / $utilization}]
-  set core_height [expr {ceil(sqrt($core_area / $aspect) / $step_y) * $step_y}]
+  set core_height [expr {max(1, round(sqrt($core_area / $aspect) / $step_y)) * $step_y}]
   set core_width [expr {ceil($core_area / $core_height / $step_x) * $step_x}]
   set die_width [expr {$core_width + 2 * $margin}]
   set die_height [expr {$core_height + 2 * $margin}]

@@ -1,4 +1,4 @@
-set def_file $::env(RESULTS_DIR)/3_3_place_gp.odb.def
+set def_file $::env(RESULTS_DIR)/3_place.odb.def
 if {[info exists ::env(CHECK_FLOORPLAN_DEF)]} {
   set def_file $::env(CHECK_FLOORPLAN_DEF)
 }
@@ -114,6 +114,9 @@ report_item "utilization" [expr {abs($utilization - $target) <= $tolerance}] \
   [format "%.1f%% of a %.3f x %.3f um core, target %.0f%%" $utilization \
     [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $target]
 
+set aspect [expr {double([$core dx]) / [$core dy]}]
+report_item "aspect" [expr {$aspect >= 3.5 && $aspect <= 4.5}] [format "core %.2f:1 east-west, target 4:1" $aspect]
+
 # MACRO ROW
 
 # The two histogram banks come first from the west, then LUT banks 0 to 7, in
@@ -127,6 +130,23 @@ foreach inst [$block getInsts] {
 set macros [lmap entry [lsort -integer -index 1 $macros] {lindex $entry 0}]
 set expected {u_hist_bank0 u_hist_bank1 u_lut_bank0 u_lut_bank1 u_lut_bank2 u_lut_bank3 u_lut_bank4 u_lut_bank5 u_lut_bank6 u_lut_bank7}
 report_item "macro count" [expr {[llength $macros] == 10}] "[llength $macros] macros"
+
+# Mean x of the signal pin shapes
+proc signal_pin_x {inst} {
+  set sum 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach shape [$iterm getGeometries] {
+      set rect [lindex $shape 1]
+      incr sum [expr {([$rect xMin] + [$rect xMax]) / 2}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
 
 set position 0
 foreach inst $macros {
@@ -142,21 +162,63 @@ foreach inst $macros {
   if {[[$inst getBBox] yMax] != [$core yMax]} {
     lappend faults "not flush with the north edge"
   }
+  set pin_x [signal_pin_x $inst]
+  set box [$inst getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$pin_x eq "" || ($position % 2 == 0 && $pin_x < $middle) || ($position % 2 == 1 && $pin_x > $middle)} {
+    lappend faults "pins do not face the channel"
+  }
   report_item "macro $name" [expr {$faults eq {}}] \
     [expr {$faults eq {} ? "position $position, [$inst getOrient]" : [join $faults ", "]}]
   incr position
 }
 
-# KEEP-OUTS
-
-set halos 0
-foreach inst $macros {
-  set halo [$inst getHalo]
-  if {$halo ne "NULL" && [$halo yMin] >= round(2.0 * $dbu)} {
-    incr halos
+set narrow {}
+for {set pair 0} {$pair + 1 < [llength $macros]} {incr pair 2} {
+  set west [[lindex $macros $pair] getBBox]
+  set east [[lindex $macros [expr {$pair + 1}]] getBBox]
+  set width [expr {double([$east xMin] - [$west xMax]) / $dbu}]
+  if {$width < 9.0 || $width > 12.0} {
+    lappend narrow [format "pair %d %.2f um" [expr {$pair / 2}] $width]
   }
 }
-report_item "halos" [expr {$halos == [llength $macros] && $halos > 0}] "$halos of [llength $macros] macros with a halo of 2 um or more to the south"
+report_item "channel width" [expr {$narrow eq {} && [llength $macros] > 0}] \
+  [expr {$narrow eq {} ? "every pair 9 to 12 um apart" : [join $narrow ", "]}]
+
+# KEEP-OUTS
+
+# Every macro keeps 2 um free to the south, the row keeps 2 um at both ends,
+# and each pin edge has a halo into the channel.
+set halo_faults {}
+set position 0
+set last [expr {[llength $macros] - 1}]
+foreach inst $macros {
+  set halo [$inst getHalo]
+  if {$halo eq "NULL"} {
+    lappend halo_faults "[$inst getName] none"
+  } else {
+    set wanted [list yMin [expr {round(2.0 * $dbu)}]]
+    if {$position % 2 == 0} {
+      lappend wanted xMax 1
+    } else {
+      lappend wanted xMin 1
+    }
+    if {$position == 0} {
+      lappend wanted xMin [expr {round(2.0 * $dbu)}]
+    }
+    if {$position == $last} {
+      lappend wanted xMax [expr {round(2.0 * $dbu)}]
+    }
+    foreach {side least} $wanted {
+      if {[$halo $side] < $least} {
+        lappend halo_faults "[$inst getName] $side [expr {double([$halo $side]) / $dbu}] um"
+      }
+    }
+  }
+  incr position
+}
+report_item "halos" [expr {$halo_faults eq {} && [llength $macros] > 0}] \
+  [expr {$halo_faults eq {} ? "[llength $macros] macros with their halos" : [join [lrange $halo_faults 0 5] ", "]}]
 
 set hard {}
 set soft 0
@@ -195,6 +257,32 @@ foreach row [$block getRows] {
 }
 report_item "channel rows" [expr {$rows_inside == 0}] "$rows_inside rows inside channels"
 
+set keep_outs [lmap box $hard {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  if {$halo ne "NULL"} {
+    lappend keep_outs [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+      [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+  }
+}
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach keep_out $keep_outs {
+    lassign $keep_out x1 y1 x2 y2
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      lappend intruders [$inst getName]
+      break
+    }
+  }
+}
+report_item "keep-outs" [expr {$intruders eq {}}] \
+  [string trim "[llength $intruders] cells in halos or placement blockages [lrange $intruders 0 4]"]
+
 # PINS
 
 # Writer ports and scan outputs leave on the east edge, every other port on the
@@ -227,6 +315,29 @@ foreach bterm [$block getBTerms] {
 report_item "pins" [expr {$misplaced eq {} && $placed > 0}] \
   [expr {$misplaced eq {} ? "$placed pins on their edges" : [join [lrange $misplaced 0 9] ", "]}]
 
+# Signal pins lie on the signal layers, supply pins on M9 alone.
+set signal_layers {M2 M3 M4 M5 M6 M7}
+set layer_faults {}
+set supply_pins 0
+foreach bterm [$block getBTerms] {
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$supply} {
+        incr supply_pins
+        if {$layer ne "M9"} {
+          lappend layer_faults "[$bterm getName] on $layer"
+        }
+      } elseif {$layer ni $signal_layers} {
+        lappend layer_faults "[$bterm getName] on $layer"
+      }
+    }
+  }
+}
+report_item "pin layers" [expr {$layer_faults eq {} && $supply_pins > 0}] \
+  [expr {$layer_faults eq {} ? "signal pins on M2 to M7, $supply_pins supply pin shapes on M9" : [join [lrange $layer_faults 0 9] ", "]}]
+
 # SCAN CHAINS
 
 # Each chain runs from scan_in[i] over SI and QN to scan_out[i]. Only the reset
@@ -247,6 +358,7 @@ while {[set scan_in [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
       break
     }
     dict set on_chain $last $index
+    dict set chain_position $last $length
     incr length
     set net [[$last findITerm QN] getNet]
   }
@@ -329,24 +441,29 @@ proc crosses_clock {inst clocks} {
   return 0
 }
 
-# Functional loads of QN, scan path left out
+# Functional loads of QN behind buffers and inverters, scan path and ports
+# left out
 proc data_loads {inst clocks} {
   set loads {}
-  set net [[$inst findITerm QN] getNet]
-  if {$net eq "NULL"} {
-    return {}
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  while {$nets ne {}} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
       continue
     }
-    set load [$iterm getInst]
-    if {[dict exists $clocks $load] && [[$iterm getMTerm] getName] eq "D"} {
-      lappend loads $load
-    } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$load getMaster] getName]] && [port_loads [[$load getFirstOutput] getNet]] ne {}} {
-      continue
-    } else {
-      lappend loads $iterm
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[dict exists $clocks $load] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend loads $load
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$load getMaster] getName]]} {
+        lappend nets [[$load getFirstOutput] getNet]
+      } else {
+        lappend loads $iterm
+      }
     }
   }
   return $loads
@@ -370,12 +487,52 @@ dict for {index inst} [expr {[info exists chain_ends] ? $chain_ends : {}}] {
 report_item "chain ends" [expr {$bad_ends eq {} && $chains > 0}] \
   [expr {$bad_ends eq {} ? "no chain ends on a synchronizer" : [join $bad_ends ", "]}]
 
+set split {}
+set synchronizers 0
+dict for {inst index} $on_chain {
+  set loads [data_loads $inst $clocks]
+  if {[llength $loads] != 1 || ![dict exists $clocks [lindex $loads 0]]} {
+    continue
+  }
+  set second [lindex $loads 0]
+  if {[dict get $clocks $second] ne [dict get $clocks $inst] || ![crosses_clock $inst $clocks]} {
+    continue
+  }
+  incr synchronizers
+  if {![dict exists $on_chain $second] || [dict get $on_chain $second] != $index ||
+      abs([dict get $chain_position $second] - [dict get $chain_position $inst]) != 1} {
+    lappend split "[$inst getName] and [$second getName]"
+  }
+}
+report_item "synchronizers" [expr {$split eq {}}] \
+  [expr {$split eq {} ? "$synchronizers synchronizers with their stages adjacent" : "stages apart: [join [lrange $split 0 4] {, }]"}]
+
+# One chain holds the pclk flops, the others clk flops alone.
+set chain_clocks {}
+dict for {inst index} $on_chain {
+  dict set chain_clocks $index [dict get $clocks $inst] 1
+}
+set mixed {}
+set apb_chains 0
+dict for {index clock_set} $chain_clocks {
+  if {[dict size $clock_set] != 1} {
+    lappend mixed "chain $index on [dict keys $clock_set]"
+  } elseif {[dict keys $clock_set] eq "pclk"} {
+    incr apb_chains
+  }
+}
+report_item "chain clocks" [expr {$mixed eq {} && $apb_chains == 1}] \
+  [expr {$mixed eq {} ? "$apb_chains chain on pclk, the others on clk" : [join $mixed ", "]}]
+
 # ROUTING LAYERS
 
+# Signal wires run on M2 to M7, and the clock may start higher. M1 holds only
+# the cell pins and rails, and M8 and M9 the power grid.
 set low $::env(MIN_ROUTING_LAYER)
 set high $::env(MAX_ROUTING_LAYER)
-set allowed {M1 M2 M3 M4 M5 M6 M7}
-report_item "routing layers" [expr {$low in $allowed && $high eq "M7"}] "signals on $low to $high, allowed M1 to M7"
+set clock_low $::env(MIN_CLK_ROUTING_LAYER)
+report_item "routing layers" [expr {$low eq "M2" && $high eq "M7" && $clock_low in $signal_layers}] \
+  "signals on $low to $high, clock from $clock_low, required M2 to M7"
 
 # RESULT
 

@@ -1,0 +1,83 @@
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+set core_net [[$block findBTerm clk] getNet]
+
+# MACRO CLOCK PINS
+
+# The SRAMs would get a tree of their own, clocked well ahead of the
+# registers. Their clock pins come off now and go onto a leaf of the register
+# tree once it is built.
+set ::clock_macro_pins {}
+foreach iterm [$core_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend ::clock_macro_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  }
+}
+foreach entry $::clock_macro_pins {
+  lassign $entry inst_name pin_name
+  [[$block findInst $inst_name] findITerm $pin_name] disconnect
+}
+puts "Clock feeder: [llength $::clock_macro_pins] macro clock pins taken off clk"
+
+# FEEDER
+
+# clk enters at the middle of the west edge. A chain of buffers with no
+# taps carries it under the macro row to the middle of the strip, where the
+# tree starts, so that registers at both ends see the same insertion delay.
+set macro_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set feeder_y [expr {$macro_bottom - round(4.0 * $dbu)}]
+set feeder_start [expr {[$core xMin] + round(2.0 * $dbu)}]
+set feeder_end [expr {([$core xMin] + [$core xMax]) / 2}]
+set spacing [expr {round(40.0 * $dbu)}]
+set stages [expr {max(2, int(ceil(double($feeder_end - $feeder_start) / $spacing)) + 1)}]
+set feeder_master [$db findMaster BUFx12f_ASAP7_75t_L]
+
+set loads [lmap iterm [$core_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set iterm
+}]
+
+set input $core_net
+set feeder {}
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set name clk_feeder_$stage
+  set buffer [odb::dbInst_create $block $feeder_master $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  set x [expr {$feeder_start + ($feeder_end - $feeder_start) * $stage / ($stages - 1)}]
+  $buffer setLocation $x $feeder_y
+  $buffer setPlacementStatus PLACED
+  lappend feeder $buffer $output
+  set input $output
+}
+set ::clock_root_net [$input getName]
+
+# Repairs leave the feeder as it is. The tree builder starts at the clk port,
+# keeps the feeder and builds from its last net, through the clock gates,
+# whose branches it balances against the rest. Naming the gates' outputs as
+# roots instead gave every branch a tree of its own and 360 ps of skew.
+foreach {buffer output} $feeder {
+  $buffer setDoNotTouch 1
+  if {$output ne $input} {
+    $output setDoNotTouch 1
+  }
+}
+
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $input
+}
+global_connect
+puts [format "Clock feeder: %d buffers from x %.1f to %.1f um at y %.1f um, %d loads on %s" \
+  $stages [expr {double($feeder_start) / $dbu}] [expr {double($feeder_end) / $dbu}] \
+  [expr {double($feeder_y) / $dbu}] [llength $loads] $::clock_root_net]

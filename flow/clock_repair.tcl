@@ -1,0 +1,115 @@
+set block [ord::get_db_block]
+
+# MACRO CLOCK PINS
+
+# Each SRAM gets a strong buffer of its own under its pin edge, fed one level
+# above the nearest ungated leaf, because the clock pins sit at the far end
+# of the pin edge and carry more load than a register cluster. The SRAM is
+# then clocked with the registers around it.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc clock_ungated {net root} {
+  while {$net ne "NULL"} {
+    if {[$net getName] eq $root} {
+      return 1
+    }
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver [clock_driver $net]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers > 0 && [clock_ungated $net $::clock_root_net]} {
+    lappend leaves $driver
+  }
+}
+if {$leaves eq {}} {
+  utl::error FLW 941 "No leaf of the register tree found for the SRAM clock pins."
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set macros {}
+foreach entry $::clock_macro_pins {
+  lassign $entry inst_name pin_name
+  dict lappend macros $inst_name $pin_name
+}
+dict for {inst_name pin_names} $macros {
+  set inst [$block findInst $inst_name]
+  set pin_box [[$inst findITerm [lindex $pin_names 0]] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set nearest NULL
+  set nearest_distance 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "NULL" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set branch [[$nearest findITerm A] getNet]
+  set parent [clock_driver $branch]
+  if {$parent ne "NULL" && [regexp {^BUF} [[$parent getMaster] getName]]} {
+    set branch [[$parent findITerm A] getNet]
+  }
+
+  # The buffer goes under the macro's pin edge, below the halo, and
+  # legalization finds its row.
+  set name "[string map {. _} $inst_name]_clock"
+  set buffer [odb::dbInst_create $block $macro_buffer $name]
+  set leaf_net [odb::dbNet_create $block $name]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $leaf_net
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $leaf_net
+  }
+  set macro_box [$inst getBBox]
+  $buffer setLocation $pin_x [expr {[$macro_box yMin] - round(3.0 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  puts "Clock repair: $inst_name on $name, branch [$branch getName]"
+}
+global_connect
+
+# CONSTRAINTS AFTER THE TREE
+
+# The constraints are read again with the tree in place, so that port delays
+# count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC_FILE)
+estimate_parasitics -placement
+
+report_clock_skew
+
+
+# TIMING REPAIR
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement

@@ -1,0 +1,8 @@
+create_clock -name clk -period 941 [get_ports clk]
+create_clock -name pclk -period 5000 [get_ports pclk]
+set_input_delay -clock clk 300 [get_ports {s_axis_pix_tdata* s_axis_pix_tvalid s_axis_pix_tuser s_axis_pix_tlast rst_n scan_in* scan_en test_mode}]
+set_input_delay -clock pclk 300 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* presetn}]
+set_input_delay -clock clk 300 [get_ports pixel_valid]
+set_output_delay -clock clk 300 [get_ports {m_axis_* s_axis_pix_tready}]
+set_output_delay -clock pclk 300 [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
+set_false_path -from [get_pins u_nowhere/QN]

@@ -409,6 +409,34 @@ synchronizer's two stages stay next to each other in chain order, and no
 chain ends on one. The RTL carries ``scan_in`` and ``scan_out`` as ports with
 ``scan_out`` tied low, and the chains are made in the layout flow.
 
+Size and curve segments
+-----------------------
+
+``CURVE_SEGMENTS`` is 64. The plan called for about 52,000 placed cells and
+left the segment count to the first counts, because it moves the size more
+than any other choice. We counted all instances, the ten macros included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segments
+     - Synthesized cells
+     - Placed cells
+   * - 16
+     - 24,245
+     - not placed (about 27,400 by the same ratio)
+   * - 32
+     - 28,858
+     - 32,560
+   * - 64
+     - 39,498
+     - 45,380
+
+The synthesized counts come from run syn-01 and the placed ones from runs
+place-01 (32 segments) and place-02 (64 segments), all on commit 241a264. 64
+segments comes nearest 52,000, so the design was synthesized again at 64 and
+the outline is sized from that netlist.
+
 Floorplan
 ---------
 

@@ -1,0 +1,56 @@
+Runs
+====
+
+Setup is at SS 0.63 V 100 C and hold at FF, with 5% OCV, 30 ps setup and
+10 ps hold uncertainty. Before the clock tree the clocks are ideal. Cells
+count every instance, macros and taps included. Each record names the
+layout runs (numbered in the order they were made) that it draws on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2, cells and macros)
+     - Loop slack (ps)
+   * - syn-01 (32 seg.)
+     - synthesis
+     - -11.1
+     - 
+     - 
+     - 
+     - 
+     - 7,366
+     - +34.0
+   * - place-01 (32 seg.)
+     - placement
+     - +17.8
+     - 0
+     - -10.0
+     - 
+     - 
+     - 8,230
+     - +93.2
+   * - place-02 (64 seg.)
+     - placement
+     - +62.5
+     - 0
+     - -6.0
+     - 
+     - 
+     - 10,920
+     - +77.0
+   * - grt-01 (64 seg.)
+     - global route
+     - +17.9
+     - 0
+     - +0.15
+     - 9 edges (adjusted)
+     - not routed
+     - 11,448
+     - +34.6 (after CTS)

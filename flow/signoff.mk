@@ -1,0 +1,120 @@
+SIGNOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(SIGNOFF_ROOT)/tools/scan.mk
+
+# FINAL LAYOUT
+
+FINAL_LAYOUT  ?= $(LAYOUT_RESULTS)/6_final.odb
+FINAL_SPEF    ?= $(LAYOUT_RESULTS)/6_final.spef
+FINAL_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
+
+SIGNOFF_THREADS ?= 4
+SIGNOFF_TIMEOUT ?= 1200
+SIGNOFF_WORK    := $(SIGNOFF_ROOT)/build/final_checks
+CASES           := $(SIGNOFF_ROOT)/tests/cases
+
+# Each check is a script in a layout session of its own, logged as final_NAME.
+final_check = timeout $(SIGNOFF_TIMEOUT) $(LAYOUT_MAKE) run NUM_CORES=$(SIGNOFF_THREADS) \
+  RUN_SCRIPT=$(SIGNOFF_ROOT)/scripts/$(1).tcl RUN_LOG_NAME_STEM=final_$(1) FINAL_LAYOUT=$(abspath $(FINAL_LAYOUT))
+
+.PHONY: signoff-scripts signoff-scripts-bad signoff-vt signoff-utilization signoff-clocks \
+  signoff-pins signoff-scan-chains signoff-scan-shift
+
+signoff-vt:
+	$(call final_check,check_vt_share)
+
+signoff-utilization:
+	$(call final_check,check_utilization)
+
+signoff-pins:
+	$(call final_check,check_pin_sides)
+
+signoff-scan-chains:
+	$(call final_check,check_scan_chains)
+
+# CLOCK ARRIVAL
+
+# One corner is loaded in each session, because a session with several mixes
+# their latencies.
+CLOCK_MODES   ?= func shift
+CLOCK_CORNERS ?= slow fast
+CLOCK_SDC_DIR ?= $(SIGNOFF_ROOT)/constraints
+
+signoff-clocks:
+	status=0; \
+	for mode in $(CLOCK_MODES); do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    sdc=$(CLOCK_SDC_DIR)/tone_engine_$$mode.sdc; \
+	    $(if $(CLOCK_SDC),sdc=$(abspath $(CLOCK_SDC));) \
+	    $(call final_check,report_clock_arrival) RUN_LOG_NAME_STEM=final_clocks_$${mode}_$$corner \
+	      CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=$$sdc FINAL_SPEF=$(abspath $(FINAL_SPEF)) \
+	      || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# SCAN SHIFT
+
+# The chain table comes from the netlist under test. The kit ships its cell
+# models in RVT only, so a run-time copy is renamed to each flavour in use.
+# The run passes on the bench's pass line alone, so that a run cut short
+# fails too.
+ASAP7_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_CELL_GROUPS  := AO INVBUF OA SEQ SIMPLE
+SCAN_FLAVOURS     := L SL
+SCAN_WORK          = $(SIGNOFF_WORK)/scan_shift
+
+signoff-scan-shift:
+	rm -rf $(SCAN_WORK)
+	mkdir -p $(SCAN_WORK)
+	set -e; for flavour in $(SCAN_FLAVOURS); do \
+	  for group in $(SCAN_CELL_GROUPS); do \
+	    model=$$(ls $(ASAP7_CELL_MODELS)/asap7sc7p5t_$${group}_RVT_TT_*.v); \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model; \
+	  done; \
+	done > $(SCAN_WORK)/cells.v
+	python3 $(SIGNOFF_ROOT)/scripts/scan_chain_table.py $(FINAL_NETLIST) $(SCAN_WORK)/chains.hex \
+	  > $(SCAN_WORK)/chains.txt; status=$$?; cat $(SCAN_WORK)/chains.txt; exit $$status
+	cd $(SCAN_WORK) && timeout $(SIGNOFF_TIMEOUT) $(SCAN_SIMULATOR) cells.v \
+	  $(SIGNOFF_ROOT)/macros/fakeregfile_128x64.sv $(abspath $(FINAL_NETLIST)) \
+	  $(SIGNOFF_ROOT)/tb/scan_shift_tb.sv +chains=chains.hex > shift.log 2>&1; \
+	  status=$$?; grep -v -i "warning" shift.log | tail -20; \
+	  test $$status -eq 0 && grep -q "^scan shift: all 16 chains passed" shift.log \
+	  || { echo "scan shift failed (simulator exit $$status), see $(SCAN_WORK)/shift.log"; exit 1; }
+
+# ALL CHECKS
+
+SIGNOFF_CHECKS = signoff-vt signoff-utilization signoff-clocks signoff-pins signoff-scan-chains \
+  signoff-scan-shift
+
+signoff-scripts:
+	status=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# BAD INPUTS
+
+# Each check must fail on its case, with the message that names the fault.
+signoff-scripts-bad:
+	mkdir -p $(SIGNOFF_WORK)/bad
+	status=0; \
+	must_fail() { \
+	  name=$$1; pattern=$$2; shift 2; \
+	  if $(MAKE) --no-print-directory "$$@" > $(SIGNOFF_WORK)/bad/$$name.log 2>&1; then \
+	    echo "$$name passed its bad input"; status=1; \
+	  elif ! grep -q -- "$$pattern" $(SIGNOFF_WORK)/bad/$$name.log; then \
+	    echo "$$name failed without '$$pattern'"; status=1; \
+	  else \
+	    echo "$$name failed as it should:"; grep -m 3 -- "$$pattern" $(SIGNOFF_WORK)/bad/$$name.log; \
+	  fi; \
+	}; \
+	must_fail vt "FAIL vt: SLVT" signoff-vt FINAL_LAYOUT=$(CASES)/vt_share_bad.def; \
+	must_fail utilization "FAIL utilization: no core" signoff-utilization FINAL_LAYOUT=$(CASES)/utilization_bad.def; \
+	must_fail clocks "FAIL clocks: no registers on pclk" signoff-clocks CLOCK_MODES=func CLOCK_CORNERS=slow \
+	  CLOCK_SDC=$(CASES)/clock_arrival_bad.sdc; \
+	must_fail pins "FAIL pins: m_axis_out0_tvalid on west" signoff-pins FINAL_LAYOUT=$(CASES)/pin_sides_bad.def; \
+	must_fail scan_chains "FAIL chain ends" signoff-scan-chains FINAL_LAYOUT=$(CASES)/scan_chains_bad.def; \
+	must_fail scan_shift "scan shift: 1 of 16 chains failed" signoff-scan-shift FINAL_NETLIST=$(CASES)/scan_shift_bad.v \
+	  SCAN_WORK=$(SIGNOFF_WORK)/bad/scan_shift; \
+	exit $$status

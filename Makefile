@@ -11,7 +11,7 @@ include flow/flow.mk
 -include tools/sim.mk
 -include flow/signoff.mk
 
-.PHONY: help ci ci-bench early signoff signoff-run
+.PHONY: help ci ci-bench early signoff signoff-run views
 
 help:
 	@echo "make ci        bench and mutants, synthesis, placement, checks, equivalence, early sign-off"
@@ -31,7 +31,27 @@ early:
 
 # SIGN-OFF
 
-signoff: synth floorplan place cts route final signoff-run
+signoff: synth floorplan place cts route final signoff-scripts four-state signoff-run
 
 signoff-run:
 	$(SIGNOFF) --out $(BUILD)/signoff/full
+
+# HAND-OFF VIEWS
+
+VIEWS_DIR := $(abspath $(BUILD))/views
+
+# The timing models take the block's SDC without its driving cells, which
+# would otherwise be counted into every arc of the model.
+views:
+	mkdir -p $(VIEWS_DIR)
+	grep -v "^set_driving_cell" constraints/tone_engine_func.sdc > $(VIEWS_DIR)/views.sdc
+	for view in abstract slow fast; do \
+	  $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$view \
+	    VIEW=$$view VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_DIR)/views.sdc \
+	    FINAL_LAYOUT=$(abspath $(LAYOUT_RESULTS))/6_final.odb \
+	    FINAL_SPEF=$(abspath $(LAYOUT_RESULTS))/6_final.spef || exit 1; \
+	done
+	cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS_DIR)/tone_engine.gds
+	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/tone_engine.spef
+	cp constraints/tone_engine_func.sdc constraints/tone_engine_shift.sdc $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)

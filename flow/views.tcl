@@ -1,0 +1,31 @@
+source [file join [file dirname [info script]] .. scripts read_layout.tcl]
+
+set out_dir $::env(VIEWS_DIR)
+set view $::env(VIEW)
+file mkdir $out_dir
+
+# ABSTRACT AND NETLIST
+
+if {$view eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/tone_engine.lef
+  write_verilog $out_dir/tone_engine.v
+  exit 0
+}
+
+# TIMING MODEL
+
+# One corner is loaded in each session, so that the fast view does not take
+# the slow corner's delays.
+set lib_key "[string toupper $view]_LIB_FILES"
+if {![info exists ::env($lib_key)]} {
+  puts "FAIL views: no Liberty list $lib_key"
+  exit 1
+}
+foreach lib $::env($lib_key) {
+  read_liberty $lib
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_sdc $::env(VIEWS_SDC)
+read_spef $::env(FINAL_SPEF)
+set suffix [dict get {slow ss fast ff} $view]
+write_timing_model -library_name tone_engine_$suffix $out_dir/tone_engine_$suffix.lib

@@ -83,7 +83,7 @@ a second review of the plan.
        shadow write land before the token reaches the curves, so one frame
        mixes two parameter sets.
      - medium
-     - Pending clears when the token leaves stage 16.
+     - Pending clears at the edge after the token pixel leaves stage 16.
      - bench run ``commit``, a shadow write in every cycle of the token's
        flight
    * - R9

@@ -53,8 +53,9 @@ Both clocks must run while either reset is asserted.
        bits, commit state, LUT index and staging registers, IRQ flag and
        enable, frame counter, matrix and route registers. ``s_axis_pix_tready`` is the synchronizer's output, so it
        is low exactly while the core is in reset. APB
-       accesses complete at once with PSLVERR while the APB side sees the
-       core in reset.
+       accesses complete with PSLVERR after one wait state while the APB
+       side sees the core in reset. The curve knots have no reset, and their
+       shadow copies keep their value through ``rst_n``.
    * - ``presetn``
      - 8 ``pclk`` cycles (40 ns)
      - Clears the APB side of the bridge. An access in flight may or may not

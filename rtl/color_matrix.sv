@@ -1,12 +1,12 @@
 // Color matrix with rounding and clip, stages 2 to 4.
 module color_matrix (
-  input  logic             clk,
-  input  logic             reset_n,
-  input  logic             scan_en,
-  input  logic [3:1]       valid,       // stages 1 to 3 load stages 2 to 4
-  input  logic [2:0][15:0] pixel,       // stage 1 x_c
-  input  logic [8:0][10:0] matrix,      // M[r][c] at 3*r+c
-  output logic [2:0][15:0] channel      // stage 4 y_r
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic                  scan_en,
+  input  logic [3:1]            valid,     // stages 1 to 3 load stages 2 to 4
+  input  logic [2:0][2:0][15:0] pixel,     // stage 1 x_c, a copy for each row r
+  input  logic [8:0][10:0]      matrix,    // M[r][c] at 3*r+c
+  output logic [2:0][15:0]      channel    // stage 4 y_r
 );
 
   logic [4:2] stage_clk;
@@ -26,7 +26,7 @@ module color_matrix (
 
   always_ff @(posedge stage_clk[2]) begin
     for (int term = 0; term < 9; term++)
-      product[term] <= $signed({1'b0, pixel[term % 3]}) * $signed(matrix[term]);
+      product[term] <= $signed({1'b0, pixel[term / 3][term % 3]}) * $signed(matrix[term]);
   end
 
   // STAGE 3 SUMS

@@ -13,10 +13,11 @@ module frame_tags (
   output logic        token_accept,
   output logic        token_enter_stage13,
   output logic        token_enter_stage15,
-  output logic        token_leave_stage16
+  output logic        token_left_stage16
 );
 
-  logic [16:1] sof, eol, token;
+  logic [16:1] sof, eol;
+  logic [17:1] token;
 
   assign token_accept = accept & first_pixel & commit_launch;
 
@@ -31,7 +32,7 @@ module frame_tags (
       valid <= {valid[15:1], accept};
       sof   <= {sof[15:1], accept & first_pixel};
       eol   <= {eol[15:1], accept & line_end};
-      token <= {token[15:1], token_accept};
+      token <= {token[16:1], token_accept};
     end
   end
 
@@ -40,8 +41,10 @@ module frame_tags (
   assign eol_stage16 = eol[16];
 
   // TOKEN POSITION
+  // Pending clears at the edge after the token pixel leaves stage 16, so the
+  // token is kept for one more place.
   assign token_enter_stage13 = token[12];
   assign token_enter_stage15 = token[14];
-  assign token_leave_stage16 = token[16];
+  assign token_left_stage16  = token[17];
 
 endmodule

@@ -59,7 +59,7 @@ module log2_shaper (
   logic [7:0] mantissa_code;
 
   always_comb begin
-    unique case (mantissa[7:5])
+    case (mantissa[7:5])
       3'd0: begin knee = 8'd0;   slope = 6'd44; end
       3'd1: begin knee = 8'd44;  slope = 6'd38; end
       3'd2: begin knee = 8'd82;  slope = 6'd36; end

@@ -1,11 +1,11 @@
 // Input pixel register, stage 1.
 module pixel_input (
-  input  logic            clk,
-  input  logic            reset_n,
-  input  logic            scan_en,
-  input  logic            accept,
-  input  logic [47:0]     tdata,
-  output logic [2:0][15:0] pixel     // stage 1 R, G, B
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic                  scan_en,
+  input  logic                  accept,
+  input  logic [47:0]           tdata,
+  output logic [2:0][2:0][15:0] pixel     // stage 1 R, G, B, one copy a matrix row
 );
 
   logic stage_clk;
@@ -17,7 +17,10 @@ module pixel_input (
     .gated_clk (stage_clk)
   );
 
+  // Each matrix row takes its own copy, so a sample bit drives one product
+  // tree rather than three.
   always_ff @(posedge stage_clk)
-    pixel <= tdata;
+    for (int row = 0; row < 3; row++)
+      pixel[row] <= tdata;
 
 endmodule

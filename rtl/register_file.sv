@@ -1,6 +1,6 @@
 // Configuration registers and the core side of the APB bridge.
 module register_file #(
-  parameter int CURVE_SEGMENTS = 32
+  parameter int CURVE_SEGMENTS = 64
 ) (
   input  logic                              clk,
   input  logic                              reset_n,
@@ -21,7 +21,7 @@ module register_file #(
   input  logic                              token_accept,
   input  logic                              token_enter_stage13,
   input  logic                              token_enter_stage15,
-  input  logic                              token_leave_stage16,
+  input  logic                              token_left_stage16,
   output logic [8:0][10:0]                  matrix_active,
   output logic [1:0]                        route_active,
   output logic [5:0][CURVE_SEGMENTS:0][9:0] knots_active,
@@ -92,7 +92,7 @@ module register_file #(
       access_acknowledge <= 1'b0;
       hist_read_request  <= 1'b0;
     end else begin
-      unique case (state)
+      case (state)
         IDLE:
           if (request_seen)
             state <= PERFORM;
@@ -157,16 +157,18 @@ module register_file #(
     .gated_clk (response_clk)
   );
 
+  // The response holds through a core reset. The APB side may still complete
+  // the access with an acknowledge it saw before the reset, and the data and
+  // error must stay with that acknowledge.
   always_ff @(posedge response_clk)
-    if (!reset_n) begin
-      access_rdata <= '0;
-      access_error <= 1'b0;
-    end else if (state == HIST_WAIT) begin
-      access_rdata <= hist_read_data;
-      access_error <= 1'b0;
-    end else begin
-      access_rdata <= error ? '0 : read_value;
-      access_error <= error;
+    if (reset_n) begin
+      if (state == HIST_WAIT) begin
+        access_rdata <= hist_read_data;
+        access_error <= 1'b0;
+      end else begin
+        access_rdata <= error ? '0 : read_value;
+        access_error <= error;
+      end
     end
 
   assign hist_read_bin = command_address[9:2];
@@ -184,7 +186,7 @@ module register_file #(
 
   assign word         = command_address[13:2];
   assign aligned      = command_address[1:0] == 2'b00;
-  assign matrix_index = 4'(word - WORD_MATRIX0);
+  assign matrix_index = {word[4], word[2:0]};  // words 8 to 16
   assign curve_index  = command_address[11:9];
   assign knot_index   = command_address[8:2];
 
@@ -242,7 +244,7 @@ module register_file #(
     if (!reset_n) begin
       pending  <= 1'b0;
       launched <= 1'b0;
-    end else if (token_leave_stage16) begin
+    end else if (token_left_stage16) begin
       pending  <= 1'b0;
       launched <= 1'b0;
     end else begin
@@ -342,7 +344,7 @@ module register_file #(
 
   // CURVE KNOTS
   // One gate a knot for the shadows and one a curve for the active copies.
-  // The knots have no reset.
+  // The knots have no reset, and the active copies take their shadows in reset.
   logic [5:0][CURVE_SEGMENTS:0][9:0] knot_shadow;
 
   for (genvar curve = 0; curve < 6; curve++) begin : g_curve
@@ -361,8 +363,10 @@ module register_file #(
         .gated_clk (shadow_clk)
       );
 
+      // The gate is open in reset, so the shadow is held there by feedback.
       always_ff @(posedge shadow_clk)
-        shadow <= command_wdata[9:0];
+        if (reset_n)
+          shadow <= command_wdata[9:0];
 
       assign knot_shadow[curve][knot] = shadow;
     end
@@ -462,48 +466,48 @@ module register_file #(
   assign lut_write_data = {lut_hdr, lut_sdr};
 
   // READ MUX
-  logic [9:0]  knot_read;
-  logic [10:0] matrix_read;
+  // The selects are exclusive, so the read value is an AND-OR of them rather
+  // than a priority chain. Knot and coefficient reads index on address bits
+  // alone, so their trees run beside the decode.
+  localparam int KNOT_BITS = $clog2(CURVE_SEGMENTS);
 
-  always_comb begin
-    knot_read = '0;
-    for (int curve = 0; curve < 6; curve++)
-      for (int knot = 0; knot <= CURVE_SEGMENTS; knot++)
-        if (curve_index == 3'(curve) && knot_index == 7'(knot))
-          knot_read = knot_shadow[curve][knot];
+  logic [7:0][9:0]   curve_read;
+  logic [9:0]        knot_read;
+  logic [15:0][10:0] matrix_table;
+  logic [10:0]       matrix_read;
 
-    matrix_read = '0;
-    for (int coefficient = 0; coefficient < 9; coefficient++)
-      if (matrix_index == 4'(coefficient))
-        matrix_read = matrix_shadow[coefficient];
+  for (genvar curve = 0; curve < 8; curve++) begin : g_curve_read
+    if (curve < 6) begin : g_knot_tree
+      assign curve_read[curve] = knot_index[KNOT_BITS] ? knot_shadow[curve][CURVE_SEGMENTS]
+                                                       : knot_shadow[curve][knot_index[KNOT_BITS-1:0]];
+    end else begin : g_no_curve
+      assign curve_read[curve] = '0;
+    end
   end
 
-  always_comb begin
-    read_value = '0;
-    if (select_id)
-      read_value = IDENTITY;
-    else if (select_commit)
-      read_value[0] = pending;
-    else if (select_status)
-      read_value[1:0] = {hist_idle_bank, pending};
-    else if (select_frame_count)
-      read_value[15:0] = frame_count;
-    else if (select_irq_status)
-      read_value[0] = irq_flag;
-    else if (select_irq_enable)
-      read_value[0] = irq_enable;
-    else if (select_route)
-      read_value[1:0] = route_shadow;
-    else if (select_matrix)
-      read_value[10:0] = matrix_read;
-    else if (select_lut_index)
-      read_value[11:0] = {lut_b, lut_g, lut_r};
-    else if (select_lut_sdr)
-      read_value[29:0] = lut_sdr;
-    else if (select_lut_hdr)
-      read_value[29:0] = lut_hdr;
-    else if (select_curve)
-      read_value[9:0] = knot_read;
+  assign knot_read = curve_read[curve_index];
+
+  for (genvar coefficient = 0; coefficient < 16; coefficient++) begin : g_matrix_read
+    if (coefficient < 9) begin : g_coefficient
+      assign matrix_table[coefficient] = matrix_shadow[coefficient];
+    end else begin : g_no_coefficient
+      assign matrix_table[coefficient] = '0;
+    end
   end
+
+  assign matrix_read = matrix_table[matrix_index];
+
+  assign read_value = ({32{select_id}}          & IDENTITY)
+                    | ({32{select_commit}}      & 32'(pending))
+                    | ({32{select_status}}      & 32'({hist_idle_bank, pending}))
+                    | ({32{select_frame_count}} & 32'(frame_count))
+                    | ({32{select_irq_status}}  & 32'(irq_flag))
+                    | ({32{select_irq_enable}}  & 32'(irq_enable))
+                    | ({32{select_route}}       & 32'(route_shadow))
+                    | ({32{select_matrix}}      & 32'(matrix_read))
+                    | ({32{select_lut_index}}   & 32'({lut_b, lut_g, lut_r}))
+                    | ({32{select_lut_sdr}}     & 32'(lut_sdr))
+                    | ({32{select_lut_hdr}}     & 32'(lut_hdr))
+                    | ({32{select_curve}}       & 32'(knot_read));
 
 endmodule

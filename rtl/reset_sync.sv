@@ -3,7 +3,8 @@ module reset_sync (
   input  logic clk,
   input  logic reset_n_raw,
   input  logic test_mode,
-  output logic reset_n
+  output logic reset_n,
+  output logic reset_n_flop     // second stage, never bypassed
 );
 
   logic first_stage;
@@ -16,6 +17,7 @@ module reset_sync (
     second_stage <= first_stage;
   end
 
-  assign reset_n = test_mode ? reset_n_raw : second_stage;
+  assign reset_n      = test_mode ? reset_n_raw : second_stage;
+  assign reset_n_flop = second_stage;
 
 endmodule

@@ -1,6 +1,6 @@
 // Piecewise linear tone curve of one channel, stages 14 and 15.
 module tone_curve #(
-  parameter int CURVE_SEGMENTS = 32
+  parameter int CURVE_SEGMENTS = 64
 ) (
   input  logic                         clk,
   input  logic                         reset_n,

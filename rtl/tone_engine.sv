@@ -1,6 +1,6 @@
 // Dual SDR and HDR tone rendition engine.
 module tone_engine #(
-  parameter int CURVE_SEGMENTS = 32
+  parameter int CURVE_SEGMENTS = 64
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -44,21 +44,27 @@ module tone_engine #(
 
   // RESETS
   logic reset_n;
+  logic reset_n_flop;
   logic preset_n;
 
   reset_sync u_core_reset (
-    .clk         (clk),
-    .reset_n_raw (rst_n),
-    .test_mode   (test_mode),
-    .reset_n     (reset_n)
+    .clk          (clk),
+    .reset_n_raw  (rst_n),
+    .test_mode    (test_mode),
+    .reset_n      (reset_n),
+    .reset_n_flop (reset_n_flop)
   );
 
+  // No port follows the APB reset, so its unbypassed flop has no load.
+  /* verilator lint_off PINCONNECTEMPTY */
   reset_sync u_apb_reset (
-    .clk         (pclk),
-    .reset_n_raw (presetn),
-    .test_mode   (test_mode),
-    .reset_n     (preset_n)
+    .clk          (pclk),
+    .reset_n_raw  (presetn),
+    .test_mode    (test_mode),
+    .reset_n      (preset_n),
+    .reset_n_flop ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign scan_out = '0;
 
@@ -68,7 +74,7 @@ module tone_engine #(
   logic [31:0] access_wdata, access_rdata;
   logic        core_in_reset, irq_request;
   logic        commit_launch;
-  logic        token_accept, token_enter_stage13, token_enter_stage15, token_leave_stage16;
+  logic        token_accept, token_enter_stage13, token_enter_stage15, token_left_stage16;
 
   logic [8:0][10:0]                   matrix_active;
   logic [1:0]                         route_active;
@@ -126,7 +132,7 @@ module tone_engine #(
     .token_accept        (token_accept),
     .token_enter_stage13 (token_enter_stage13),
     .token_enter_stage15 (token_enter_stage15),
-    .token_leave_stage16 (token_leave_stage16),
+    .token_left_stage16  (token_left_stage16),
     .matrix_active       (matrix_active),
     .route_active        (route_active),
     .knots_active        (knots_active),
@@ -147,7 +153,9 @@ module tone_engine #(
   logic [16:1] stage_valid;
   logic        sof_stage7, sof_stage16, eol_stage16;
 
-  assign s_axis_pix_tready = reset_n;
+  // tready comes from the flop itself, so the scan bypass leaves no path
+  // from rst_n straight to an output port.
+  assign s_axis_pix_tready = reset_n_flop;
   assign accept            = s_axis_pix_tvalid & s_axis_pix_tready;
 
   frame_tags u_frame_tags (
@@ -164,11 +172,11 @@ module tone_engine #(
     .token_accept        (token_accept),
     .token_enter_stage13 (token_enter_stage13),
     .token_enter_stage15 (token_enter_stage15),
-    .token_leave_stage16 (token_leave_stage16)
+    .token_left_stage16  (token_left_stage16)
   );
 
   // MATRIX AND LUMINANCE
-  logic [2:0][15:0] pixel;
+  logic [2:0][2:0][15:0] pixel;
   logic [2:0][15:0] linear;
   logic [15:0]      luma;
 

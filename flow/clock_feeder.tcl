@@ -47,10 +47,11 @@ set loads [lmap iterm [$core_net getITerms] {
 
 set input $core_net
 set feeder {}
+# Nets get names of their own, because a Verilog module holds instances and
+# nets in one name space and the written netlist would not read back.
 for {set stage 0} {$stage < $stages} {incr stage} {
-  set name clk_feeder_$stage
-  set buffer [odb::dbInst_create $block $feeder_master $name]
-  set output [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block $feeder_master clk_feeder_$stage]
+  set output [odb::dbNet_create $block clk_feeder_net_$stage]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output

@@ -52,6 +52,7 @@ if {$leaves eq {}} {
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set macros {}
+set branches {}
 foreach entry $::clock_macro_pins {
   lassign $entry inst_name pin_name
   dict lappend macros $inst_name $pin_name
@@ -81,7 +82,7 @@ dict for {inst_name pin_names} $macros {
   # The buffer goes under the macro's pin edge, below the halo, and
   # legalization finds its row.
   set name "[string map {. _} $inst_name]_clock"
-  set buffer [odb::dbInst_create $block $macro_buffer $name]
+  set buffer [odb::dbInst_create $block $macro_buffer ${name}_buffer]
   set leaf_net [odb::dbNet_create $block $name]
   $leaf_net setSigType CLOCK
   [$buffer findITerm A] connect $branch
@@ -92,7 +93,23 @@ dict for {inst_name pin_names} $macros {
   set macro_box [$inst getBBox]
   $buffer setLocation $pin_x [expr {[$macro_box yMin] - round(3.0 * $dbu)}]
   $buffer setPlacementStatus PLACED
+  dict set branches [$branch getName] $branch
   puts "Clock repair: $inst_name on $name, branch [$branch getName]"
+}
+
+# BRANCH DRIVERS
+
+# The SRAM buffers and their wires load the branch that they hang on, which
+# made the registers under a BUFx3 branch 60 ps late. A branch driver weaker
+# than the SRAM buffer takes its cell, which keeps those registers within a
+# few ps of the others.
+dict for {branch_name branch} $branches {
+  set driver [clock_driver $branch]
+  if {$driver ne "NULL" && [regexp {^BUFx([0-9]+)} [[$driver getMaster] getName] -> drive] \
+      && $drive < 12} {
+    puts "Clock repair: [$driver getName] on $branch_name from [[$driver getMaster] getName] to [$macro_buffer getName]"
+    $driver swapMaster $macro_buffer
+  }
 }
 global_connect
 
@@ -100,8 +117,7 @@ global_connect
 
 # The constraints are read again with the tree in place, so that port delays
 # count from the registers' mean clock arrival.
-set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC_FILE)
+source [file join [file dirname [info script]] modes.tcl]
 estimate_parasitics -placement
 
 report_clock_skew

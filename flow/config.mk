@@ -63,7 +63,12 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 
+export PRE_RESIZE_TCL                = $(FLOW_DIR)/scan_release.tcl
 export POST_RESIZE_TCL               = $(FLOW_DIR)/place_repair.tcl
+
+# Extraction after routing read slews up to 3% over the estimates, so the
+# repairs keep 10% below the limit.
+export SLEW_MARGIN = 10
 
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
@@ -78,7 +83,12 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/clock_feeder.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC_FILE        = $(SDC_FILE)
+export LAYOUT_SHIFT_SDC_FILE  = $(PROJECT_DIR)/constraints/tone_engine_shift.sdc
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40
+
+# Hold is repaired to 10 ps past zero, because sign-off read scan-in paths
+# between gated branches about 10 ps worse at the fast corner than the flow.
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 
@@ -86,3 +96,11 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_FILLCELL_TCL    = $(FLOW_DIR)/fill_check.tcl
+
+# FINAL REPORT
+
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_corners.tcl

@@ -1,8 +1,10 @@
 LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(LAYOUT_ROOT)/tools/layout.mk
 
-LAYOUT_WORK    = $(LAYOUT_ROOT)/build/layout
-LAYOUT_RESULTS = $(LAYOUT_WORK)/results/asap7/tone_engine/base
+LAYOUT_FLOW_DIR = $(LAYOUT_ROOT)/flow
+LAYOUT_WORK     = $(LAYOUT_ROOT)/build/layout
+LAYOUT_RESULTS  = $(LAYOUT_WORK)/results/asap7/tone_engine/base
+LAYOUT_STAMPS   = $(LAYOUT_WORK)/stamps
 
 # The platform sets DONT_USE_CELLS itself, so the flow's list goes on the command
 # line. DFFHQx4 and DFFLQx4 have no scan twin, and scan flops and clock gates
@@ -14,28 +16,97 @@ LAYOUT_SETTINGS = DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk WORK_HOME=$(LAYOUT
 # rebuild every stage from them.
 LAYOUT_MAKE = $(LAYOUT_FLOW) -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts global-route route final check-place check-floorplan placement-image
+LAYOUT_NETLIST   = $(or $(SYNTH_NETLIST_FILES),$(LAYOUT_ROOT)/build/synth/tone_engine.v)
+LAYOUT_SDC       = $(or $(SDC_FILE),$(LAYOUT_ROOT)/constraints/tone_engine_func.sdc)
+LAYOUT_SHIFT_SDC = $(LAYOUT_ROOT)/constraints/tone_engine_shift.sdc
 
-floorplan:
-	$(LAYOUT_FLOW) synth
+.PHONY: floorplan place cts global-route route eco final layout layout-image
+.PHONY: check-place check-floorplan placement-image
+
+# STAGES
+
+# Each stage keeps the checksums of what it reads in a stamp: the previous
+# stage's database and constraints, its own hooks, the flow settings and the
+# command line. The stamp is rewritten only when a checksum changes, so a stage
+# runs again when the content of its inputs changes, whatever their dates.
+LAYOUT_COMMON = $(LAYOUT_FLOW_DIR)/config.mk $(LAYOUT_ROOT)/tools/layout.mk
+
+# stem, inputs
+define layout_stamp
+$(LAYOUT_STAMPS)/$(1).md5: $(2) $(LAYOUT_COMMON) FORCE
+	@mkdir -p $$(@D)
+	@{ echo "$$(LAYOUT_MAKE)"; md5sum $(2) $(LAYOUT_COMMON); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Stage $(1): inputs changed"; fi
+endef
+
+R := $(LAYOUT_RESULTS)
+S := $(LAYOUT_STAMPS)
+F := $(LAYOUT_FLOW_DIR)
+
+$(eval $(call layout_stamp,1_synth,$(LAYOUT_NETLIST) $(LAYOUT_SDC)))
+$(R)/1_synth.odb: $(S)/1_synth.md5
+	$(LAYOUT_MAKE) do-yosys do-1_synth
+
+$(eval $(call layout_stamp,2_floorplan,$(R)/1_synth.odb $(R)/1_synth.sdc \
+  $(F)/floorplan.tcl $(F)/scan_swap.tcl $(F)/macros.tcl $(F)/pdn.tcl))
+$(R)/2_floorplan.odb: $(S)/2_floorplan.md5
 	$(LAYOUT_MAKE) do-floorplan
 
-place:
-	$(LAYOUT_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
-	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(LAYOUT_MAKE) 3_place.odb.def
+$(eval $(call layout_stamp,3_place,$(R)/2_floorplan.odb $(R)/2_floorplan.sdc \
+  $(F)/scan_stitch.tcl $(F)/pins.tcl $(F)/scan_release.tcl $(F)/place_repair.tcl))
+$(R)/3_place.odb: $(S)/3_place.md5
+	$(LAYOUT_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
+	  do-3_5_place_dp do-3_place do-3_place.sdc 3_place.odb.def
 
-cts:
+$(eval $(call layout_stamp,4_cts,$(R)/3_place.odb $(R)/3_place.sdc $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
+  $(F)/clock_feeder.tcl $(F)/clock_repair.tcl $(F)/modes.tcl))
+$(R)/4_cts.odb: $(S)/4_cts.md5
 	$(LAYOUT_MAKE) do-cts
 
-global-route:
+$(eval $(call layout_stamp,5_1_grt,$(R)/4_cts.odb $(R)/4_cts.sdc $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
+  $(F)/global_route.tcl $(F)/pin_keepout.tcl $(F)/modes.tcl))
+$(R)/5_1_grt.odb: $(S)/5_1_grt.md5
 	$(LAYOUT_MAKE) do-5_1_grt
 
-route:
-	$(LAYOUT_MAKE) do-route
+$(eval $(call layout_stamp,5_3_fillcell,$(R)/5_1_grt.odb $(R)/5_1_grt.sdc $(F)/fill_check.tcl))
+$(R)/5_3_fillcell.odb: $(S)/5_3_fillcell.md5
+	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell
 
-final:
+# The ECO repairs what extraction shows on the routed design and writes the
+# database that the final stage reads. The flow's run target hides the exit
+# status, so the database itself tells whether the step finished.
+$(eval $(call layout_stamp,5_4_eco,$(R)/5_3_fillcell.odb $(R)/5_1_grt.sdc $(LAYOUT_SDC) \
+  $(LAYOUT_SHIFT_SDC) $(F)/eco.tcl $(F)/modes.tcl))
+$(R)/5_route.odb: $(S)/5_4_eco.md5
+	rm -f $@
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(F)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+
+$(eval $(call layout_stamp,6_final,$(R)/5_route.odb $(R)/5_route.sdc $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
+  $(F)/final_rc.tcl $(F)/final_corners.tcl $(F)/modes.tcl))
+$(R)/6_final.gds: $(S)/6_final.md5
 	$(LAYOUT_MAKE) do-finish do-gds
+
+# Constraints and the DEF come out of the same run as each database.
+$(R)/1_synth.sdc: $(R)/1_synth.odb ;
+$(R)/2_floorplan.sdc: $(R)/2_floorplan.odb ;
+$(R)/3_place.sdc: $(R)/3_place.odb ;
+$(R)/4_cts.sdc: $(R)/4_cts.odb ;
+$(R)/5_1_grt.sdc: $(R)/5_1_grt.odb ;
+$(R)/5_route.sdc: $(R)/5_route.odb ;
+$(R)/6_final.def: $(R)/6_final.gds ;
+
+floorplan: $(R)/2_floorplan.odb
+place: $(R)/3_place.odb
+cts: $(R)/4_cts.odb
+global-route: $(R)/5_1_grt.odb
+route: $(R)/5_3_fillcell.odb
+eco: $(R)/5_route.odb
+final: $(R)/6_final.gds
+layout: final
+
+.PHONY: FORCE
+FORCE:
 
 # CHECKS
 
@@ -61,8 +132,9 @@ check-floorplan:
 
 # OpenROAD draws the picture offscreen, because the build that runs the layout
 # stages has no drawing.
-IMAGE_EXE   ?= openroad
-IMAGE_WIDTH ?= 800
+IMAGE_EXE    ?= openroad
+IMAGE_WIDTH  ?= 800
+LAYOUT_IMAGE ?= $(LAYOUT_WORK)/layout.png
 
 placement-image:
 	$(LAYOUT_MAKE) 3_place.odb.def
@@ -70,3 +142,11 @@ placement-image:
 	  RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/placement_image.tcl RUN_LOG_NAME_STEM=placement_image \
 	  IMAGE_FILE=$(LAYOUT_WORK)/placement_full.png
 	convert $(LAYOUT_WORK)/placement_full.png -filter Box -resize $(IMAGE_WIDTH)x $(LAYOUT_WORK)/placement.png
+
+layout-image: $(LAYOUT_IMAGE)
+
+$(LAYOUT_IMAGE): $(R)/6_final.def
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_MAKE) run OPENROAD_EXE=$(IMAGE_EXE) \
+	  RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/placement_image.tcl RUN_LOG_NAME_STEM=layout_image \
+	  IMAGE_DEF=$(R)/6_final.def IMAGE_FILE=$(LAYOUT_WORK)/layout_full.png
+	convert $(LAYOUT_WORK)/layout_full.png -filter Box -resize $(IMAGE_WIDTH)x $@

@@ -318,9 +318,8 @@ while {[llength $loads] > $fanout} {
   set next_loads {}
   set group_index 0
   foreach group [scan_stitch_split $loads $fanout] {
-    set name "scan_en_tree_${level}_$group_index"
-    set buffer [odb::dbInst_create $block $tree_buffer $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $tree_buffer "scan_en_buffer_${level}_$group_index"]
+    set net [odb::dbNet_create $block "scan_en_tree_${level}_$group_index"]
     set x 0
     set y 0
     foreach load $group {

@@ -1,0 +1,122 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+source [file join [file dirname [info script]] modes.tcl]
+
+set block [ord::get_db_block]
+set spef_file $::env(RESULTS_DIR)/5_4_eco.spef
+set drc_file $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+
+# Extracted wires for every mode and corner
+proc eco_extract {spef_file} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef_file
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $spef_file
+  }
+}
+
+# Worst setup and hold over all scenes, and the count of limit violations
+proc eco_status {} {
+  set setup 1e9
+  set hold 1e9
+  foreach scene [sta::scenes] {
+    set setup [expr {min($setup, [sta::worst_slack_scene $scene max] * 1e12)}]
+    set hold [expr {min($hold, [sta::worst_slack_scene $scene min] * 1e12)}]
+  }
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "ECO: setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" $setup $hold $limits]
+  return [list $setup $hold $limits]
+}
+
+# Masters, places and pins of every cell, and the pins of every net
+proc eco_snapshot {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+    dict set nets [$net getName] $pins
+  }
+  return [list $cells $nets]
+}
+
+# EXTRACTED TIMING
+
+# Sign-off has read hold up to 3 ps apart from this extraction, so the ECO
+# acts on any slack under 5 ps and aims there.
+set margin 5
+define_process_corner -ext_model_index 0 X
+eco_extract $spef_file
+lassign [eco_status] setup hold limits
+
+if {$setup >= $margin && $hold >= $margin && $limits == 0} {
+  puts "ECO: nothing to repair"
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
+
+# REPAIR
+
+# Fillers come out first, so that new and resized cells find room. Cells move
+# only where the repair puts new ones, and the wires of every net whose pins
+# changed or moved are routed again.
+remove_fillers
+lassign [eco_snapshot $block] cells_before nets_before
+
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup_margin $margin -hold_margin $margin -verbose
+detailed_placement
+check_placement -verbose
+
+lassign [eco_snapshot $block] cells_after nets_after
+set touched {}
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+dict for {name place} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+detailed_route -output_drc $drc_file -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# CHECK
+
+drt::check_drc -output_file $drc_file
+set markers [regexp -all -line {^violation type:} [exec cat $drc_file]]
+eco_extract $spef_file
+lassign [eco_status] setup hold limits
+puts "ECO: $markers DRC markers after the route"
+if {$markers > 0} {
+  utl::error FLW 961 "The ECO route left $markers DRC markers."
+}
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

@@ -44,7 +44,8 @@ a second review of the plan.
      - high
      - Untapped feeder to the middle of the strip, then a balanced tree both
        ways, with every gated net given to the tree builder.
-     - sign-off clocks check on the first full layout (not run yet)
+     - sign-off clocks check on the routed layout (run signoff-01, passed),
+       and the clock arrival script of ``make signoff-scripts``
    * - R4
      - Gating a stage's own valid flop with its input valid replays the last
        pixel of a line on every blanking cycle, at both ports and into the
@@ -60,8 +61,8 @@ a second review of the plan.
      - medium
      - A histogram read takes two core cycles, acknowledged after the
        capture. LUT read-back is removed (S2).
-     - bench runs ``hist_flat`` and ``hist_gradient`` (reads after each
-       swap), ``registers`` (access during a line)
+     - bench runs ``histogram`` (flat and gradient frames, reads after each
+       swap) and ``registers`` (access during a line)
    * - R6
      - Stage 8 was counted both as issuing the LUT read and as registering
        its data, so the planned latency was one cycle short.
@@ -93,8 +94,9 @@ a second review of the plan.
      - Channels of about 10 um, a row of about 134 um, rows cut in the
        channels, registers in the band under the row, escapes over the
        macros on M5 to M7.
-     - placement run and its global route overflow, early check's tap rule
-       (runs record of the first placement)
+     - runs place-02 and grt-01 (placer's estimate and global route
+       overflow), the early check's tap rule, and detailed routing with no
+       violations (run signoff-01)
    * - R10
      - Setting ``CURVE_SEGMENTS`` after the outline is sized moves the
        utilization from 54% to about 64% (64 segments) or 49% (16).
@@ -108,7 +110,8 @@ a second review of the plan.
      - low
      - A synchronizer's stages stay adjacent in chain order and no chain
        ends on one.
-     - the floorplan and scan check in CI
+     - the floorplan check in CI (``make check-floorplan``) and the scan
+       chain script of ``make signoff-scripts`` on the final layout
    * - S1
      - ``presetn`` falls close to the ``pclk`` edge that loads the held words
        and raises the request. An asynchronously asserted synchronizer

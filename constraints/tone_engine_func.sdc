@@ -57,6 +57,43 @@ set_input_delay {*}$outside -min 0 $apb_inputs
 set_output_delay {*}$outside -max 2500 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
 
+# SCAN PORTS (clk)
+
+# The stitching gives chains 0 to 14 to clk and chain 15 to pclk. The tester's
+# budget of shift also stands in function, although it is longer than the
+# core period.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 2500 $core_scan_in
+set_input_delay {*}$outside -min 0 $core_scan_in
+set_output_delay {*}$outside -max 2500 $core_scan_out
+set_output_delay {*}$outside -min 0 $core_scan_out
+
+# The scan flops keep their SI setup arc with scan_en low, but scan_en = 0
+# deselects every SI pin, so scan_in reaches no state in function. The
+# equivalence check of the stitched netlist, with scan_en held at 0 and
+# scan_in free, proves this against the RTL, where scan_in is unread. Hold
+# stays timed.
+set_false_path -setup -from $core_scan_in
+# scan_out carries the last flop of its chain, and the tester reads it only in
+# shift. Hold stays timed.
+set_false_path -setup -to $core_scan_out
+
+# SCAN PORTS (pclk)
+
+set outside [at_mean_arrival pclk]
+set_input_delay {*}$outside -max 2500 [get_ports {scan_in[15]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$outside -max 2500 [get_ports {scan_out[15]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
+
 # CROSSINGS BETWEEN clk AND pclk
 
 # Every crossing ends in a synchronizer or carries words held while a
@@ -79,14 +116,3 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # An asynchronous input has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n presetn}]
-
-# scan_in reaches only the scan inputs of the flops, which scan_en = 0
-# deselects in function. It is timed in shift and only bounded here.
-set_max_delay 941 -ignore_clock_latency -from [get_ports scan_in*]
-# Untimed in function for the same reason.
-set_false_path -hold -from [get_ports scan_in*]
-
-# SCAN OUTPUTS
-
-# The tester reads scan_out only in shift, where it is timed.
-set_false_path -to [get_ports scan_out*]

@@ -54,24 +54,35 @@ set_input_delay {*}$outside -min 0 $apb_inputs
 set_output_delay {*}$outside -max 2500 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
 
-# SCAN PORTS (clk and pclk)
+# SCAN PORTS (clk)
 
-# Fifteen chains run on clk and one on pclk, and their order follows the
-# layout, so every scan port is timed against both clocks. The clock of its
-# own chain gives the setup and hold check, and the other is a crossing.
-foreach clock {clk pclk} {
-    set outside [at_mean_arrival $clock]
-    set_input_delay {*}$outside -max 2500 -add_delay [get_ports scan_in*]
-    set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_in*]
-    set_output_delay {*}$outside -max 2500 -add_delay [get_ports scan_out*]
-    set_output_delay {*}$outside -min 0 -add_delay [get_ports scan_out*]
+# The stitching gives chains 0 to 14 to clk and chain 15 to pclk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
 }
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 2500 $core_scan_in
+set_input_delay {*}$outside -min 0 $core_scan_in
+set_output_delay {*}$outside -max 2500 $core_scan_out
+set_output_delay {*}$outside -min 0 $core_scan_out
+
+# SCAN PORTS (pclk)
+
+set outside [at_mean_arrival pclk]
+set_input_delay {*}$outside -max 2500 [get_ports {scan_in[15]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$outside -max 2500 [get_ports {scan_out[15]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
 # CROSSINGS BETWEEN clk AND pclk
 
-# Paths between the clocks end in a synchronizer, carry held words that a
-# synchronized qualifier guards, or start at a scan port timed against the
-# other chain's clock. One shift period bounds them all.
+# Paths between the clocks end in a synchronizer or carry held words that a
+# synchronized qualifier guards. One shift period bounds them all.
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # The same bound towards the core.
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,6 +1,6 @@
 BUILD ?= build
 THREADS ?= 8
-CURVE_SEGMENTS ?= 32
+CURVE_SEGMENTS ?= 64
 RTL_FILES ?= $(if $(wildcard rtl/files.f),$(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f))
 
 # LIBRARIES
@@ -19,8 +19,9 @@ LIBERTY := $(foreach vt,LVT SLVT,\
 # SYNTHESIS
 
 # The default curve size goes to build/synth, which layout reads. Other sizes
-# are kept apart for comparison only.
-SYNTH_DIR := $(BUILD)/synth$(if $(filter-out 32,$(CURVE_SEGMENTS)),/segments$(CURVE_SEGMENTS))
+# are kept apart for comparison only. --no-guess makes an SDC line that fails
+# an error, because the port delays would otherwise go missing with a warning.
+SYNTH_DIR := $(BUILD)/synth$(if $(filter-out 64,$(CURVE_SEGMENTS)),/segments$(CURVE_SEGMENTS))
 SYNTH_SDC := constraints/tone_engine_func.sdc
 
 .PHONY: synth equiv
@@ -30,7 +31,7 @@ synth: $(SYNTH_DIR)/tone_engine.v
 $(SYNTH_DIR)/tone_engine.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(CURVE_SEGMENTS) $(THREADS) $(SYNTH_SDC) \
+	gatesyn --no-guess tools/synth.tcl $(SYNTH_DIR) $(CURVE_SEGMENTS) $(THREADS) $(SYNTH_SDC) \
 	    "$(strip $(LIBERTY))" $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log

@@ -145,6 +145,10 @@ package tone_model_pkg;
       known[bank_of(nr, ng, nb)][address_of(nr, ng, nb)] = 1;
     endfunction
 
+    function void forget_node(int position[3]);
+      known[bank_of(position[0], position[1], position[2])][address_of(position[0], position[1], position[2])] = 0;
+    endfunction
+
     function bit [63:0] node(int nr, int ng, int nb);
       return word[bank_of(nr, ng, nb)][address_of(nr, ng, nb)];
     endfunction
@@ -424,12 +428,11 @@ package tone_model_pkg;
       reset_core();
     endfunction
 
-    // The knots have no reset. An active knot may load its shadow while the
-    // core is in reset, so it stays known only where both copies agree.
+    // The knots have no reset and may change while the core is in reset.
     function void reset_core();
-      for (int c = 0; c < CURVE_COUNT; c++)
-        for (int k = 0; k < MAX_KNOTS; k++)
-          if (active.knot[c][k] != shadow.knot[c][k]) active.knots_known = 0;
+      foreach (knot_written[c, k]) knot_written[c][k] = 0;
+      shadow.knots_known = 0;
+      active.knots_known = 0;
       shadow.reset_matrix_route();
       active.reset_matrix_route();
       irq_enable = 0;

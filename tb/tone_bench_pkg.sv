@@ -34,6 +34,7 @@ package tone_bench_pkg;
     realtime start;
     realtime done;
     int      id;
+    int      node[3];
   endclass
 
   // A COMMIT write and the life of its pending flag. The flag is surely set

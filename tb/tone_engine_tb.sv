@@ -5,10 +5,13 @@ module tone_engine_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int SEGMENTS = 32;
+  localparam int SEGMENTS = 64;
   localparam int HIST_WAIT = 12;        // cycles from an SOF acceptance to a settled idle bank
   localparam int APB_TIMEOUT = 400;     // pclk cycles
+  localparam int REGISTER_WAITS = 5;
+  localparam int HIST_READ_WAITS = 7;
   localparam int ERRORS_SHOWN = 25;
+  localparam int NO_OFFSET = -1000;
 
   // RUN SETTINGS
   string test_name = "workload";
@@ -19,7 +22,7 @@ module tone_engine_tb;
   real   clk_low_ns = 0.471;
   real   pclk_period = 5.0;
   real   pclk_phase = 1.3;
-  real   watchdog_us = 2500.0;
+  real   watchdog_us = 500.0;
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -110,6 +113,12 @@ module tone_engine_tb;
   pixel_entry   out_queue1[$];
   frame_stats   stats[int];
   tone_params   frame_alt;
+  tone_params   race_old;
+  commit_record commit_flying;         // COMMIT write under way
+  commit_record commit_waiting;        // completed, its token not yet taken
+  commit_record commit_racing;         // met an SOF pixel while under way
+  int           race_groups[$];
+  int           frame_token[int];      // 1 took a token, 0 not, -g raced in group g
   int           frame_group = 0;
   bit           token_waiting = 1'b0;
   bit           commit_in_flight = 1'b0;
@@ -127,14 +136,16 @@ module tone_engine_tb;
   realtime rst_change_time = 0.0;
   realtime presetn_change_time = 0.0;
   realtime core_reset_time = -1.0e9;
+  realtime rst_rise_time = -1.0e9;
+  realtime presetn_rise_time = -1.0e9;
   int      edges_since_rst_change = 0;
+  logic    rst_n_at_edge = 1'b0;
+  bit      input_taken = 1'b0;
   int      frame_in = -1;
   int      accepted = 0;
   int      max_latency[2] = '{0, 0};
-  longint  first_output_cycle = -1;
   realtime traffic_start = -1.0;
   realtime traffic_end = -1.0;
-  event    sof_accepted;
 
   // BENCH STATE
   int  errors = 0;
@@ -142,11 +153,12 @@ module tone_engine_tb;
   int  reads_checked = 0;
   int  bins_checked = 0;
   int  accesses = 0;
+  int  max_waits[2] = '{0, 0};
   bit  read_busy = 1'b0;
   bit  traffic_stop = 1'b0;
+  bit  streaming = 1'b0;
   bit  traffic_running = 1'b0;
   int  walk = 2048;
-  realtime apb_edge_time = -1.0;
 
   // REPORTING
   function automatic void fail(string message);
@@ -267,9 +279,9 @@ module tone_engine_tb;
   endfunction
 
   function automatic int flag_at(realtime t);
-    write_window clear;
+    write_window clear = null;
     realtime after;
-    bit set, maybe;
+    bit set = 0, maybe = 0;
     after = core_reset_time;
     foreach (irq_clears[i])
       if (irq_clears[i].start <= t) clear = irq_clears[i];
@@ -301,7 +313,7 @@ module tone_engine_tb;
   endfunction
 
   function automatic int enable_at(realtime t);
-    write_window last;
+    write_window last = null;
     if (enable_changes.size() == 0) return regs.irq_enable[0] ? 2 : 1;
     if (enable_changes[0].start > t) return enable_changes[0].old_value ? 2 : 1;
     foreach (enable_changes[i])
@@ -311,7 +323,7 @@ module tone_engine_tb;
   endfunction
 
   function automatic int irq_mask(realtime start, realtime done);
-    int flag, enable, level;
+    int flag, enable, level = 0;
     flag = flag_mask(start, done);
     enable = enable_at(start) | enable_at(done);
     foreach (enable_changes[i])
@@ -337,6 +349,10 @@ module tone_engine_tb;
     irq_clears.delete();
     enable_changes.delete();
     token_waiting = 0;
+    commit_in_flight = 0;
+    commit_flying = null;
+    commit_waiting = null;
+    commit_racing = null;
     race_open = 0;
     frame_alt = null;
     frame_group = 0;
@@ -353,6 +369,80 @@ module tone_engine_tb;
     out_queue0.delete();
     out_queue1.delete();
     checking = 1;
+  endfunction
+
+  // COMMIT TOKEN
+  // A COMMIT that has completed goes with the next SOF pixel. One still in
+  // flight may or may not, so that frame takes either parameter set, and one
+  // set for all its pixels. Pending is last seen set at edge A + 17 of a
+  // token accepted at edge A.
+  function automatic void carry_token();
+    realtime now = $realtime;
+    realtime clear = now + (PIPE_LATENCY + 1) * clk_period + 0.1;
+    frame_alt = null;
+    frame_group = 0;
+    frame_token[frame_in] = 0;
+    if (token_waiting) begin
+      regs.take_token();
+      token_waiting = 0;
+      commit_waiting.clear_min = clear;
+      commit_waiting.clear_max = clear;
+      frame_token[frame_in] = 1;
+    end else if (commit_in_flight) begin
+      if (!race_open) begin
+        race_old = regs.active;
+        commit_racing = commit_flying;
+        commit_racing.clear_min = clear;
+        race_groups.delete();
+      end
+      frame_alt = race_old;
+      regs.take_token();
+      frame_group = ++group_count;
+      race_groups.push_back(frame_group);
+      race_open = 1;
+      frame_token[frame_in] = -frame_group;
+    end else if (race_open) begin
+      regs.take_token();
+      race_open = 0;
+      commit_racing.clear_max = clear;
+    end
+  endfunction
+
+  // Whether the SOF pixel of a frame took a token, as its pixels showed: 1,
+  // 0, or -1 where no pixel told the two sets apart.
+  function automatic int took_token(int frame);
+    int group;
+    if (!frame_token.exists(frame)) return -1;
+    if (frame_token[frame] >= 0) return frame_token[frame];
+    group = -frame_token[frame];
+    return commit_choice.exists(group) ? commit_choice[group] : -1;
+  endfunction
+
+  function automatic void drop_commit(commit_record record);
+    for (int i = 0; i < commits.size(); i++)
+      if (commits[i] == record) begin
+        commits.delete(i);
+        break;
+      end
+  endfunction
+
+  // The COMMIT that raced an SOF pixel was refused, so those frames kept the
+  // old set.
+  function automatic void refuse_race();
+    foreach (race_groups[i]) begin
+      if (commit_choice.exists(race_groups[i]) && commit_choice[race_groups[i]] == 1)
+        fail("a refused COMMIT changed the parameters of a frame");
+      commit_choice[race_groups[i]] = 0;
+    end
+    regs.active = race_old;
+    race_open = 0;
+  endfunction
+
+  // Accesses near a core reset may complete with PSLVERR: the APB side
+  // sees the core in reset for up to four pclk cycles after rst_n rises.
+  function automatic bit core_reset_near(realtime start);
+    return rst_n !== 1'b1 || core_in_reset || core_reset_time >= start - clk_period ||
+           start < rst_rise_time + 4 * pclk_period;
   endfunction
 
   // INPUT MONITOR
@@ -374,25 +464,7 @@ module tone_engine_tb;
       stats[frame_in] = new();
       stats[frame_in].gapless = 1;
       stats[frame_in].first_cycle = '{-1, -1};
-      frame_alt = null;
-      frame_group = 0;
-      if (commit_in_flight) begin
-        frame_alt = regs.active;
-        regs.take_token();
-        frame_group = ++group_count;
-        race_open = 1;
-        commits[$].clear_min = $realtime + 16 * clk_period - 0.1;
-      end else if (token_waiting) begin
-        regs.take_token();
-        token_waiting = 0;
-        commits[$].clear_min = $realtime + 16 * clk_period - 0.1;
-        commits[$].clear_max = $realtime + 18 * clk_period + 0.1;
-      end else if (race_open) begin
-        regs.take_token();
-        race_open = 0;
-        commits[$].clear_max = $realtime + 18 * clk_period + 0.1;
-      end
-      ->sof_accepted;
+      carry_token();
     end else if (stats.exists(frame_in) && stats[frame_in].last_accept != cycle - 1) begin
       stats[frame_in].gapless = 0;
     end
@@ -477,7 +549,6 @@ module tone_engine_tb;
     entry.out_cycle[port] = cycle;
     latency = int'(cycle - entry.accept_cycle);
     if (latency > max_latency[port]) max_latency[port] = latency;
-    if (first_output_cycle < 0) first_output_cycle = cycle;
     if (latency != PIPE_LATENCY)
       fail($sformatf("port %0d pixel %0d came %0d cycles after acceptance, not %0d",
                      port, entry.number, latency, PIPE_LATENCY));
@@ -570,16 +641,28 @@ module tone_engine_tb;
     if (pix_tready === 1'b1) core_in_reset = 0;
   endfunction
 
-  always @(rst_n) begin
+  // RESET DRIVERS
+  function automatic void set_rst_n(logic level);
+    rst_n = level;
     rst_change_time = $realtime;
-    edges_since_rst_change = 0;
-  end
+    if (level === 1'b1) rst_rise_time = $realtime;
+  endfunction
 
-  always @(presetn) presetn_change_time = $realtime;
+  function automatic void set_presetn(logic level);
+    presetn = level;
+    presetn_change_time = $realtime;
+    if (level === 1'b1) presetn_rise_time = $realtime;
+  endfunction
 
+  // Edges are counted from the first one that sees the new rst_n level.
   always @(posedge clk) begin
     cycle = cycle + 1;
-    edges_since_rst_change = edges_since_rst_change + 1;
+    if (rst_n !== rst_n_at_edge) begin
+      rst_n_at_edge = rst_n;
+      edges_since_rst_change = 1;
+    end else
+      edges_since_rst_change = edges_since_rst_change + 1;
+    input_taken = pix_tvalid === 1'b1 && pix_tready === 1'b1;
     sample_outputs();
     check_ready();
     sample_input();
@@ -603,6 +686,24 @@ module tone_engine_tb;
       fail($sformatf("pready %b pslverr %b", apb_pready, apb_pslverr));
   end
 
+  // DRIVE PHASES
+  // Inputs change in the low phase of their clock only. The simulator runs a
+  // process woken by a rising edge before the flops of that edge, so a value
+  // driven at the edge would be taken at once.
+  function automatic realtime next_pclk_rise(realtime t);
+    longint count;
+    count = longint'($ceil((t - pclk_phase) / pclk_period));
+    return pclk_phase + count * pclk_period;
+  endfunction
+
+  task automatic clk_low();
+    if (clk !== 1'b0 || next_clk_rise($realtime) - $realtime < 0.1) @(negedge clk);
+  endtask
+
+  task automatic pclk_low();
+    if (pclk !== 1'b0 || next_pclk_rise($realtime) - $realtime < 0.5) @(negedge pclk);
+  endtask
+
   // APB MASTER
   task automatic apb_access(input bit write, input bit [13:0] address, input bit [31:0] data,
                             output bit [31:0] read_data, output bit error, output int waits,
@@ -612,49 +713,70 @@ module tone_engine_tb;
     read_data = 0;
     error = 0;
     waits = 0;
-    while (presetn !== 1'b1) @(posedge pclk);
-    if (apb_edge_time != $realtime) @(posedge pclk);
-    apb_psel <= 1'b1;
-    apb_penable <= 1'b0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= data;
+    pclk_low();
+    while (presetn !== 1'b1) @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
     start = $realtime;
-    @(posedge pclk);
+    @(negedge pclk);
     if (presetn === 1'b1) begin
-      apb_penable <= 1'b1;
+      apb_penable = 1'b1;
       forever begin
-        @(posedge pclk);
+        @(negedge pclk);
         if (presetn !== 1'b1) break;
+        waits++;
         if (apb_pready === 1'b1) begin
           completed = 1;
+          read_data = apb_prdata;
+          error = apb_pslverr;
           break;
         end
-        waits++;
         if (waits >= timeout) break;
       end
     end
+
+    // PREADY seen after edge k completes the transfer at edge k + 1
+    if (completed) @(negedge pclk);
     done = $realtime;
-    if (completed) begin
-      read_data = apb_prdata;
-      error = apb_pslverr;
-    end
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
-    apb_edge_time = $realtime;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
     accesses++;
   endtask
 
   // CHECKED REGISTER ACCESS
+  // The handshake bounds every access, whatever the pixel path does. The
+  // request takes one pclk cycle to rise and up to three clk cycles to pass
+  // its synchronizer, the core copies it and performs a register access in
+  // two more (a histogram read in at most seven), the acknowledge takes two
+  // pclk edges back and PREADY one more. That is 5 wait states for a register
+  // and 7 for a histogram read.
+  function automatic void check_waits(bit [13:0] address, int waits, realtime start);
+    int limit;
+    limit = (address >= ADDR_HIST && address < ADDR_HIST + 4 * BIN_COUNT) ? HIST_READ_WAITS : REGISTER_WAITS;
+    limit += refuse_waits(start) - 1;
+    if (waits > max_waits[limit == HIST_READ_WAITS]) max_waits[limit == HIST_READ_WAITS] = waits;
+    if (waits > limit)
+      fail($sformatf("access to %04h took %0d wait states, more than %0d", address, waits, limit));
+  endfunction
+
+  // An access that starts in the first cycle after presetn rises waits one
+  // more cycle for the APB side's own reset to end.
+  function automatic int refuse_waits(realtime start);
+    return (start < presetn_rise_time + 2 * pclk_period) ? 2 : 1;
+  endfunction
+
   task automatic serve_write(input bit [13:0] address, input bit [31:0] data, output bit error);
     int kind, allowed;
     bit [31:0] read_data;
     int waits;
     realtime start, done;
     bit completed;
-    lut_change change;
-    commit_record record;
-    write_window clear, enable;
+    lut_change change = null;
+    commit_record record = null;
+    write_window clear = null, enable = null;
     kind = regs.classify(address, 1'b1, data);
 
     // effects that land somewhere inside the access
@@ -663,6 +785,7 @@ module tone_engine_tb;
       change.old_version = lut;
       change.new_version = lut.copy();
       change.new_version.write_node(regs.lut_r, regs.lut_g, regs.lut_b, regs.lut_sdr, data[29:0]);
+      change.node = '{regs.lut_r, regs.lut_g, regs.lut_b};
       change.start = $realtime;
       change.done = NEVER;
       change.id = ++lut_change_count;
@@ -675,6 +798,7 @@ module tone_engine_tb;
       record.clear_min = NEVER;
       record.clear_max = NEVER;
       commits.push_back(record);
+      commit_flying = record;
       commit_in_flight = 1;
     end
     if (kind == REG_PLAIN && address == ADDR_IRQ_STATUS && data[0]) begin
@@ -703,9 +827,25 @@ module tone_engine_tb;
       REG_SHADOWED: allowed = pending_mask(start, done);
       default: allowed = 1;
     endcase
+    if (core_reset_near(start)) allowed |= 2;
+    else if (completed) check_waits(address, waits, start);
     if (completed && !(allowed & (error ? 2 : 1)))
       fail($sformatf("write of %08h to %04h %s", data, address,
                      error ? "was refused with PSLVERR" : "completed without PSLVERR"));
+
+    // A write that met a core reset was cleared by it, or never performed.
+    // The LUT node has no reset, so it may hold either value.
+    if (core_reset_time >= start - clk_period) begin
+      if (change != null) begin
+        change.new_version = lut.copy();
+        change.new_version.forget_node(change.node);
+        lut = change.new_version;
+        change.done = done;
+      end
+      drop_commit(record);
+      prune_records();
+      return;
+    end
 
     // land the effects
     if (change != null) begin
@@ -718,11 +858,14 @@ module tone_engine_tb;
     end else if (record != null) begin
       commit_in_flight = 0;
       if (error) begin
-        void'(commits.pop_back());
-        race_open = 0;
+        drop_commit(record);
+        if (race_open) refuse_race();
       end else begin
         record.done = done;
-        if (!race_open) token_waiting = 1;
+        if (!race_open) begin
+          token_waiting = 1;
+          commit_waiting = record;
+        end
       end
     end else if (clear != null) begin
       if (error) void'(irq_clears.pop_back());
@@ -810,9 +953,12 @@ module tone_engine_tb;
       return;
     end
     if (error) begin
-      fail($sformatf("read of %04h was refused with PSLVERR", address));
+      if (!core_reset_near(start)) fail($sformatf("read of %04h was refused with PSLVERR", address));
+      else if (value != 0) fail($sformatf("refused read of %04h gave %08h", address, value));
       return;
     end
+    check_waits(address, waits, start);
+    if (core_reset_time >= start - clk_period) return;
     check_read(address, value, start, done, exact_histogram);
   endtask
 
@@ -924,21 +1070,27 @@ module tone_engine_tb;
 
   // PIXEL DRIVER
   task automatic send_pixel(input bit [47:0] pixel, input bit sof, input bit eol);
-    pix_tdata <= pixel;
-    pix_tuser <= sof;
-    pix_tlast <= eol;
-    pix_tvalid <= 1'b1;
-    @(posedge clk);
-    while (pix_tready !== 1'b1) @(posedge clk);
+    clk_low();
+    pix_tdata = pixel;
+    pix_tuser = sof;
+    pix_tlast = eol;
+    pix_tvalid = 1'b1;
+    do @(negedge clk); while (!input_taken);
+  endtask
+
+  task automatic stop_input();
+    clk_low();
+    pix_tvalid = 1'b0;
   endtask
 
   task automatic idle_input(int cycles);
     if (cycles <= 0) return;
-    pix_tvalid <= 1'b0;
-    pix_tdata <= {$urandom, $urandom};
-    pix_tuser <= $urandom_range(1);
-    pix_tlast <= $urandom_range(1);
-    repeat (cycles) @(posedge clk);
+    clk_low();
+    pix_tvalid = 1'b0;
+    pix_tdata = {$urandom, $urandom};
+    pix_tuser = $urandom_range(1);
+    pix_tlast = $urandom_range(1);
+    repeat (cycles) @(negedge clk);
   endtask
 
   task automatic send_frame(ref bit [47:0] pixels[$], input int width, input int gap_percent = 0,
@@ -949,7 +1101,7 @@ module tone_engine_tb;
       if (i > 0 && i % width == 0 && line_gap > 0) idle_input($urandom_range(line_gap));
       send_pixel(pixels[i], i == 0, (i + 1) % width == 0 || i == pixels.size() - 1);
     end
-    pix_tvalid <= 1'b0;
+    stop_input();
   endtask
 
   task automatic natural_frame(input int lines, input int width, output bit [47:0] pixels[$]);
@@ -967,7 +1119,7 @@ module tone_engine_tb;
   endtask
 
   task automatic drain();
-    repeat (PIPE_LATENCY + 8) @(posedge clk);
+    repeat (PIPE_LATENCY + 8) @(negedge clk);
   endtask
 
   // FRAME DESCRIPTIONS
@@ -1015,10 +1167,25 @@ module tone_engine_tb;
     end
   endtask
 
+  // Bins worth reading in the idle bank: those its frame counted, those the
+  // bank's frame before counted (where a stale count would show) and every
+  // sixteenth bin. Every bin is read where every bin has a count.
+  function automatic void bins_to_read(ref int bin_list[$]);
+    int last;
+    last = hist.frames.size() - 1;
+    bin_list.delete();
+    for (int b = 0; b < BIN_COUNT; b++)
+      if (b % 16 == 0 || hist.frames[last].counts[b] != 0 ||
+          (last >= 2 && hist.frames[last - 2].counts[b] != 0))
+        bin_list.push_back(b);
+  endfunction
+
   task automatic read_idle_histogram();
     bit [31:0] value;
-    repeat (HIST_WAIT) @(posedge clk);
-    for (int b = 0; b < BIN_COUNT; b++) read_reg(ADDR_HIST + 14'(4 * b), value, 1'b1);
+    int bin_list[$];
+    repeat (HIST_WAIT) @(negedge clk);
+    bins_to_read(bin_list);
+    foreach (bin_list[i]) read_reg(ADDR_HIST + 14'(4 * bin_list[i]), value, 1'b1);
     read_check(ADDR_FRAME_COUNT);
     read_check(ADDR_STATUS);
     read_busy = 0;
@@ -1032,7 +1199,7 @@ module tone_engine_tb;
       bit [47:0] pixels[$];
       int width;
       described_frame(list[f], pixels, width);
-      while (read_busy) @(posedge clk);
+      while (read_busy) @(negedge clk);
       send_pixel(pixels[0], 1'b1, width == 1 || pixels.size() == 1);
       if (list[f][0]) begin
         read_busy = 1;
@@ -1042,9 +1209,9 @@ module tone_engine_tb;
       end
       for (int i = 1; i < pixels.size(); i++)
         send_pixel(pixels[i], 1'b0, (i + 1) % width == 0 || i == pixels.size() - 1);
-      pix_tvalid <= 1'b0;
+      stop_input();
     end
-    while (read_busy) @(posedge clk);
+    while (read_busy) @(negedge clk);
     drain();
   endtask
 
@@ -1059,27 +1226,27 @@ module tone_engine_tb;
         traffic_end = $realtime;
       end
       begin
-        // firmware: read the histogram, bend the SDR curves, commit
+        // firmware: read every eighth bin, bend one SDR curve, commit
         for (int f = 0; f < frames - 1; f++) begin
-          int unsigned counts[BIN_COUNT];
-          longint total, running;
+          int unsigned counts[BIN_COUNT / 8];
+          longint total = 0, running = 0;
+          int sampled = 0;
           bit [31:0] value;
-          @(sof_accepted);
-          repeat (HIST_WAIT) @(posedge clk);
+          while (frame_in < f && traffic_end < 0.0) @(negedge clk);
+          if (traffic_end >= 0.0) break;
+          repeat (HIST_WAIT) @(negedge clk);
           wait_commit_clear();
-          total = 0;
-          for (int b = 0; b < BIN_COUNT; b += 4) begin
-            read_reg(ADDR_HIST + 14'(4 * b), value);
+          for (int b = 0; b < BIN_COUNT / 8; b++) begin
+            read_reg(ADDR_HIST + 14'(32 * b), value);
             counts[b] = value;
             total += value;
           end
-          running = 0;
           for (int k = 0; k <= SEGMENTS; k++) begin
             int knot;
-            for (int b = (k - 1) * 8; b < k * 8 && k > 0; b += 4) running += counts[b];
+            while (sampled < BIN_COUNT / 8 && 8 * sampled < k * BIN_COUNT / SEGMENTS)
+              running += counts[sampled++];
             knot = (1023 * k / SEGMENTS + (total == 0 ? 0 : int'(1023 * running / total))) / 2;
-            for (int c = 0; c < 3; c++)
-              write_reg(ADDR_CURVE + 14'(c * 512 + 4 * k), clip(knot + 8 * c - 8, 0, 1023));
+            write_reg(ADDR_CURVE + 14'((f % 3) * 512 + 4 * k), clip(knot + 8 * (f % 3) - 8, 0, 1023));
           end
           write_reg(ADDR_ROUTE, (f == 2) ? 1 : 2);
           write_reg(ADDR_COMMIT, 32'h1);
@@ -1089,9 +1256,48 @@ module tone_engine_tb;
     drain();
   endtask
 
+  // A histogram read meets a swap. The frame before the swap is sixteen
+  // pixels of bin X, the one before that has none, and its last two pixels
+  // are still in the loop for two cycles after the swap. Each trial moves
+  // the swap by one cycle against a read that starts on a fixed pclk phase,
+  // so the read is issued in every cycle from before the swap until after
+  // the loop has emptied. A read returns 0 or 16, never a part, and the sweep
+  // must see both.
+  task automatic swap_read_sweep();
+    bit [47:0] first[$], middle[$], last[$];
+    int bin_x, counts[2] = '{0, 0};
+    for (int i = 0; i < 8; i++) first.push_back(pixel_in_bin(100));
+    for (int i = 0; i < 16; i++) middle.push_back(pixel_in_bin(200));
+    for (int i = 0; i < 8; i++) last.push_back(pixel_in_bin(100));
+    bin_x = pixel_bin(identity, middle[0]);
+    for (int offset = 0; offset <= 14; offset++) begin
+      bit [31:0] value = 0;
+      realtime read_start;
+      send_frame(first, 8);
+      read_start = pclk_fall_after(40);
+      fork
+        begin
+          #(read_start - $realtime);
+          read_reg(ADDR_HIST + 14'(4 * bin_x), value);
+        end
+        begin
+          #(before_edge(read_start + pclk_period / 2.0, offset - 16) - $realtime);
+          send_frame(middle, 16);
+          send_frame(last, 8);
+        end
+      join
+      drain();
+      if (value == 0) counts[0]++;
+      if (value == 16) counts[1]++;
+    end
+    $display("reads at the swap: %0d saw the frame before, %0d the frame that ended", counts[0], counts[1]);
+    if (counts[0] == 0 || counts[1] == 0) fail("the reads did not meet the swap");
+  endtask
+
   task automatic test_histogram();
     configure(0, 0, 2);
     run_frame_list(histogram_list);
+    swap_read_sweep();
   endtask
 
   task automatic test_short_frames();
@@ -1101,56 +1307,113 @@ module tone_engine_tb;
     read_check(ADDR_IRQ_STATUS);
   endtask
 
-  // A shadow write lands before, inside and after the token's flight.
-  task automatic shadow_write_sweep();
-    for (int offset = -12; offset <= 18; offset++) begin
-      realtime reference;
-      bit [13:0] address;
-      bit [31:0] value;
-      int trial = offset + 12;
-      commit_set(trial % 4, trial % 8, trial % 4);
-      case (trial % 4)
-        0: address = ADDR_ROUTE;
-        1: address = ADDR_MATRIX + 14'(4 * (trial % 9));
-        2: address = ADDR_CURVE + 14'(512 * (trial % 6) + 4 * (trial % 33));
-        default: address = ADDR_COMMIT;
-      endcase
-      value = (address == ADDR_COMMIT) ? 32'h1 : $urandom;
-      @(posedge clk);
-      reference = $realtime + 20 * clk_period;
-      fork
-        begin
-          repeat (19) @(posedge clk);
-          send_natural_frame(2, 12);
-        end
-        begin
-          #(reference + offset * clk_period - $realtime);
-          write_reg(address, value);
-        end
-      join
-      drain();
-      // a COMMIT that got through needs a frame to clear
-      if (token_waiting || race_open) begin
-        send_natural_frame(1, 8);
-        drain();
-      end
-    end
+  // A new set in a few writes: a matrix, the route and three knots, so that
+  // two sets differ in nearly every pixel.
+  task automatic small_set(int trial);
+    wait_commit_clear();
+    load_matrix(trial % 8);
+    write_reg(ADDR_ROUTE, trial % 4);
+    for (int c = 0; c < CURVE_COUNT; c += 2)
+      write_reg(ADDR_CURVE + 14'(512 * c + 4 * ((7 * trial + c) % (SEGMENTS + 1))), $urandom_range(1023));
   endtask
 
-  // COMMIT meets the SOF pixel before, inside and after its access.
-  task automatic commit_race_sweep();
-    for (int offset = -4; offset <= 40; offset++) begin
-      realtime reference;
-      wait_commit_clear();
-      load_matrix((offset + 8) % 8);
-      write_reg(ADDR_ROUTE, (offset + 8) % 4);
-      load_curves((offset + 8) % 4);
-      @(posedge pclk);
-      reference = $realtime + pclk_period;
-      fork
+  // A pclk falling edge at least cycles clk cycles ahead, whose next rising
+  // edge lies in the same part of the clk cycle every time. The request of
+  // an access started there then crosses at the same phase in every trial,
+  // so a sweep in clk steps moves the access by exactly one cycle a step.
+  function automatic realtime pclk_fall_after(int cycles);
+    realtime fall;
+    real phase;
+    fall = next_pclk_rise($realtime + cycles * clk_period) + pclk_period / 2.0;
+    forever begin
+      phase = (fall + pclk_period / 2.0 - clk_low_ns) / clk_period;
+      phase = phase - $floor(phase);
+      if (phase >= 0.5 && phase < 0.65) return fall;
+      fall += pclk_period;
+    end
+  endfunction
+
+  // The low phase before the clk edge offset cycles after the first one at or
+  // after time t.
+  function automatic realtime before_edge(realtime t, int offset);
+    return next_clk_rise(t) + (offset - 0.25) * clk_period;
+  endfunction
+
+  // The SOF pixel moves one clk cycle a trial against a shadow write that
+  // starts on a fixed pclk phase, so the write lands once in every cycle from
+  // several before the token is accepted until several after pending has
+  // cleared. The first pass writes knots, the second the route, a
+  // coefficient or COMMIT. A later SOF can only turn an accepted write into
+  // a refused one, never back.
+  task automatic shadow_write_sweep(output int first_refused[2]);
+    int refused[2] = '{0, 0};
+    bit last_refused = 0;
+    first_refused = '{NO_OFFSET, NO_OFFSET};
+    for (int pass = 0; pass < 2; pass++)
+      for (int offset = -10; offset <= 20; offset++) begin
+        realtime write_start;
+        bit [13:0] address;
+        bit [31:0] value;
+        bit error;
+        int trial = offset + 10;
+        small_set(trial + 31 * pass);
         write_reg(ADDR_COMMIT, 32'h1);
+        case (pass ? trial % 3 : 3)
+          0: address = ADDR_ROUTE;
+          1: address = ADDR_MATRIX + 14'(4 * (trial % 9));
+          2: address = ADDR_COMMIT;
+          default: address = ADDR_CURVE + 14'(512 * (trial % 6) + 4 * ((5 * trial) % (SEGMENTS + 1)));
+        endcase
+        value = (address == ADDR_COMMIT) ? 32'h1 : $urandom;
+        write_start = pclk_fall_after(30);
+        fork
+          begin
+            #(write_start - $realtime);
+            write_reg_result(address, value, error);
+            if (offset > -10 && last_refused && !error)
+              fail($sformatf("shadow write accepted with the SOF pixel at offset %0d, refused at offset %0d",
+                             offset, offset - 1));
+            last_refused = error;
+            refused[pass] += error;
+            if (error && first_refused[pass] == NO_OFFSET) first_refused[pass] = offset;
+          end
+          begin
+            #(before_edge(write_start + pclk_period / 2.0, offset) - $realtime);
+            send_natural_frame(2, 12);
+          end
+        join
+        drain();
+
+        // a COMMIT that got through needs a frame to clear
+        if (token_waiting || race_open) begin
+          send_natural_frame(1, 8);
+          drain();
+        end
+      end
+    $display("shadow writes in the token's flight: %0d and %0d of 31 refused", refused[0], refused[1]);
+    if (refused[0] < 17 || refused[0] > 28 || refused[1] < 17 || refused[1] > 28)
+      fail("the sweep does not hold the whole flight of the token");
+  endtask
+
+  // COMMIT meets the SOF pixel before, inside and after its access, with the
+  // write on the same pclk phase as in the shadow sweep. The first offset at
+  // which the first frame takes the token is one past the edge that performs
+  // the COMMIT, since a pixel on that edge does not take it.
+  task automatic commit_race_sweep(output int first_taken);
+    first_taken = NO_OFFSET;
+    for (int offset = -4; offset <= 40; offset++) begin
+      realtime write_start;
+      int first_frame, taken;
+      small_set(offset + 64);
+      write_start = pclk_fall_after(10);
+      first_frame = frame_in + 1;
+      fork
         begin
-          #(reference + offset * clk_period - $realtime);
+          #(write_start - $realtime);
+          write_reg(ADDR_COMMIT, 32'h1);
+        end
+        begin
+          #(before_edge(write_start + pclk_period / 2.0, offset) - $realtime);
           send_natural_frame(2, 10);
           idle_input(3);
           send_natural_frame(2, 10);
@@ -1161,16 +1424,29 @@ module tone_engine_tb;
         send_natural_frame(1, 6);
         drain();
       end
+      taken = took_token(first_frame);
+      if (taken == 1 && first_taken == NO_OFFSET) first_taken = offset;
+      if (taken == 0 && first_taken != NO_OFFSET)
+        fail($sformatf("the first frame took no token at offset %0d, but did at offset %0d", offset, first_taken));
     end
   endtask
 
+  // Both sweeps perform their write on one edge W counted from the same
+  // reference. A COMMIT on W is taken first by an SOF pixel at W + 1, and a
+  // shadow write on W is refused while W <= A + 17 for a token accepted at
+  // A, so the first refused offset lies exactly 18 below the first taken one.
   task automatic test_commit();
+    int first_refused[2], first_taken;
     configure(0, 1, 2);
     send_natural_frame(2, 16);
     drain();
-    shadow_write_sweep();
-    commit_race_sweep();
+    shadow_write_sweep(first_refused);
+    commit_race_sweep(first_taken);
     drain();
+    $display("token first taken at offset %0d, shadow writes first refused at offsets %0d and %0d",
+             first_taken, first_refused[0], first_refused[1]);
+    if (first_taken == NO_OFFSET || first_refused[0] != first_taken - 18 || first_refused[1] != first_taken - 18)
+      fail("pending does not clear at the edge after the token pixel leaves stage 16");
   endtask
 
   // Reads of every register in its reset state, then read-back of every
@@ -1212,7 +1488,7 @@ module tone_engine_tb;
   task automatic test_registers();
     bit [31:0] value;
     bit [13:0] unmapped[$] = '{14'h01C, 14'h044, 14'h048, 14'h07C, 14'h08C, 14'h090, 14'h0FC,
-                              14'h100, 14'h200, 14'h3FC, 14'h800, 14'hFFC, 14'h1084, 14'h11FC,
+                              14'h100, 14'h200, 14'h3FC, 14'h800, 14'hFFC, ADDR_CURVE + 14'(4 * SEGMENTS + 4), 14'h11FC,
                               14'h1BFC, 14'h1C00, 14'h2000, 14'h3FFC};
     bit [13:0] aligned[$] = '{ADDR_ID, ADDR_COMMIT, ADDR_ROUTE, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE,
                              ADDR_MATRIX, ADDR_LUT_INDEX, ADDR_LUT_SDR, ADDR_LUT_HDR,
@@ -1274,20 +1550,30 @@ module tone_engine_tb;
     lut_index_advance(2, 8, 8);
     lut_index_advance(0, 0, 0);
 
-    // accesses during a line leave the pixels alone
+    // Accesses during a gapless frame: each completes within the handshake
+    // bound, LUT_SDR and LUT_HDR read the staging registers, and the pixels
+    // keep their parameters.
     fork
-      send_natural_frame(3, 400);
       begin
-        repeat (40) @(posedge clk);
+        streaming = 1;
+        send_natural_frame(4, 600);
+        streaming = 0;
+      end
+      begin
+        repeat (40) @(negedge clk);
         write_reg(ADDR_ROUTE, 32'h0);
         for (int i = 0; i < 9; i++) write_reg(ADDR_MATRIX + 14'(4 * i), $urandom);
         for (int k = 0; k <= SEGMENTS; k += 8) write_reg(ADDR_CURVE + 14'(512 + 4 * k), $urandom);
         write_reg(ADDR_LUT_INDEX, 32'h0000_0345);
         write_reg(ADDR_LUT_SDR, $urandom);
+        write_reg(ADDR_LUT_HDR, $urandom);
         check_writable();
         read_check(ADDR_STATUS);
         read_check(ADDR_FRAME_COUNT);
         read_check(ADDR_CURVE + 14'(512 + 4 * 16));
+        read_check(ADDR_HIST + 14'(4 * $urandom_range(BIN_COUNT - 1)));
+        read_check(ADDR_HIST + 14'(4 * $urandom_range(BIN_COUNT - 1)));
+        if (!streaming) fail("the accesses outlasted the gapless frame");
       end
     join
     drain();
@@ -1323,28 +1609,28 @@ module tone_engine_tb;
     read_check(ADDR_IRQ_STATUS);
     send_natural_frame(1, 16);
     drain();
-    repeat (8) @(posedge pclk);
+    repeat (8) @(negedge pclk);
     read_check(ADDR_IRQ_STATUS);
     if (apb_irq !== 1'b0) fail("apb_irq high with the enable clear");
     write_reg(ADDR_IRQ_ENABLE, 32'h1);
-    repeat (8) @(posedge pclk);
+    repeat (8) @(negedge pclk);
     if (apb_irq !== 1'b1) fail("apb_irq low with the flag and the enable set");
     write_reg(ADDR_IRQ_STATUS, 32'h0);
     read_check(ADDR_IRQ_STATUS);
     write_reg(ADDR_IRQ_STATUS, 32'h1);
     read_check(ADDR_IRQ_STATUS);
-    repeat (8) @(posedge pclk);
+    repeat (8) @(negedge pclk);
     if (apb_irq !== 1'b0) fail("apb_irq high after the flag was cleared");
     send_natural_frame(1, 16);
     drain();
-    repeat (8) @(posedge pclk);
+    repeat (8) @(negedge pclk);
     if (apb_irq !== 1'b1) fail("apb_irq low after a swap with the enable set");
     read_check(ADDR_FRAME_COUNT);
     read_check(ADDR_STATUS);
 
     // the frame counter wraps at 2^16, one-pixel frames back to back
     for (int f = 0; f < 65540; f++) send_pixel(natural_pixel(), 1'b1, 1'b1);
-    pix_tvalid <= 1'b0;
+    stop_input();
     drain();
     read_check(ADDR_FRAME_COUNT);
     read_check(ADDR_STATUS);
@@ -1367,7 +1653,7 @@ module tone_engine_tb;
           send_frame(pixels, 40, trial % 3 == 0 ? 20 : 0, 0);
         end
         begin
-          repeat ($urandom_range(60, 4)) @(posedge clk);
+          repeat ($urandom_range(60, 4)) @(negedge clk);
           write_reg(ADDR_LUT_INDEX, (node[2] << 8) | (node[1] << 4) | node[0]);
           write_reg(ADDR_LUT_SDR, $urandom);
           write_reg(ADDR_LUT_HDR, $urandom);
@@ -1384,19 +1670,25 @@ module tone_engine_tb;
 
   task automatic test_gaps();
     configure($urandom_range(3), $urandom_range(7), $urandom_range(3));
+    send_natural_frame(1, 8);
     for (int f = 0; f < 70; f++) begin
       int lines, width, frame_gap;
       lines = $urandom_range(6, 1);
       width = $urandom_range(48, 1);
       if ($urandom_range(2) == 0) begin
         idle_input(2);
-        commit_set($urandom_range(3), $urandom_range(7), $urandom_range(3));
+        small_set($urandom_range(63));
+        write_reg(ADDR_COMMIT, 32'h1);
       end
       if ($urandom_range(4) == 0) write_reg(ADDR_IRQ_ENABLE, $urandom_range(1));
       fork
         send_natural_frame(lines, width, $urandom_range(60), $urandom_range(12));
         begin
-          repeat ($urandom_range(30)) @(posedge clk);
+          if (f % 6 == 5) begin
+            read_busy = 1;
+            read_idle_histogram();
+          end
+          repeat ($urandom_range(30)) @(negedge clk);
           case ($urandom_range(3))
             0: read_check(ADDR_HIST + 14'(4 * $urandom_range(255)));
             1: read_check(ADDR_STATUS);
@@ -1415,12 +1707,10 @@ module tone_engine_tb;
   endtask
 
   // RESETS
-  bit reset_done_flag = 1'b0;
-
   task automatic assert_resets(int kind);
-    if (kind != 1) rst_n = 1'b0;
+    if (kind != 1) set_rst_n(1'b0);
     if (kind != 0) begin
-      presetn = 1'b0;
+      set_presetn(1'b0);
       apb_psel = 1'b0;
       apb_penable = 1'b0;
     end
@@ -1431,19 +1721,19 @@ module tone_engine_tb;
     realtime fall = $realtime;
     if (kind == 0) begin
       #(32 * clk_period);
-      rst_n = 1'b1;
+      set_rst_n(1'b1);
     end else if (kind == 1) begin
       #(8 * pclk_period);
-      presetn = 1'b1;
+      set_presetn(1'b1);
     end else if (together) begin
       #(8 * pclk_period);
-      rst_n = 1'b1;
-      presetn = 1'b1;
+      set_rst_n(1'b1);
+      set_presetn(1'b1);
     end else begin
       #(32 * clk_period);
-      rst_n = 1'b1;
+      set_rst_n(1'b1);
       #(fall + 8 * pclk_period - $realtime);
-      presetn = 1'b1;
+      set_presetn(1'b1);
     end
   endtask
 
@@ -1457,12 +1747,17 @@ module tone_engine_tb;
     traffic_running = 0;
   endtask
 
-  task automatic random_accesses(int count);
+  bit random_stop = 1'b0;
+  bit random_running = 1'b0;
+
+  // Accesses go on until the resets cut one short.
+  task automatic random_accesses();
     bit [13:0] choices[$] = '{ADDR_COMMIT, ADDR_ROUTE, ADDR_MATRIX, ADDR_MATRIX + 14'h10,
                              ADDR_LUT_INDEX, ADDR_LUT_SDR, ADDR_LUT_HDR, ADDR_IRQ_ENABLE,
                              ADDR_IRQ_STATUS, ADDR_HIST + 14'h40, ADDR_CURVE + 14'h8,
                              ADDR_CURVE + 14'h604, ADDR_STATUS, ADDR_FRAME_COUNT};
-    for (int i = 0; i < count; i++) begin
+    random_running = 1;
+    while (!random_stop) begin
       bit [31:0] value;
       bit error, completed;
       int waits;
@@ -1470,6 +1765,7 @@ module tone_engine_tb;
       apb_access($urandom_range(1), choices[$urandom_range(choices.size() - 1)], $urandom, value,
                  error, waits, start, done, completed, 24);
     end
+    random_running = 0;
   endtask
 
   // Clocks run and traffic flows before any reset, then both resets fall
@@ -1479,24 +1775,26 @@ module tone_engine_tb;
     bit error, completed;
     int waits;
     realtime start, done;
-    rst_n = 1'b1;
-    presetn = 1'b1;
+    set_rst_n(1'b1);
+    set_presetn(1'b1);
     fork
       begin
         repeat (600) begin
-          pix_tvalid <= $urandom_range(1);
-          pix_tdata <= {$urandom, $urandom};
-          pix_tuser <= ($urandom_range(15) == 0);
-          pix_tlast <= $urandom_range(1);
-          @(posedge clk);
+          pix_tvalid = $urandom_range(1);
+          pix_tdata = {$urandom, $urandom};
+          pix_tuser = ($urandom_range(15) == 0);
+          pix_tlast = $urandom_range(1);
+          @(negedge clk);
         end
       end
-      random_accesses(20);
+      random_accesses();
     join_any
     #(between_clocks($realtime) - $realtime);
     assert_resets(2);
-    pix_tvalid <= 1'b0;
-    repeat (5) @(posedge clk);
+    random_stop = 1;
+    stop_input();
+    while (random_running) @(negedge pclk);
+    repeat (5) @(negedge clk);
     start_checking(1);
     hold_and_release(2, 1'b0);
 
@@ -1505,8 +1803,9 @@ module tone_engine_tb;
     apb_access(1'b0, ADDR_ID, 32'h0, value, error, waits, start, done, completed);
     if (!completed) fail("first access after the resets did not complete");
     else if (!error && value != ID_VALUE) fail($sformatf("first read of ID gave %08h", value));
-    else if (error && waits != 0) fail("PSLVERR after the resets came after wait states");
-    repeat (6) @(posedge pclk);
+    else if (error && waits != refuse_waits(start))
+      fail($sformatf("PSLVERR after the resets came after %0d wait states", waits));
+    repeat (6) @(negedge pclk);
   endtask
 
   function automatic bit [31:0] fresh_value(bit [13:0] address);
@@ -1529,6 +1828,7 @@ module tone_engine_tb;
                              ADDR_LUT_SDR};
     bit [13:0] address_a, address_b;
     bit [31:0] value_a, value_b, before_a, read_data, value;
+    int counted[$];
     bit write_a, error_a, completed_a, error_b, completed_b, known, together;
     int waits_a, waits_b;
     realtime start_a, done_a, start_b, done_b, reset_time;
@@ -1540,7 +1840,12 @@ module tone_engine_tb;
     value_a = fresh_value(address_a);
     void'(regs.static_read(address_a, before_a, known));
 
-    @(posedge pclk);
+    // bins that hold counts now, which the reset must clear
+    for (int b = $urandom_range(BIN_COUNT - 1), n = 0; n < BIN_COUNT && counted.size() < 3; n++, b = (b + 1) % BIN_COUNT)
+      if (hist.count[hist.active_bank][b] != 0 || hist.frames[hist.frames.size() - 1].counts[b] != 0)
+        counted.push_back(b);
+
+    @(negedge pclk);
     reset_time = between_clocks($realtime + pclk_period + step * clk_period);
     completed_a = 0;
     fork
@@ -1562,30 +1867,30 @@ module tone_engine_tb;
     // first access after the reset
     value_b = fresh_value(address_b);
     if (kind == 1) begin
+      // A may or may not have been performed, and the read that tells is
+      // the first access after presetn
+      bit [31:0] seen = 0;
+      read_reg_raw(address_a, seen);
+      if (write_a && seen == value_a) regs.apply_write(address_a, value_a, lut);
+      else if (seen != before_a)
+        fail($sformatf("%04h reads %08h after presetn, expected %08h%s", address_a, seen, before_a,
+                       write_a ? $sformatf(" or %08h", value_a) : ""));
       read_check(ADDR_MATRIX + 14'(4 * (step % 9)));
       write_reg(address_b, value_b);
       read_check(address_b);
-      // A may or may not have been performed
-      if (write_a) begin
-        bit [31:0] seen;
-        read_reg_raw(address_a, seen);
-        if (seen == value_a) regs.apply_write(address_a, value_a, lut);
-        else if (seen != before_a)
-          fail($sformatf("%04h reads %08h after presetn, expected %08h or %08h",
-                         address_a, seen, before_a, value_a));
-      end
       check_writable();
     end else begin
       apb_access(1'b1, address_b, value_b, read_data, error_b, waits_b, start_b, done_b, completed_b);
       if (!completed_b) fail("first access after the reset did not complete");
-      else if (error_b && waits_b != 0)
+      else if (error_b && waits_b > refuse_waits(start_b))
         fail($sformatf("first access after the reset got PSLVERR after %0d wait states", waits_b));
       else if (!error_b) regs.apply_write(address_b, value_b, lut);
-      repeat (6) @(posedge pclk);
+      repeat (6) @(negedge pclk);
       check_writable();
       read_check(ADDR_STATUS);
       read_check(ADDR_FRAME_COUNT);
       read_check(ADDR_IRQ_STATUS);
+      foreach (counted[i]) read_check(ADDR_HIST + 14'(4 * counted[i]));
     end
   endtask
 
@@ -1597,24 +1902,155 @@ module tone_engine_tb;
     if (!completed || error) fail($sformatf("read of %04h failed", address));
   endtask
 
+  // The data flops of every stage load in reset, so a core reset held with
+  // pixel Z at the input leaves Z's rendition on both writer ports, the same
+  // as Z gives once it is accepted after the reset. The pixel accepted just
+  // before lies in Z's LUT cell with other fractions, and the one before
+  // that in a far cell. rst_n falls between edges E + 4 and E + 5 of the
+  // last acceptance, so the reset acts at E + 7, the edge on which the banks
+  // are read for that pixel, and the read registers must still take its
+  // words in reset. Z's first corner lies in bank parity and its last in
+  // bank parity ^ 7, so parities 0 to 3 put every bank in a corner.
+  task automatic reset_flush_check(int parity);
+    bit [47:0] far_pixel, near_pixel, held;
+    bit [31:0] flushed[2];
+    int low[3], high[3], far[3];
+    for (int c = 0; c < 3; c++) begin
+      int node, far_node;
+      node = 2 * $urandom_range(3, 1) - ((parity >> (2 - c)) & 1);
+      far_node = (node >= 4) ? node - 3 : node + 3;
+      low[c] = (1 << (2 * node)) + $urandom_range(1 << (2 * node - 1));
+      high[c] = (1 << (2 * node + 2)) - 1 - $urandom_range(1 << (2 * node - 1));
+      far[c] = value_near_node(far_node);
+    end
+    far_pixel = {far[2][15:0], far[1][15:0], far[0][15:0]};
+    near_pixel = {low[2][15:0], high[1][15:0], low[0][15:0]};
+    held = {high[2][15:0], low[1][15:0], high[0][15:0]};
+    idle_input(4);
+    send_pixel(far_pixel, 1'b1, 1'b0);
+    send_pixel(near_pixel, 1'b0, 1'b1);
+    pix_tvalid = 1'b0;
+    pix_tdata = held;
+    pix_tuser = 1'b0;
+    pix_tlast = 1'b0;
+    repeat (4) @(negedge clk);
+    assert_resets(0);
+    hold_and_release(0, 1'b0);
+    repeat (4) @(negedge clk);
+    flushed = '{out0_tdata, out1_tdata};
+    send_pixel(held, 1'b1, 1'b1);
+    stop_input();
+    repeat (PIPE_LATENCY - 1) @(negedge clk);
+    if (out0_tvalid !== 1'b1 || out0_tdata !== flushed[0] || out1_tdata !== flushed[1])
+      fail($sformatf("after a reset held with pixel %012h the ports showed %08h %08h, the pixel gives %08h %08h",
+                     held, flushed[0], flushed[1], out0_tdata, out1_tdata));
+    drain();
+  endtask
+
+  // LUT_INDEX after a node write.
+  function automatic bit [31:0] next_index(bit [31:0] index);
+    int r, g, b;
+    r = index[3:0];
+    g = index[7:4];
+    b = index[11:8] + 1;
+    if (b == NODES_PER_AXIS) begin
+      b = 0;
+      g++;
+      if (g == NODES_PER_AXIS) begin
+        g = 0;
+        r = (r + 1) % NODES_PER_AXIS;
+      end
+    end
+    return (b << 8) | (g << 4) | r;
+  endfunction
+
+  // One pixel in every cell of the node lattice, which reads every LUT node.
+  // The active matrix must be the identity.
+  task automatic node_cover_frame();
+    bit [47:0] pixels[$];
+    for (int r = 0; r < 8; r++)
+      for (int g = 0; g < 8; g++)
+        for (int b = 0; b < 8; b++) begin
+          int value[3];
+          value = '{value_near_node(r), value_near_node(g), value_near_node(b)};
+          pixels.push_back({value[2][15:0], value[1][15:0], value[0][15:0]});
+        end
+    send_frame(pixels, 64);
+    drain();
+  endtask
+
+  // The reset falls 20 ps before or after one pclk edge of a write, from
+  // its setup edge to past its completion. The write is performed or not,
+  // and no other register or LUT node changes. Where presetn falls alone,
+  // LUT_INDEX tells whether a node write was performed. Where rst_n falls,
+  // the registers are cleared and the node may hold either value.
+  task automatic reset_edge_trial(int kind, int trial);
+    bit [13:0] targets[5] = '{ADDR_ROUTE, ADDR_MATRIX + 14'h8, ADDR_LUT_INDEX, ADDR_LUT_SDR, ADDR_LUT_HDR};
+    bit [13:0] address;
+    bit [31:0] value, prior = 0, index_prior = 0, seen = 0, index_seen = 0, read_data = 0;
+    bit known, error, completed;
+    int waits, node[3];
+    realtime start, done, write_start, reset_time;
+
+    address = targets[trial % 5];
+    value = (address == ADDR_LUT_HDR) ? {2'b0, 30'($urandom)} : fresh_value(address);
+    void'(regs.static_read(address, prior, known));
+    void'(regs.static_read(ADDR_LUT_INDEX, index_prior, known));
+    node = '{regs.lut_r, regs.lut_g, regs.lut_b};
+    write_start = pclk_fall_after(4);
+    reset_time = write_start + (trial / 2 + 0.5) * pclk_period + ((trial % 2) ? 0.02 : -0.02);
+    fork
+      begin
+        #(write_start - $realtime);
+        apb_access(1'b1, address, value, read_data, error, waits, start, done, completed);
+      end
+      begin
+        #(reset_time - $realtime);
+        assert_resets(kind);
+        hold_and_release(kind, 1'b1);
+      end
+    join
+
+    if (kind == 1) begin
+      read_reg_raw(address, seen);
+      if (address == ADDR_LUT_HDR) begin
+        read_reg_raw(ADDR_LUT_INDEX, index_seen);
+        if (index_seen == next_index(index_prior) && seen == value)
+          regs.apply_write(address, value, lut);
+        else if (index_seen != index_prior || seen != prior)
+          fail($sformatf("LUT_HDR %08h and LUT_INDEX %08h after presetn, expected %08h and %08h, or %08h and %08h",
+                         seen, index_seen, prior, index_prior, value, next_index(index_prior)));
+      end else if (seen == value)
+        regs.apply_write(address, value, lut);
+      else if (seen != prior)
+        fail($sformatf("%04h reads %08h after presetn, expected %08h or %08h", address, seen, prior, value));
+    end else begin
+      if (address == ADDR_LUT_HDR) lut.forget_node(node);
+      apb_access(1'b0, address, 32'h0, seen, error, waits, start, done, completed);
+      if (!completed) fail("first access after the reset did not complete");
+      repeat (6) @(negedge pclk);
+    end
+    check_writable();
+  endtask
+
   // Accesses that start well inside rst_n complete at once with PSLVERR.
   task automatic access_inside_reset();
     bit [31:0] value;
     bit error, completed;
     int waits;
     realtime start, done, fall;
-    @(posedge clk);
+    @(negedge clk);
     #(between_clocks($realtime) - $realtime);
     fall = $realtime;
-    rst_n = 1'b0;
-    while ($realtime < fall + 13.0) @(posedge pclk);
+    set_rst_n(1'b0);
+    while ($realtime < fall + 13.0) @(negedge pclk);
     apb_access(1'b1, ADDR_ROUTE, 32'h3, value, error, waits, start, done, completed);
-    if (!completed || !error || waits != 0)
+    if (!completed || !error || waits != 1)
       fail($sformatf("write inside rst_n: completed %0b, PSLVERR %0b, %0d wait states",
                      completed, error, waits));
     #(fall + 32 * clk_period - $realtime);
-    rst_n = 1'b1;
-    repeat (6) @(posedge pclk);
+    set_rst_n(1'b1);
+    repeat (6) @(negedge pclk);
     read_check(ADDR_ROUTE);
   endtask
 
@@ -1623,7 +2059,7 @@ module tone_engine_tb;
     bit [31:0] value;
     realtime start;
     random_start();
-    configure(2, 1, 2);
+    configure(2, 0, 2);
     send_natural_frame(2, 16);
     drain();
 
@@ -1646,9 +2082,18 @@ module tone_engine_tb;
     if (kind != 1) access_inside_reset();
 
     traffic_stop = 1;
-    while (traffic_running) @(posedge clk);
+    while (traffic_running) @(negedge clk);
     drain();
-    commit_set(1, 2, 1);
+    if (kind != 1)
+      for (int parity = 0; parity < 4; parity++) reset_flush_check(parity);
+
+    // resets on pclk edges of a write, then every node read
+    for (int trial = 0; trial < 16; trial++) reset_edge_trial(kind, trial);
+    commit_set(2, 0, 2);
+    node_cover_frame();
+
+    small_set(5);
+    write_reg(ADDR_COMMIT, 32'h1);
     send_natural_frame(3, 20);
     drain();
   endtask
@@ -1656,13 +2101,12 @@ module tone_engine_tb;
   // MAIN
   initial begin : main
     int period_ps;
-    bit [47:0] unused;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     void'($urandom(seed));
-    period_ps = int'(period_ns * 1000.0 + 0.5);
+    period_ps = int'(period_ns * 1000.0);
     clk_period = period_ps / 1000.0;
     clk_high_ns = (period_ps / 2) / 1000.0;
     clk_low_ns = (period_ps - period_ps / 2) / 1000.0;
@@ -1704,14 +2148,14 @@ module tone_engine_tb;
     if (test_name == "reset_core" || test_name == "reset_apb" || test_name == "reset_both") begin
       test_reset(test_name == "reset_core" ? 0 : test_name == "reset_apb" ? 1 : 2);
     end else begin
-      rst_n = 1'b0;
-      presetn = 1'b0;
-      repeat (6) @(posedge clk);
+      set_rst_n(1'b0);
+      set_presetn(1'b0);
+      repeat (6) @(negedge clk);
       start_checking(1);
       #(between_clocks($realtime + 64 * clk_period) - $realtime);
-      rst_n = 1'b1;
-      presetn = 1'b1;
-      repeat (8) @(posedge pclk);
+      set_rst_n(1'b1);
+      set_presetn(1'b1);
+      repeat (8) @(negedge pclk);
       case (test_name)
         "workload":     test_workload();
         "histogram":    test_histogram();
@@ -1749,6 +2193,7 @@ module tone_engine_tb;
     end
     $display("checked %0d pixel outputs, %0d register reads, %0d histogram bins in %0d accesses",
              pixels_checked, reads_checked, bins_checked, accesses);
+    $display("longest wait %0d pclk cycles for a register, %0d for a histogram read", max_waits[0], max_waits[1]);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;

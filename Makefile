@@ -8,10 +8,10 @@ SIGNOFF := signoff run $(CONFIG)
 
 include tools/tools.mk
 include flow/flow.mk
--include tools/sim.mk
--include flow/signoff.mk
+include tools/sim.mk
+include flow/signoff.mk
 
-.PHONY: help ci ci-bench early signoff signoff-run views
+.PHONY: help ci ci-bench early placed-equiv signoff signoff-run views
 
 help:
 	@echo "make ci        bench and mutants, synthesis, placement, checks, equivalence, early sign-off"
@@ -19,12 +19,20 @@ help:
 
 # CI
 
-ci: ci-bench synth floorplan place check-floorplan check-place equiv early
+ci: ci-bench synth floorplan place check-floorplan check-place placed-equiv early
 
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 
 PLACED_DEF = $(LAYOUT_RESULTS)/3_place.odb.def
+PLACED_NETLIST = $(LAYOUT_RESULTS)/3_3_place_gp.v
+
+# The netlist of global placement, with its scan flops, chains and scan_en
+# tree, is the one proved equal to the RTL.
+placed-equiv:
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/write_netlist.tcl) RUN_LOG_NAME_STEM=write_netlist \
+	  FINAL_LAYOUT=$(abspath $(LAYOUT_RESULTS))/3_3_place_gp.odb NETLIST_OUT=$(abspath $(PLACED_NETLIST))
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 
 early:
 	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff/early

@@ -2033,6 +2033,70 @@ module tone_engine_tb;
     check_writable();
   endtask
 
+  // presetn falls in the access phase of a histogram read, so the request
+  // is high for one pclk cycle, five or six clk edges. The core asks the
+  // histogram for the count two edges after it sees the request, and a swap
+  // at that edge (moved by offset cycles) holds the read for two cycles. At
+  // offset 0 the request has fallen when the count returns, and the core
+  // must drop the read. A write in the first cycle after presetn must then
+  // be performed, and the bin must still read its count.
+  task automatic hist_read_reset_trial(int offset);
+    bit [47:0] pixels[$];
+    bit [31:0] value, read_data;
+    bit error, completed;
+    int bin, waits;
+    real phase;
+    realtime setup, request_edge, swap_edge, start, done;
+
+    for (int i = 0; i < 8; i++) pixels.push_back(pixel_in_bin(i < 4 ? 40 + offset : 180));
+    bin = pixel_bin(regs.active.matrix, pixels[0]);
+
+    // The request rises two pclk edges after the setup edge. It is kept a
+    // quarter of a clk cycle away from every clk edge, so the clk edge that
+    // first samples it is known.
+    setup = next_pclk_rise($realtime + 20 * clk_period) + pclk_period / 2.0;
+    forever begin
+      request_edge = setup + 2.5 * pclk_period;
+      phase = (request_edge - clk_low_ns) / clk_period;
+      phase = phase - $floor(phase);
+      if (phase > 0.25 && phase < 0.75) break;
+      setup += pclk_period;
+    end
+    swap_edge = next_clk_rise(request_edge) + (3 + offset) * clk_period;
+
+    fork
+      begin
+        #(setup + 0.1 - $realtime);
+        apb_access(1'b0, ADDR_HIST + 14'(4 * bin), 32'h0, read_data, error, waits, start, done, completed);
+      end
+      begin
+        #(setup + pclk_period + 1.0 - $realtime);
+        set_presetn(1'b0);
+        hold_and_release(1, 1'b1);
+      end
+      // two frames of four, the second SOF in H0 at the swap edge
+      begin
+        #(swap_edge - 11.25 * clk_period - $realtime);
+        foreach (pixels[i]) send_pixel(pixels[i], i % 4 == 0, i % 4 == 3);
+        stop_input();
+      end
+    join
+
+    // first access after presetn
+    value = fresh_value(ADDR_LUT_SDR);
+    apb_access(1'b1, ADDR_LUT_SDR, value, read_data, error, waits, start, done, completed);
+    if (!completed || error)
+      fail($sformatf("write in the first cycle after presetn: completed %0b, PSLVERR %0b", completed, error));
+    else begin
+      check_waits(ADDR_LUT_SDR, waits, start);
+      regs.apply_write(ADDR_LUT_SDR, value, lut);
+    end
+    read_check(ADDR_LUT_SDR);
+    repeat (HIST_WAIT) @(negedge clk);
+    read_reg(ADDR_HIST + 14'(4 * bin), value, 1'b1);
+    drain();
+  endtask
+
   // Accesses that start well inside rst_n complete at once with PSLVERR.
   task automatic access_inside_reset();
     bit [31:0] value;
@@ -2089,6 +2153,8 @@ module tone_engine_tb;
 
     // resets on pclk edges of a write, then every node read
     for (int trial = 0; trial < 16; trial++) reset_edge_trial(kind, trial);
+    if (kind == 1)
+      for (int offset = -1; offset <= 1; offset++) hist_read_reset_trial(offset);
     commit_set(2, 0, 2);
     node_cover_frame();
 

@@ -63,12 +63,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 
-export PRE_RESIZE_TCL                = $(FLOW_DIR)/scan_release.tcl
 export POST_RESIZE_TCL               = $(FLOW_DIR)/place_repair.tcl
-
-# Extraction after routing read slews up to 3% over the estimates, so the
-# repairs keep 10% below the limit.
-export SLEW_MARGIN = 10
 
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1

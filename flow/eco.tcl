@@ -72,7 +72,7 @@ remove_fillers
 lassign [eco_snapshot $block] cells_before nets_before
 
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_design
 repair_timing -setup_margin $margin -hold_margin $margin -verbose
 detailed_placement
 check_placement -verbose

@@ -53,7 +53,7 @@ $(R)/2_floorplan.odb: $(S)/2_floorplan.md5
 	$(LAYOUT_MAKE) do-floorplan
 
 $(eval $(call layout_stamp,3_place,$(R)/2_floorplan.odb $(R)/2_floorplan.sdc \
-  $(F)/scan_stitch.tcl $(F)/pins.tcl $(F)/scan_release.tcl $(F)/place_repair.tcl))
+  $(F)/scan_stitch.tcl $(F)/pins.tcl $(F)/place_repair.tcl))
 $(R)/3_place.odb: $(S)/3_place.md5
 	$(LAYOUT_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
 	  do-3_5_place_dp do-3_place do-3_place.sdc 3_place.odb.def

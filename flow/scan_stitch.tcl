@@ -283,11 +283,15 @@ if {$tie_net ne "NULL"} {
 # SCAN ENABLE TREE
 
 # scan_en reaches every scan flop and clock gate. Loads are split by location
-# into groups of at most 24, each behind a buffer at its centre, level by level
-# until the port drives no more than 24. The buffers are dont_touch, because
+# into groups of at most 16, each behind a buffer at its centre, level by level
+# until the port drives no more than 16. The buffers are dont_touch, because
 # timing-driven placement removes every other buffer before it starts.
-set fanout 24
-set tree_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+# scan_en is constant in both modes, so no repair sees its slew. The tree is
+# therefore sized here, BUFx6f at the flops and BUFx12f above, because BUFx4
+# with 24 loads broke the slew limit at SE pins once the wires were extracted.
+set fanout 16
+set leaf_buffer [$db findMaster BUFx6f_ASAP7_75t_L]
+set trunk_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
 set scan_enable [$block findNet scan_en]
 
 # Split by location into groups of at most fanout
@@ -318,7 +322,8 @@ while {[llength $loads] > $fanout} {
   set next_loads {}
   set group_index 0
   foreach group [scan_stitch_split $loads $fanout] {
-    set buffer [odb::dbInst_create $block $tree_buffer "scan_en_buffer_${level}_$group_index"]
+    set master [expr {$level == 0 ? $leaf_buffer : $trunk_buffer}]
+    set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$group_index"]
     set net [odb::dbNet_create $block "scan_en_tree_${level}_$group_index"]
     set x 0
     set y 0

@@ -28,7 +28,16 @@ SYNTH_SDC := constraints/tone_engine_func.sdc
 
 synth: $(SYNTH_DIR)/tone_engine.v
 
-$(SYNTH_DIR)/tone_engine.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
+# The checksums of the inputs decide whether synthesis runs again, not their
+# dates, so a fresh checkout of the same files reuses the netlist.
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk
+
+$(SYNTH_DIR)/inputs.md5: FORCE
+	@mkdir -p $(@D)
+	@{ echo "CURVE_SEGMENTS $(CURVE_SEGMENTS)"; md5sum $(SYNTH_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Synthesis: inputs changed"; fi
+
+$(SYNTH_DIR)/tone_engine.v: $(SYNTH_DIR)/inputs.md5
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	gatesyn --no-guess tools/synth.tcl $(SYNTH_DIR) $(CURVE_SEGMENTS) $(THREADS) $(SYNTH_SDC) \

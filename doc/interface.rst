@@ -294,7 +294,8 @@ Requests that meet
    * - Histogram read at a swap
      - The read returns the complete count of the frame that the idle bank
        holds in the cycle the core issues it. The core waits until no pixel
-       of that bank's frame is still in flight (at most two cycles).
+       of that bank's frame is still in flight: at most two cycles, or for
+       as long as frames of one or two pixels follow each other.
    * - Histogram read while the core accumulates
      - Served from the idle bank's own read port, never delayed by pixels.
    * - Shadow write or COMMIT write while commit is pending

@@ -329,8 +329,10 @@ Read-modify-write. The loop takes one pixel every cycle.
 APB reads of the histogram use the idle bank's read port, which the pixel
 path never uses. The core issues the read only in a cycle where neither H1
 nor H2 holds a pixel tagged with the idle bank, so a read returns the
-complete count of the frame that the idle bank holds in that cycle. That is
-at most two cycles of wait, after a swap.
+complete count of the frame that the idle bank holds in that cycle. After a
+swap that is at most two cycles of wait. Frames of one or two pixels sent
+back to back swap the banks every cycle or two, and the read then waits for
+as long as they last.
 
 LUT macros
 ----------
@@ -367,9 +369,10 @@ domain with a four-phase handshake, and every register lives in ``clk``.
 2. The core synchronizes the request, copies the held words when it sees the
    request rise, performs the access and raises the acknowledge with the
    read data and error held. A register access takes one core cycle. A
-   histogram read waits at most two cycles, then takes an address cycle and
-   a capture cycle, and the count reaches the register file in the cycle
-   after the capture. A LUT node write loads the bank, address and word into
+   histogram read waits as the histogram section gives (at most two cycles
+   unless frames of one or two pixels follow each other), then takes an
+   address cycle and a capture cycle, and the count reaches the register
+   file in the cycle after the capture. A LUT node write loads the bank, address and word into
    flops at one edge and writes the macro at the next, because the LUT banks
    are far from the register file.
 3. The APB side sees the acknowledge, completes the access with PREADY and

@@ -81,3 +81,10 @@ scheme = "qualified"
 from = ["u_register_file.access_rdata", "u_register_file.access_error"]
 to = ["u_apb_bridge.apb_prdata", "u_apb_bridge.apb_pslverr"]
 reason = "the core holds the read data and error while the acknowledge is high, and the APB side takes them only with the synchronized acknowledge"
+
+# COVERAGE
+
+[[coverage.exclude]]
+module = "register_file"
+text = ["if (!request_seen)"]
+reason = "the request is a pclk flop that stays high for at least one pclk period, five clk edges, and the core leaves IDLE only on its rise, so it is still high in PERFORM; after a core reset of 32 clk cycles the APB side has already dropped a refused request"

@@ -14,7 +14,7 @@ include flow/signoff.mk
 .PHONY: help ci ci-bench early placed-equiv signoff signoff-run views
 
 help:
-	@echo "make ci        bench and mutants, synthesis, placement, checks, equivalence, early sign-off"
+	@echo "make ci        bench, mutants and coverage, synthesis, placement, checks, equivalence, early sign-off"
 	@echo "make signoff   every stage to GDS, the sign-off command and the project's own scripts"
 
 # CI
@@ -22,7 +22,7 @@ help:
 ci: ci-bench synth floorplan place check-floorplan check-place placed-equiv early
 
 ci-bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
 PLACED_DEF = $(LAYOUT_RESULTS)/3_place.odb.def
 PLACED_NETLIST = $(LAYOUT_RESULTS)/3_3_place_gp.v

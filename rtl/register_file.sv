@@ -65,6 +65,7 @@ module register_file #(
 
   access_state_t state;
   logic          request_seen;
+  logic          dropped;       // the request fell during a histogram read
   logic          copy;
   logic          perform;
   logic          respond;
@@ -80,17 +81,19 @@ module register_file #(
 
   // A register access is performed in the cycle after the copy. A histogram
   // read always runs to its end, so no late done pulse can meet a later read,
-  // and is dropped there if the request fell meanwhile.
+  // and is dropped there if the request fell at any time meanwhile. A request
+  // raised again by then belongs to a new access, which starts from IDLE.
   assign copy    = state == IDLE && request_seen;
   assign perform = state == PERFORM && request_seen;
   assign respond = (perform && !hist_read)
-                || (state == HIST_WAIT && hist_read_done && request_seen);
+                || (state == HIST_WAIT && hist_read_done && request_seen && !dropped);
 
   always_ff @(posedge clk)
     if (!reset_n) begin
       state              <= IDLE;
       access_acknowledge <= 1'b0;
       hist_read_request  <= 1'b0;
+      dropped            <= 1'b0;
     end else begin
       case (state)
         IDLE:
@@ -109,12 +112,14 @@ module register_file #(
         HIST_WAIT:
           if (hist_read_done) begin
             hist_read_request <= 1'b0;
-            if (request_seen) begin
+            dropped           <= 1'b0;
+            if (request_seen && !dropped) begin
               state              <= ACKNOWLEDGE;
               access_acknowledge <= 1'b1;
             end else
               state <= IDLE;
-          end
+          end else if (!request_seen)
+            dropped <= 1'b1;
         ACKNOWLEDGE:
           if (!request_seen) begin
             state              <= IDLE;

@@ -441,6 +441,34 @@ place-01 (32 segments) and place-02 (64 segments), all on commit 241a264. 64
 segments comes nearest 52,000, so the design was synthesized again at 64 and
 the outline is sized from that netlist.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit d1bb241. From then on an RTL change needs a
+reason from a report, a review or a failing test, and is recorded with it.
+
+The frozen netlist has 41,963 synthesized cells. At the 54% starting
+utilization, with every flop counted at its scan twin's size, it gives this
+outline, which the floorplan script derives and which is to be locked with
+the limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+   * - Die
+     - 289.872
+     - 73.440
+   * - Core (2.16 um margin on each side)
+     - 285.552
+     - 69.120
+
+The starting utilization is 53.92% (7,833.5 um2 of cells and 2,809.0 um2 of
+macros in the core). Timing repair, hold buffers and the clock tree take it
+to about 60% in the final layout.
+
 Floorplan
 ---------
 

@@ -158,6 +158,7 @@ module tone_engine_tb;
   bit  traffic_stop = 1'b0;
   bit  streaming = 1'b0;
   bit  traffic_running = 1'b0;
+  bit  short_stream_stop = 1'b0;
   int  walk = 2048;
 
   // REPORTING
@@ -2097,6 +2098,85 @@ module tone_engine_tb;
     drain();
   endtask
 
+  // Back-to-back frames of one or two pixels always leave a pixel of the
+  // idle bank in H1 or H2, so a histogram read waits until they stop.
+  // presetn falls during that wait, after the read would have completed
+  // in longer frames, and the frames run on until well after the first
+  // access after presetn has been raised. The count that then returns
+  // belongs to the old read and must not complete that access. Pattern 1
+  // and 2 give frames of that many pixels, pattern 0 either.
+  task automatic stalled_read_reset_trial(int pattern);
+    bit [47:0] pixel;
+    bit [31:0] value, prior, seen, read_data, write_data;
+    bit known, read_error, read_completed, error, completed;
+    int bin, read_waits, waits;
+    realtime setup, fall, read_start, read_done, start, done;
+
+    pixel = pixel_in_bin(60 + 40 * pattern);
+    bin = pixel_bin(regs.active.matrix, pixel);
+    void'(regs.static_read(ADDR_LUT_SDR, prior, known));
+    value = fresh_value(ADDR_LUT_SDR);
+    short_stream_stop = 0;
+
+    fork
+      begin
+        while (!short_stream_stop) begin
+          int length;
+          length = (pattern != 0) ? pattern : $urandom_range(2, 1);
+          for (int i = 0; i < length; i++) send_pixel(pixel, i == 0, i == length - 1);
+        end
+        stop_input();
+      end
+      begin
+        repeat (16) @(negedge clk);
+        @(negedge pclk);
+        setup = $realtime;
+        fall = setup + (HIST_READ_WAITS + 3) * pclk_period + 1.0;
+        fork
+          apb_access(1'b0, ADDR_HIST + 14'(4 * bin), 32'h0, read_data, read_error, read_waits,
+                     read_start, read_done, read_completed);
+          begin
+            #(fall - $realtime);
+            set_presetn(1'b0);
+            hold_and_release(1, 1'b1);
+            apb_access(1'b1, ADDR_LUT_SDR, value, write_data, error, waits, start, done, completed);
+          end
+          begin
+            #(fall + 18 * pclk_period - $realtime);
+            short_stream_stop = 1;
+          end
+        join
+      end
+    join
+
+    // the read met presetn while it waited
+    if (read_completed) begin
+      fail($sformatf("histogram read in frames of %0s completed after %0d wait states, before presetn",
+                     pattern == 0 ? "one or two pixels" : pattern == 1 ? "one pixel" : "two pixels", read_waits));
+      if (read_error) fail("histogram read was refused with PSLVERR");
+      else check_read(ADDR_HIST + 14'(4 * bin), read_data, read_start, read_done, 1'b0);
+    end
+
+    // performed or refused, never completed without effect
+    if (!completed) fail("write in the first cycle after presetn did not complete");
+    else begin
+      $display("stalled read, pattern %0d: write after presetn took %0d wait states, PSLVERR %0b",
+               pattern, waits, error);
+      read_reg_raw(ADDR_LUT_SDR, seen);
+      if (!error && seen == value) regs.apply_write(ADDR_LUT_SDR, value, lut);
+      else if (!error)
+        fail($sformatf("write of %08h to LUT_SDR after presetn completed without PSLVERR but LUT_SDR reads %08h",
+                       value, seen));
+      else if (seen != prior)
+        fail($sformatf("LUT_SDR reads %08h after a refused write of %08h, expected %08h", seen, value, prior));
+    end
+
+    repeat (HIST_WAIT) @(negedge clk);
+    read_reg(ADDR_HIST + 14'(4 * bin), value, 1'b1);
+    read_check(ADDR_FRAME_COUNT);
+    drain();
+  endtask
+
   // Accesses that start well inside rst_n complete at once with PSLVERR.
   task automatic access_inside_reset();
     bit [31:0] value;
@@ -2153,8 +2233,10 @@ module tone_engine_tb;
 
     // resets on pclk edges of a write, then every node read
     for (int trial = 0; trial < 16; trial++) reset_edge_trial(kind, trial);
-    if (kind == 1)
+    if (kind == 1) begin
       for (int offset = -1; offset <= 1; offset++) hist_read_reset_trial(offset);
+      for (int pattern = 0; pattern < 3; pattern++) stalled_read_reset_trial(pattern);
+    end
     commit_set(2, 0, 2);
     node_cover_frame();
 

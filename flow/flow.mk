@@ -43,49 +43,53 @@ R := $(LAYOUT_RESULTS)
 S := $(LAYOUT_STAMPS)
 F := $(LAYOUT_FLOW_DIR)
 
+# Some steps fail in a hook after their database is written, so a failed stage
+# removes its result, which would otherwise look newer than its stamp.
+layout_run = $(LAYOUT_MAKE) $(1) || { rm -f $@; exit 1; }
+
 $(eval $(call layout_stamp,1_synth,$(LAYOUT_NETLIST) $(LAYOUT_SDC)))
 $(R)/1_synth.odb: $(S)/1_synth.md5
-	$(LAYOUT_MAKE) do-yosys do-1_synth
+	$(call layout_run,do-yosys do-1_synth)
 
 $(eval $(call layout_stamp,2_floorplan,$(R)/1_synth.odb $(R)/1_synth.sdc \
   $(F)/floorplan.tcl $(F)/scan_swap.tcl $(F)/macros.tcl $(F)/pdn.tcl))
 $(R)/2_floorplan.odb: $(S)/2_floorplan.md5
-	$(LAYOUT_MAKE) do-floorplan
+	$(call layout_run,do-floorplan)
 
 $(eval $(call layout_stamp,3_place,$(R)/2_floorplan.odb $(R)/2_floorplan.sdc \
   $(F)/scan_stitch.tcl $(F)/pins.tcl $(F)/place_repair.tcl))
+# The flow knows a database's DEF target only once the database exists, so
+# the DEF is written by a call of its own.
 $(R)/3_place.odb: $(S)/3_place.md5
-	$(LAYOUT_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
-	  do-3_5_place_dp do-3_place do-3_place.sdc 3_place.odb.def
+	$(call layout_run,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call layout_run,3_place.odb.def)
 
 $(eval $(call layout_stamp,4_cts,$(R)/3_place.odb $(R)/3_place.sdc $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
   $(F)/clock_feeder.tcl $(F)/clock_repair.tcl $(F)/modes.tcl))
 $(R)/4_cts.odb: $(S)/4_cts.md5
-	$(LAYOUT_MAKE) do-cts
+	$(call layout_run,do-cts)
 
 $(eval $(call layout_stamp,5_1_grt,$(R)/4_cts.odb $(R)/4_cts.sdc $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
   $(F)/global_route.tcl $(F)/pin_keepout.tcl $(F)/modes.tcl))
 $(R)/5_1_grt.odb: $(S)/5_1_grt.md5
-	$(LAYOUT_MAKE) do-5_1_grt
+	$(call layout_run,do-5_1_grt)
 
 $(eval $(call layout_stamp,5_3_fillcell,$(R)/5_1_grt.odb $(R)/5_1_grt.sdc $(F)/fill_check.tcl))
 $(R)/5_3_fillcell.odb: $(S)/5_3_fillcell.md5
-	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell
+	$(call layout_run,do-5_2_route do-5_3_fillcell)
 
 # The ECO repairs what extraction shows on the routed design and writes the
-# database that the final stage reads. The flow's run target hides the exit
-# status, so the database itself tells whether the step finished.
+# database that the final stage reads.
 $(eval $(call layout_stamp,5_4_eco,$(R)/5_3_fillcell.odb $(R)/5_1_grt.sdc $(LAYOUT_SDC) \
   $(LAYOUT_SHIFT_SDC) $(F)/eco.tcl $(F)/modes.tcl))
 $(R)/5_route.odb: $(S)/5_4_eco.md5
-	rm -f $@
-	$(LAYOUT_MAKE) run RUN_SCRIPT=$(F)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -f $@
+	$(call layout_run,run RUN_SCRIPT=$(F)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 $(eval $(call layout_stamp,6_final,$(R)/5_route.odb $(R)/5_route.sdc $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
   $(F)/final_rc.tcl $(F)/final_corners.tcl $(F)/modes.tcl))
 $(R)/6_final.gds: $(S)/6_final.md5
-	$(LAYOUT_MAKE) do-finish do-gds
+	$(call layout_run,do-finish do-gds)
 
 # Constraints and the DEF come out of the same run as each database.
 $(R)/1_synth.sdc: $(R)/1_synth.odb ;

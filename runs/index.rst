@@ -54,3 +54,30 @@ layout runs (numbered in the order they were made) that it draws on.
      - not routed
      - 11,448
      - +34.6 (after CTS)
+   * - signoff-01 (64 seg.)
+     - GDS, whole sign-off
+     - +44.7
+     - 0
+     - +8.9
+     - 0 (physical)
+     - 0
+     - 11,722
+     - 
+   * - signoff-02 (64 seg.)
+     - GDS, whole sign-off
+     - +37.2
+     - 0
+     - +8.8
+     - 0 (physical)
+     - 0
+     - 11,795
+     - 
+   * - signoff-03 (64 seg., frozen RTL)
+     - GDS, SIGNOFF PASS
+     - +46.3
+     - 0
+     - +6.6
+     - 0 (physical)
+     - 0
+     - 11,875
+     - +110.3

@@ -492,5 +492,13 @@ only, with the supply pins on M9. Signals route on M1 to M7.
 
 ``clk`` enters at the middle of the west edge. An untapped feeder runs to
 the middle of the strip, and a balanced tree spreads from there both ways,
-so the input and output registers arrive near the mean. Macro clock pins
-hang on the register tree. ``pclk`` stays at the west end.
+so the input and output registers arrive near the mean. The feeder is five
+BUFx12f under the macro row. The tree builder starts at the ``clk`` port,
+keeps the feeder and balances the gated branches with the free ones. Giving
+it each clock gate's output as a separate net, as first planned, built one
+tree a gate that it did not balance (361 ps of skew, run grt-01). Each SRAM
+clock pin has its own BUFx12f fed one level above the nearest ungated leaf of
+the register tree. ``pclk`` stays at the west end.
+
+The constraints set no slew limit on clock paths, so the project measures
+no clock-pin slew of its own; the sign-off clocks check holds it to 60 ps.

@@ -501,4 +501,4 @@ clock pin has its own BUFx12f fed one level above the nearest ungated leaf of
 the register tree. ``pclk`` stays at the west end.
 
 The constraints set no slew limit on clock paths, so the project measures
-no clock-pin slew of its own; the sign-off clocks check holds it to 60 ps.
+no clock-pin slew of its own. The sign-off clocks check holds it to 60 ps.

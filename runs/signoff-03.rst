@@ -72,3 +72,14 @@ east; no control output unknown after both resets.
 Not checked here: a figure through an SRAM rests on its typical-only view
 with the 10% derate, so it is an estimate. IR drop is fed from every M9
 strap, not from bump positions, which no document gives yet.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make ci`` and then ``make signoff`` ran in a fresh clone of commit ae0619f
+with an empty HOME and no lock folder beside it. CI passed in 22 min on a
+machine loaded by two other sign-off runs. ``make signoff`` rebuilt the
+layout from the netlist, passed the project's own scripts and the
+four-state run, and gave SIGNOFF PASS in 19 min, with the record check
+passing 19 of 19 figures against ``runs/signoff.csv`` (lock was not
+applicable there).

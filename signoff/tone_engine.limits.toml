@@ -71,3 +71,9 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 19
+
+# OUTLINE AT RTL FREEZE
+
+[[goal]]
+figure = "die_area_um2"
+max = 21289                         # 289.872 x 73.440 um die, 54% starting utilization

@@ -687,6 +687,208 @@ module tone_engine_tb;
       fail($sformatf("pready %b pslverr %b", apb_pready, apb_pslverr));
   end
 
+`ifdef WHITE_BOX
+  // CLOCK GATE PROBES
+  // These checks reach nets inside the design, which the regular runs must
+  // not do, so they are built only with WHITE_BOX defined. The gate-level
+  // and mutant runs flatten the design, and none of these names exists there.
+  localparam int GATE_COUNT = 48;
+  localparam int H3_GATE = 47;
+
+  wire [GATE_COUNT-1:0] gated_clock;
+  int    gate_stage[GATE_COUNT];
+  string gate_name[GATE_COUNT];
+  int    gate_opened[GATE_COUNT];
+  int    gate_closed[GATE_COUNT];
+
+`define GATE_PROBE(index, stage, path) \
+  assign gated_clock[index] = dut.path.gated_clk; \
+  initial begin gate_stage[index] = stage; gate_name[index] = `"path`"; end
+
+  `GATE_PROBE(0, 1, u_pixel_input.u_clock_gate)
+  `GATE_PROBE(1, 2, u_color_matrix.g_gate[2].u_clock_gate)
+  `GATE_PROBE(2, 3, u_color_matrix.g_gate[3].u_clock_gate)
+  `GATE_PROBE(3, 4, u_color_matrix.g_gate[4].u_clock_gate)
+  `GATE_PROBE(4, 5, u_luma_weight.u_clock_gate)
+  `GATE_PROBE(5, 5, g_shaper[0].u_log2_shaper.g_gate[0].u_clock_gate)
+  `GATE_PROBE(6, 5, g_shaper[1].u_log2_shaper.g_gate[0].u_clock_gate)
+  `GATE_PROBE(7, 5, g_shaper[2].u_log2_shaper.g_gate[0].u_clock_gate)
+  `GATE_PROBE(8, 6, g_shaper[0].u_log2_shaper.g_gate[1].u_clock_gate)
+  `GATE_PROBE(9, 6, g_shaper[1].u_log2_shaper.g_gate[1].u_clock_gate)
+  `GATE_PROBE(10, 6, g_shaper[2].u_log2_shaper.g_gate[1].u_clock_gate)
+  `GATE_PROBE(11, 6, u_luma_shaper.g_gate[0].u_clock_gate)
+  `GATE_PROBE(12, 7, u_luma_shaper.g_gate[1].u_clock_gate)
+  `GATE_PROBE(13, 7, u_lut_address.u_clock_gate)
+  `GATE_PROBE(14, 8, u_lut_banks.u_stage8_gate)
+  `GATE_PROBE(15, 8, u_histogram.u_h0_gate)
+  `GATE_PROBE(16, 9, u_lut_banks.u_stage9_gate)
+  `GATE_PROBE(17, 9, u_lut_banks.g_read[0].u_clock_gate)
+  `GATE_PROBE(18, 9, u_lut_banks.g_read[1].u_clock_gate)
+  `GATE_PROBE(19, 9, u_lut_banks.g_read[2].u_clock_gate)
+  `GATE_PROBE(20, 9, u_lut_banks.g_read[3].u_clock_gate)
+  `GATE_PROBE(21, 9, u_lut_banks.g_read[4].u_clock_gate)
+  `GATE_PROBE(22, 9, u_lut_banks.g_read[5].u_clock_gate)
+  `GATE_PROBE(23, 9, u_lut_banks.g_read[6].u_clock_gate)
+  `GATE_PROBE(24, 9, u_lut_banks.g_read[7].u_clock_gate)
+  `GATE_PROBE(25, 9, u_histogram.u_h1_gate)
+  `GATE_PROBE(26, 10, u_corner_crossbar.u_clock_gate)
+  `GATE_PROBE(27, 10, u_histogram.u_h2_gate)
+  `GATE_PROBE(28, 11, g_rendition[0].u_tetra_interp.g_gate[11].u_clock_gate)
+  `GATE_PROBE(29, 11, g_rendition[1].u_tetra_interp.g_gate[11].u_clock_gate)
+  `GATE_PROBE(30, 12, g_rendition[0].u_tetra_interp.g_gate[12].u_clock_gate)
+  `GATE_PROBE(31, 12, g_rendition[1].u_tetra_interp.g_gate[12].u_clock_gate)
+  `GATE_PROBE(32, 13, g_rendition[0].u_tetra_interp.g_gate[13].u_clock_gate)
+  `GATE_PROBE(33, 13, g_rendition[1].u_tetra_interp.g_gate[13].u_clock_gate)
+  `GATE_PROBE(34, 14, g_rendition[0].g_curve[0].u_tone_curve.g_gate[14].u_clock_gate)
+  `GATE_PROBE(35, 14, g_rendition[0].g_curve[1].u_tone_curve.g_gate[14].u_clock_gate)
+  `GATE_PROBE(36, 14, g_rendition[0].g_curve[2].u_tone_curve.g_gate[14].u_clock_gate)
+  `GATE_PROBE(37, 14, g_rendition[1].g_curve[0].u_tone_curve.g_gate[14].u_clock_gate)
+  `GATE_PROBE(38, 14, g_rendition[1].g_curve[1].u_tone_curve.g_gate[14].u_clock_gate)
+  `GATE_PROBE(39, 14, g_rendition[1].g_curve[2].u_tone_curve.g_gate[14].u_clock_gate)
+  `GATE_PROBE(40, 15, g_rendition[0].g_curve[0].u_tone_curve.g_gate[15].u_clock_gate)
+  `GATE_PROBE(41, 15, g_rendition[0].g_curve[1].u_tone_curve.g_gate[15].u_clock_gate)
+  `GATE_PROBE(42, 15, g_rendition[0].g_curve[2].u_tone_curve.g_gate[15].u_clock_gate)
+  `GATE_PROBE(43, 15, g_rendition[1].g_curve[0].u_tone_curve.g_gate[15].u_clock_gate)
+  `GATE_PROBE(44, 15, g_rendition[1].g_curve[1].u_tone_curve.g_gate[15].u_clock_gate)
+  `GATE_PROBE(45, 15, g_rendition[1].g_curve[2].u_tone_curve.g_gate[15].u_clock_gate)
+  `GATE_PROBE(46, 16, u_output_crossbar.u_clock_gate)
+  `GATE_PROBE(47, 11, u_histogram.u_h3_gate)
+`undef GATE_PROBE
+
+  // EXPECTED GATE STATE
+  // A stage's gate passes an edge exactly where a pixel enters the stage or
+  // the core reset acts, which the reset synchronizer's flop shows on tready.
+  // H3 loads only from an H2 pixel that was not dropped at a swap, which
+  // happens to the pixel leaving H1 when SOF pixels enter H0 on two edges in
+  // a row.
+  bit [16:1] stage_full = '0;           // a pixel was loaded at the last edge
+  bit [16:1] stage_sof = '0;
+  bit        h2_live = 1'b0;
+  bit [16:1] entering;
+  bit        entering_h3;
+  bit        gate_model_known = 1'b0;
+  longint    gate_edges = 0;
+
+  function automatic void check_gates();
+    bit expected;
+    gate_edges++;
+    for (int g = 0; g < GATE_COUNT; g++) begin
+      expected = (g == H3_GATE) ? entering_h3 : entering[gate_stage[g]];
+      if (gated_clock[g] === 1'b1) gate_opened[g]++;
+      else gate_closed[g]++;
+      if (gated_clock[g] === 1'b1 && !expected)
+        fail($sformatf("stage %0d clock gate %s passed an edge with the stage idle and no reset at cycle %0d",
+                       gate_stage[g], gate_name[g], cycle));
+      else if (gated_clock[g] !== 1'b1 && expected)
+        fail($sformatf("stage %0d clock gate %s blocked an edge that loads the stage at cycle %0d",
+                       gate_stage[g], gate_name[g], cycle));
+    end
+  endfunction
+
+  // The gated clock is sampled in the middle of the high phase, where it
+  // is high exactly when its gate passed the edge.
+  always @(posedge clk) begin
+    bit reset_edge, take, dropped;
+    reset_edge = pix_tready !== 1'b1;
+    take = pix_tvalid === 1'b1 && pix_tready === 1'b1;
+    dropped = stage_full[7] && stage_sof[7] && stage_full[8] && stage_sof[8];
+    entering = reset_edge ? '1 : {stage_full[15:1], take};
+    entering_h3 = reset_edge || h2_live;
+    h2_live = !reset_edge && stage_full[9] && !dropped;
+    stage_full = reset_edge ? '0 : {stage_full[15:1], take};
+    stage_sof = reset_edge ? '0 : {stage_sof[15:1], take && pix_tuser === 1'b1};
+    if (reset_edge) gate_model_known = 1'b1;
+    #(clk_high_ns / 2.0);
+    if (checking && gate_model_known) check_gates();
+  end
+
+  // Every gate must have been seen both ways, or the check saw nothing.
+  function automatic void gate_summary();
+    int never = 0;
+    for (int g = 0; g < GATE_COUNT; g++)
+      if (gate_opened[g] == 0 || gate_closed[g] == 0) begin
+        never++;
+        fail($sformatf("clock gate %s was open on %0d and closed on %0d edges", gate_name[g],
+                       gate_opened[g], gate_closed[g]));
+      end
+    $display("clock gates: %0d checked on %0d edges, %0d never seen both open and closed",
+             GATE_COUNT, gate_edges, never);
+  endfunction
+
+  // BIN WRAP
+  // A bin's count is written straight into its macro word, and the model
+  // takes the same count. The preload shows only in a bin whose valid flop
+  // is set, and only while no pixel of the bank is in the loop.
+  function automatic void preload_bin(int bank, int bin, bit [31:0] count);
+    bit [63:0] word;
+    word = bank ? dut.u_histogram.u_hist_bank1.u_macro.memory[bin / 2]
+                : dut.u_histogram.u_hist_bank0.u_macro.memory[bin / 2];
+    word[32 * (bin % 2) +: 32] = count;
+    if (bank) dut.u_histogram.u_hist_bank1.u_macro.memory[bin / 2] = word;
+    else dut.u_histogram.u_hist_bank0.u_macro.memory[bin / 2] = word;
+    hist.count[bank][bin] = count;
+  endfunction
+
+  // Each wrap leaves 0 in bins 0 and 2 and 1 in bin 1.
+  task automatic read_wrapped_bins(int bin[4]);
+    bit [31:0] value;
+    for (int i = 0; i < 3; i++) begin
+      read_reg(ADDR_HIST + 14'(4 * bin[i]), value, 1'b1);
+      if (value != (i == 1 ? 1 : 0))
+        fail($sformatf("bin %0d reads %0d after the wrap, expected %0d", bin[i], value, i == 1 ? 1 : 0));
+    end
+  endtask
+
+  // One frame in the active bank. A pixel in each of bins 0 to 2 sets its
+  // valid flop, then the bins are preloaded and wrap through the macro read
+  // (bin 0), the H3 forward (bin 2) and the H2 forward (bin 1). The bin 1
+  // run ends the frame, and the next frame's SOF pixel follows it in the
+  // same bin. The idle bank is read while the loop is empty.
+  task automatic wrap_frame(bit [47:0] pixel[4], int bin[4], bit wrapped_before);
+    bit [31:0] value;
+    int bank;
+    send_pixel(pixel[1], 1'b1, 1'b0);
+    send_pixel(pixel[0], 1'b0, 1'b0);
+    send_pixel(pixel[2], 1'b0, 1'b1);
+    idle_input(HIST_WAIT);
+    if (wrapped_before) read_wrapped_bins(bin);
+    else for (int i = 0; i < 3; i++) read_reg(ADDR_HIST + 14'(4 * bin[i]), value, 1'b1);
+
+    @(negedge clk);
+    bank = hist.active_bank;
+    preload_bin(bank, bin[0], 32'hFFFF_FFFF);
+    preload_bin(bank, bin[1], 32'hFFFF_FFFE);
+    preload_bin(bank, bin[2], 32'hFFFF_FFFE);
+
+    send_pixel(pixel[0], 1'b0, 1'b0);
+    idle_input(4);
+    send_pixel(pixel[2], 1'b0, 1'b0);
+    send_pixel(pixel[3], 1'b0, 1'b0);
+    send_pixel(pixel[2], 1'b0, 1'b0);
+    idle_input(4);
+    for (int i = 0; i < 3; i++) send_pixel(pixel[1], 1'b0, i == 2);
+  endtask
+
+  // Three frames put the wrap in both banks.
+  task automatic bin_wrap();
+    int target[4] = '{150, 151, 40, 90};
+    bit [47:0] pixel[4];
+    int bin[4];
+    for (int i = 0; i < 4; i++) begin
+      pixel[i] = pixel_in_bin(target[i]);
+      bin[i] = pixel_bin(regs.active.matrix, pixel[i]);
+      for (int j = 0; j < i; j++)
+        if (bin[j] == bin[i]) fail($sformatf("wrap pixels %0d and %0d share bin %0d", j, i, bin[i]));
+    end
+    for (int f = 0; f < 3; f++) wrap_frame(pixel, bin, f > 0);
+    send_pixel(pixel[3], 1'b1, 1'b1);
+    idle_input(HIST_WAIT);
+    read_wrapped_bins(bin);
+    $display("bins %0d, %0d and %0d wrapped at 2^32 in both banks", bin[0], bin[1], bin[2]);
+    drain();
+  endtask
+`endif
+
   // DRIVE PHASES
   // Inputs change in the low phase of their clock only. The simulator runs a
   // process woken by a rising edge before the flops of that edge, so a value
@@ -1299,6 +1501,9 @@ module tone_engine_tb;
     configure(0, 0, 2);
     run_frame_list(histogram_list);
     swap_read_sweep();
+`ifdef WHITE_BOX
+    bin_wrap();
+`endif
   endtask
 
   task automatic test_short_frames();
@@ -2270,6 +2475,10 @@ module tone_engine_tb;
     lut = new();
     hist = new();
     $display("test %s seed %0d clk %0.3f ns pclk %0.3f ns", test_name, seed, clk_period, pclk_period);
+`ifdef WHITE_BOX
+    // Negative run of the gate check: the last stage's gate never closes.
+    if ($test$plusargs("force_gate_open")) force dut.u_output_crossbar.u_clock_gate.enable = 1'b1;
+`endif
 
     fork
       apb_server();
@@ -2339,6 +2548,9 @@ module tone_engine_tb;
       $display("FIGURE traffic_start_ns %0d", int'(traffic_start));
       $display("FIGURE traffic_end_ns %0d", int'(traffic_end));
     end
+`ifdef WHITE_BOX
+    gate_summary();
+`endif
     $display("checked %0d pixel outputs, %0d register reads, %0d histogram bins in %0d accesses",
              pixels_checked, reads_checked, bins_checked, accesses);
     $display("longest wait %0d pclk cycles for a register, %0d for a histogram read", max_waits[0], max_waits[1]);

@@ -14,12 +14,13 @@ include flow/signoff.mk
 .PHONY: help ci ci-bench early placed-equiv signoff signoff-run views
 
 help:
-	@echo "make ci        bench, mutants and coverage, synthesis, placement, checks, equivalence, early sign-off"
+	@echo "make ci        bench, mutants and coverage, white-box bench, synthesis, placement, checks,"
+	@echo "               equivalence, early sign-off"
 	@echo "make signoff   every stage to GDS, the sign-off command and the project's own scripts"
 
 # CI
 
-ci: ci-bench synth floorplan place check-floorplan check-place placed-equiv early
+ci: ci-bench white-box synth floorplan place check-floorplan check-place placed-equiv early
 
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci

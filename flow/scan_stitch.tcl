@@ -1,132 +1,9 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Driver behind buffers, inverters and optionally clock gates
-proc scan_stitch_source {net through_gates} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return $bterm
-      }
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {$through_gates && [string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-      continue
-    }
-    set inputs {}
-    foreach pin [$inst getITerms] {
-      if {[$pin isInputSignal]} {
-        lappend inputs $pin
-      }
-    }
-    if {[llength $inputs] != 1 || ![regexp {^(BUF|INV|HB|CKINV)} $master]} {
-      return $driver
-    }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return NULL
-}
+source [file join [file dirname [info script]] scan_common.tcl]
 
-proc scan_stitch_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Register on another clock in the D cone
-proc scan_stitch_crosses {inst clocks} {
-  set clock [dict get $clocks $inst]
-  set nets [list [[$inst findITerm D] getNet]]
-  set seen {}
-  for {set depth 0} {$depth < 12 && $nets ne {}} {incr depth} {
-    set next {}
-    foreach net $nets {
-      if {$net eq "NULL" || [dict exists $seen $net]} {
-        continue
-      }
-      dict set seen $net 1
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-          continue
-        }
-        set driver [$iterm getInst]
-        if {[dict exists $clocks $driver]} {
-          if {[dict get $clocks $driver] ne $clock} {
-            return 1
-          }
-        } elseif {![[$driver getMaster] isBlock]} {
-          foreach pin [$driver getITerms] {
-            if {[$pin isInputSignal]} {
-              lappend next [$pin getNet]
-            }
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return 0
-}
-
-# CLOCK OF EVERY REGISTER
-
-set domains {}
-set clocks {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(SDF|DFF)} $master]} {
-    continue
-  }
-  set root [scan_stitch_source [[$inst findITerm CLK] getNet] 1]
-  if {$root eq "NULL" || ![string match *dbBTerm $root]} {
-    utl::error FLW 931 "Clock of [$inst getName] does not trace back to a port."
-  }
-  dict set clocks $inst [$root getName]
-  if {[string match SDF* $master]} {
-    dict lappend domains [$root getName] $inst
-  }
-}
-foreach clock [dict keys $domains] {
-  puts "Scan stitch: [llength [dict get $domains $clock]] scan flops on $clock"
-}
-
-# SYNCHRONIZERS
-
-# A synchronizer is a pair of flops on one clock whose first stage drives only
-# the second and takes its D from logic that starts on another clock.
-set second_stage {}
-dict for {clock insts} $domains {
-  foreach inst $insts {
-    set source [scan_stitch_source [[$inst findITerm D] getNet] 0]
-    if {$source eq "NULL" || ![string match *dbITerm $source]} {
-      continue
-    }
-    set first [$source getInst]
-    if {![string match SDF* [[$first getMaster] getName]] || [dict get $clocks $first] ne $clock} {
-      continue
-    }
-    set loads 0
-    foreach iterm [[$source getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads == 1 && [scan_stitch_crosses $first $clocks]} {
-      dict set second_stage $first $inst
-    }
-  }
-}
-puts "Scan stitch: [dict size $second_stage] synchronizers kept whole"
+lassign [scan_registers $block] clocks domains second_stage
 
 # CHAIN ORDER
 
@@ -138,25 +15,6 @@ set core_clock clk
 set chain_count 16
 if {[lsort [dict keys $domains]] ne [lsort [list $apb_clock $core_clock]]} {
   utl::error FLW 932 "Scan flops are clocked by [dict keys $domains], expected $core_clock and $apb_clock."
-}
-
-# Flops and whole synchronizers with their places
-proc scan_stitch_units {insts second_stage_name} {
-  upvar $second_stage_name second_stage
-  set seconds [dict values $second_stage]
-  set units {}
-  foreach inst $insts {
-    if {$inst in $seconds} {
-      continue
-    }
-    lassign [scan_stitch_centre $inst] x y
-    if {[dict exists $second_stage $inst]} {
-      lappend units [list [list $inst [dict get $second_stage $inst]] $x $y]
-    } else {
-      lappend units [list [list $inst] $x $y]
-    }
-  }
-  return $units
 }
 
 # A chain must not end on a synchronizer, so the last single flop of the chain
@@ -201,40 +59,6 @@ if {[llength $chains] != $chain_count} {
 # STITCH
 
 set tie_net [$block findNet scan_chain_tie]
-
-# Dead buffers and ties behind a net
-proc scan_stitch_sweep {net} {
-  while {$net ne "NULL"} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        return
-      }
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {[llength [$net getBTerms]] > 0} {
-      return
-    }
-    odb::dbNet_destroy $net
-    if {$driver eq "NULL"} {
-      return
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB|TIE)} [[$inst getMaster] getName]]} {
-      return
-    }
-    set next NULL
-    foreach pin [$inst getITerms] {
-      if {[$pin isInputSignal]} {
-        set next [$pin getNet]
-      }
-    }
-    odb::dbInst_destroy $inst
-    set net $next
-  }
-}
 
 for {set index 0} {$index < $chain_count} {incr index} {
   set scan_in [$block findBTerm "scan_in\[$index\]"]

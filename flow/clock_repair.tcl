@@ -1,4 +1,15 @@
 set block [ord::get_db_block]
+set hook_dir [file dirname [info script]]
+source [file join $hook_dir clock_stats.tcl]
+source [file join $hook_dir hold_causes.tcl]
+set ::clock_report $::env(REPORTS_DIR)/4_clock_tree.rpt
+set ::hold_report $::env(REPORTS_DIR)/4_hold_causes.rpt
+file delete $::clock_report $::hold_report
+
+# The tree as the builder left it, before the SRAMs hang on it
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+clock_arrival_stats "the builder's tree" $::clock_report
 
 # MACRO CLOCK PINS
 
@@ -97,6 +108,9 @@ dict for {inst_name pin_names} $macros {
   puts "Clock repair: $inst_name on $name, branch [$branch getName]"
 }
 
+estimate_parasitics -placement
+clock_arrival_stats "the SRAM clock buffers added" $::clock_report
+
 # BRANCH DRIVERS
 
 # The SRAM buffers and their wires load the branch that they hang on, which
@@ -113,19 +127,36 @@ dict for {branch_name branch} $branches {
 }
 global_connect
 
+# SCAN CHAINS
+
+source [file join $hook_dir scan_common.tcl]
+source [file join $hook_dir scan_restitch.tcl]
+
 # CONSTRAINTS AFTER THE TREE
 
 # The constraints are read again with the tree in place, so that port delays
 # count from the registers' mean clock arrival.
-source [file join [file dirname [info script]] modes.tcl]
+source [file join $hook_dir modes.tcl]
 estimate_parasitics -placement
+clock_arrival_stats "the branch drivers swapped" $::clock_report
 
-report_clock_skew
+# The chains' new wires run up to the whole width from a scan pin.
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+hold_causes "the tree, before repair" $::hold_report
 
 
 # TIMING REPAIR
 
-repair_timing_helper
+# The setup repair pads hold as well, so the delay cells are freed for both.
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing_helper -setup
+repair_timing_helper -hold {*}$::env(HOLD_REPAIR_ARGS)
+set_dont_use $::env(HOLD_DELAY_CELLS)
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+clock_arrival_stats "timing repaired and legalized" $::clock_report
+hold_causes "the tree, after repair" $::hold_report
 estimate_parasitics -placement

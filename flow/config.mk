@@ -79,10 +79,16 @@ export POST_CTS_TCL           = $(FLOW_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC_FILE        = $(SDC_FILE)
 export LAYOUT_SHIFT_SDC_FILE  = $(PROJECT_DIR)/constraints/tone_engine_shift.sdc
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40
 
-# Hold is repaired to 10 ps past zero, because sign-off read scan-in paths
-# between gated branches about 10 ps worse at the fast corner than the flow.
+# The repairs after the tree, on the global route and in the routed ECO pad
+# hold with the kit's delay cells, which give two to three times a small
+# buffer's delay in one cell. They stay barred in placement, whose repair
+# took HB1 as its smallest buffer. HOLD_REPAIR_ARGS, set with the tool, holds
+# the options of every hold repair.
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# Hold is repaired to 10 ps past zero on estimated wires. The routed ECO
+# takes every end to 12 ps on extracted ones.
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
@@ -92,7 +98,9 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_repair.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_FILLCELL_TCL    = $(FLOW_DIR)/fill_check.tcl
 
 # FINAL REPORT

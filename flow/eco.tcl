@@ -49,14 +49,17 @@ proc eco_snapshot {block} {
 
 # EXTRACTED TIMING
 
-# Sign-off has read hold up to 3 ps apart from this extraction, so the ECO
-# acts on any slack under 5 ps and aims there.
-set margin 5
+# Sign-off has read hold within 2 ps of this extraction, so the ECO aims at
+# 12 ps of hold for 10 at sign-off. Setup is taken to 50 ps, a little over
+# what the frozen RTL reached at sign-off, because the multiplier products
+# end the layout below that.
+set setup_margin 50
+set hold_margin 12
 define_process_corner -ext_model_index 0 X
 eco_extract $spef_file
 lassign [eco_status] setup hold limits
 
-if {$setup >= $margin && $hold >= $margin && $limits == 0} {
+if {$setup >= $setup_margin && $hold >= $hold_margin && $limits == 0} {
   puts "ECO: nothing to repair"
   write_db $::env(RESULTS_DIR)/5_route.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
@@ -73,7 +76,10 @@ lassign [eco_snapshot $block] cells_before nets_before
 
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $margin -hold_margin $margin -verbose
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose {*}$::env(HOLD_REPAIR_ARGS)
+set_dont_use $::env(HOLD_DELAY_CELLS)
 detailed_placement
 check_placement -verbose
 

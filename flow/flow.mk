@@ -21,7 +21,7 @@ LAYOUT_SDC       = $(or $(SDC_FILE),$(LAYOUT_ROOT)/constraints/tone_engine_func.
 LAYOUT_SHIFT_SDC = $(LAYOUT_ROOT)/constraints/tone_engine_shift.sdc
 
 .PHONY: floorplan place cts global-route route eco final layout layout-image
-.PHONY: check-place check-floorplan placement-image
+.PHONY: check-place check-floorplan placement-image congestion-report
 
 # STAGES
 
@@ -57,7 +57,7 @@ $(R)/2_floorplan.odb: $(S)/2_floorplan.md5
 	$(call layout_run,do-floorplan)
 
 $(eval $(call layout_stamp,3_place,$(R)/2_floorplan.odb $(R)/2_floorplan.sdc \
-  $(F)/scan_stitch.tcl $(F)/pins.tcl $(F)/place_repair.tcl))
+  $(F)/scan_stitch.tcl $(F)/scan_common.tcl $(F)/pins.tcl $(F)/place_repair.tcl))
 # The flow knows a database's DEF target only once the database exists, so
 # the DEF is written by a call of its own.
 $(R)/3_place.odb: $(S)/3_place.md5
@@ -66,12 +66,14 @@ $(R)/3_place.odb: $(S)/3_place.md5
 	$(call layout_run,3_place.odb.def)
 
 $(eval $(call layout_stamp,4_cts,$(R)/3_place.odb $(R)/3_place.sdc $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
-  $(F)/clock_feeder.tcl $(F)/clock_repair.tcl $(F)/modes.tcl))
+  $(F)/clock_feeder.tcl $(F)/clock_repair.tcl $(F)/modes.tcl $(F)/clock_stats.tcl $(F)/hold_causes.tcl \
+  $(F)/scan_common.tcl $(F)/scan_restitch.tcl))
 $(R)/4_cts.odb: $(S)/4_cts.md5
 	$(call layout_run,do-cts)
 
 $(eval $(call layout_stamp,5_1_grt,$(R)/4_cts.odb $(R)/4_cts.sdc $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
-  $(F)/global_route.tcl $(F)/pin_keepout.tcl $(F)/modes.tcl))
+  $(F)/global_route.tcl $(F)/pin_keepout.tcl $(F)/modes.tcl $(F)/route_repair.tcl $(F)/clock_stats.tcl \
+  $(F)/hold_causes.tcl $(LAYOUT_CLOCK_TREE_HOOK)))
 $(R)/5_1_grt.odb: $(S)/5_1_grt.md5
 	$(call layout_run,do-5_1_grt)
 
@@ -131,6 +133,16 @@ check-place:
 check-floorplan:
 	$(LAYOUT_MAKE) 3_place.odb.def
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# CONGESTION
+
+# The nets on every gcell edge that global routing leaves over its adjusted
+# capacity, by region and kind, from the last report of the stage.
+CONGESTION_REPORT ?= $(LAYOUT_WORK)/reports/asap7/tone_engine/base/congestion_post_repair_timing.rpt
+
+congestion-report: $(R)/5_1_grt.odb
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/congestion_nets.tcl RUN_LOG_NAME_STEM=congestion_nets \
+	  FINAL_LAYOUT=$(abspath $(R))/5_1_grt.odb CONGESTION_REPORT=$(abspath $(CONGESTION_REPORT))
 
 # PICTURES
 

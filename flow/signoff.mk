@@ -117,4 +117,6 @@ signoff-scripts-bad:
 	must_fail scan_chains "FAIL chain ends" signoff-scan-chains FINAL_LAYOUT=$(CASES)/scan_chains_bad.def; \
 	must_fail scan_shift "scan shift: 1 of 16 chains failed" signoff-scan-shift FINAL_NETLIST=$(CASES)/scan_shift_bad.v \
 	  SCAN_WORK=$(SIGNOFF_WORK)/bad/scan_shift; \
+	must_fail congestion "FAIL congestion: line 7 not understood" congestion-report \
+	  CONGESTION_REPORT=$(CASES)/congestion_bad.rpt; \
 	exit $$status

@@ -147,6 +147,27 @@ estimate_parasitics -placement
 hold_causes "the tree, before repair" $::hold_report
 
 
+# TEST CONTROLS
+
+# test_mode and scan_en are constant in both modes, so no repair sees the
+# slews of their buffer trees. The setup repair once sized a buffer on
+# test_mode's wire down to a delay cell, which sign-off read at 387 ps, so
+# the trees' cells keep their size. Their nets stay open to the slew repair.
+foreach port {test_mode scan_en} {
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {$nets ne {}} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}
+
 # TIMING REPAIR
 
 # The setup repair pads hold as well, so the delay cells are freed for both.

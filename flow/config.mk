@@ -87,9 +87,10 @@ export LAYOUT_SHIFT_SDC_FILE  = $(PROJECT_DIR)/constraints/tone_engine_shift.sdc
 # the options of every hold repair.
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
-# Hold is repaired to 10 ps past zero on estimated wires. The routed ECO
-# takes every end to 12 ps on extracted ones.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 5 ps past zero on estimated wires, and the routed ECO
+# takes every end to 13.5 ps on extracted ones. A margin of 10 ps here gave
+# about 220 more hold cells for the same hold at sign-off.
+export HOLD_SLACK_MARGIN = 5
 
 # ROUTING
 

@@ -1,10 +1,22 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
-source [file join [file dirname [info script]] modes.tcl]
 
 set block [ord::get_db_block]
 set spef_file $::env(RESULTS_DIR)/5_4_eco.spef
 set drc_file $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+
+# The port budgets count from a register near the mean clock arrival, which
+# the constraints pick as they are read. They are read here on extracted
+# wires, as sign-off reads them. Read before the extraction, they picked a
+# register 5.6 ps early at FF, and the input ports' hold read that much
+# better than at sign-off.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef_file
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef_file
+}
+source [file join [file dirname [info script]] modes.tcl]
 
 # Extracted wires for every mode and corner
 proc eco_extract {spef_file} {
@@ -49,14 +61,16 @@ proc eco_snapshot {block} {
 
 # EXTRACTED TIMING
 
-# Sign-off has read hold within 2 ps of this extraction, so the ECO aims at
-# 12 ps of hold for 10 at sign-off. Setup is taken to 50 ps, a little over
-# what the frozen RTL reached at sign-off, because the multiplier products
-# end the layout below that.
+# Sign-off has read hold up to 3 ps worse than this extraction, at SRAM
+# inputs and input ports, so the ECO aims at 13.5 ps of hold for 10 at
+# sign-off. Setup is taken to 50 ps, a little over what the frozen RTL
+# reached at sign-off, because the multiplier products end the layout below
+# that.
 set setup_margin 50
-set hold_margin 12
-define_process_corner -ext_model_index 0 X
-eco_extract $spef_file
+set hold_margin 13.5
+foreach scene [sta::scenes] {
+  read_spef -corner [$scene name] $spef_file
+}
 lassign [eco_status] setup hold limits
 
 if {$setup >= $setup_margin && $hold >= $hold_margin && $limits == 0} {

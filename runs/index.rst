@@ -81,3 +81,31 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - 11,875
      - +110.3
+   * - hold-01, run 30 (frozen flow again)
+     - GDS, flow report
+     - +40.3
+     - 0
+     - +8.6
+     - 287 edges (adjusted)
+     - 0
+     - 11,875
+     - +110.3
+   * - signoff-04, run 45
+     - GDS, SIGNOFF FAIL (electrical)
+     - +56.1
+     - 0
+     - +9.5
+     - 0 (physical)
+     - 0
+     - 11,331
+     -
+   * - signoff-05, run 50
+     - GDS, SIGNOFF PASS
+     - +56.4
+     - 0
+     - +10.6
+     - 226 edges (adjusted), 0 (physical)
+     - 0
+     - 11,334
+     - +102.3
+

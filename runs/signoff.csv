@@ -3,16 +3,16 @@ tone_engine,bench_latency_cycles,16
 tone_engine,bench_pixels_per_kilocycle,1000
 tone_engine,bench_traffic_end_ns,107362
 tone_engine,bench_traffic_start_ns,65205
-tone_engine,cell_area_um2,9065.71
+tone_engine,cell_area_um2,8525.03
 tone_engine,core_area_um2,19737.4
 tone_engine,die_area_um2,21288.2
 tone_engine,excepted_endpoints,366
 tone_engine,exceptions,16
-tone_engine,hold_slack_ns,0.006611
+tone_engine,hold_slack_ns,0.010586
 tone_engine,max_delays_ns,5.941
 tone_engine,period_ns,0.941
-tone_engine,power_mw,92.4234
-tone_engine,setup_slack_ns,0.04628
+tone_engine,power_mw,92.1697
+tone_engine,setup_slack_ns,0.056417
 tone_engine,synth_cells,41953
 tone_engine,timed_endpoints,49128
-tone_engine,wire_length_um,519009
+tone_engine,wire_length_um,529475

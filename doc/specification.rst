@@ -405,9 +405,11 @@ through a synchronizer into ``pclk``.
 Design for test
 ---------------
 
-Every flop but the reset synchronizers' is a scan flop, in 16 chains
-stitched by location from west to east, one of them for the ``pclk``
-domain. ``scan_en`` switches the chains to shift and drives the SE pin of
+Every flop but the reset synchronizers' is a scan flop, in 16 chains, one
+of them for the ``pclk`` domain. The chains are first stitched by location
+from west to east, and stitched again once the clock tree is built, in the
+order of a walk down each tree, so that neighbours on a chain share a leaf
+driver wherever they can (93% of them, run hold-01). ``scan_en`` switches the chains to shift and drives the SE pin of
 every clock gate. ``test_mode`` bypasses the reset synchronizers. A
 synchronizer's two stages stay next to each other in chain order, and no
 chain ends on one. The RTL carries ``scan_in`` and ``scan_out`` as ports with
@@ -439,7 +441,9 @@ than any other choice. We counted all instances, the ten macros included.
 The synthesized counts come from run syn-01 and the placed ones from runs
 place-01 (32 segments) and place-02 (64 segments), all on commit 241a264. 64
 segments comes nearest 52,000, so the design was synthesized again at 64 and
-the outline is sized from that netlist.
+the outline is sized from that netlist. The signed-off layout of the frozen
+RTL has 47,896 placed cells (signoff-05), down from 54,419
+(signoff-03) because hold takes 1,837 cells in place of 8,148.
 
 RTL freeze and outline
 ----------------------
@@ -466,8 +470,8 @@ the limits:
      - 69.120
 
 The starting utilization is 53.92% (7,833.5 um2 of cells and 2,809.0 um2 of
-macros in the core). Timing repair, hold buffers and the clock tree take it
-to about 60% in the final layout.
+macros in the core). Timing repair, hold cells and the clock tree take it to
+about 57% in the final layout.
 
 Floorplan
 ---------
@@ -498,7 +502,33 @@ keeps the feeder and balances the gated branches with the free ones. Giving
 it each clock gate's output as a separate net, as first planned, built one
 tree a gate that it did not balance (361 ps of skew, run grt-01). Each SRAM
 clock pin has its own BUFx12f fed one level above the nearest ungated leaf of
-the register tree. ``pclk`` stays at the west end.
+the register tree. ``pclk`` stays at the west end. The builder balances the
+tree on its own wire estimate, and on the global route's wires the long
+gated branches come late, so the tree is evened out there before the timing
+repairs (50.4 ps of spread down to 37.3 ps, run hold-01). Hold is padded
+with the kit's HB delay cells.
 
 The constraints set no slew limit on clock paths, so the project measures
 no clock-pin slew of its own. The sign-off clocks check holds it to 60 ps.
+
+Verification
+------------
+
+The testbench compares both writer ports, every register read and every
+histogram bin read with the reference model through the ports alone, so the
+same runs serve the RTL, both netlists and the mutants. Two checks need nets
+inside the design and are built only with ``WHITE_BOX`` defined
+(``make white-box``):
+
+- the gated clock of each of the 48 pipeline-stage gates, H0 to H3 included,
+  is sampled at every edge, and a gate must pass exactly the edges where a
+  pixel enters its stage or the core reset acts;
+- histogram bins of both banks are preloaded just below 2^32 in the macro
+  model and in the reference model, and wrapped through the macro read, the
+  H3 forward and the H2 forward, once in a run that ends the frame and is
+  followed by the next frame's SOF pixel in the same bin.
+
+A run with ``+force_gate_open`` holds the output crossbar's gate open and
+must fail. The enables of the histogram read-data gate, the register-file
+gates and the APB bridge gate are not defined here, so these gates are not
+checked.

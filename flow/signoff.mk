@@ -119,4 +119,6 @@ signoff-scripts-bad:
 	  SCAN_WORK=$(SIGNOFF_WORK)/bad/scan_shift; \
 	must_fail congestion "FAIL congestion: line 7 not understood" congestion-report \
 	  CONGESTION_REPORT=$(CASES)/congestion_bad.rpt; \
+	must_fail views "FAIL views: 1 differences over" views-compare \
+	  MODEL_TABLE=$(CASES)/view_model_bad.txt BLOCK_TABLE=$(CASES)/view_block_case.txt; \
 	exit $$status

@@ -25,7 +25,13 @@ foreach lib $::env($lib_key) {
   read_liberty $lib
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_sdc $::env(VIEWS_SDC)
 read_spef $::env(FINAL_SPEF)
+
+# The model's arcs must carry the clock tree's insertion. With ideal clocks
+# the parent read every pixel input and writer output about 290 ps off the
+# block's own timing at SS.
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+set_propagated_clock [all_clocks]
 set suffix [dict get {slow ss fast ff} $view]
 write_timing_model -library_name tone_engine_$suffix $out_dir/tone_engine_$suffix.lib

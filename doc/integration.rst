@@ -4,7 +4,9 @@ Integration notes
 ``tone_engine`` is delivered as one flat ASAP7 hard macro with 64 curve
 segments (``CURVE_SEGMENTS = 64``). It sits in the ISP back end between the
 demosaic partition to the north and the statistics block to the south, and
-each of the SoC's two ISP pipes holds one copy.
+each of the SoC's two ISP pipes holds one copy. Every figure below comes from
+the signed-off layout (layout run 50, signoff-05) unless another run is
+named.
 
 Views
 -----
@@ -20,10 +22,12 @@ layout. The views are generated and are not kept in the repository.
      - Notes
    * - Layout
      - ``tone_engine.gds``
-     - the SRAM macros are placed as references to ``fakeregfile_128x64``
+     - the SRAM macros stay references to ``fakeregfile_128x64``, because
+       the kit has no layout for them
    * - Abstract
      - ``tone_engine.lef``
-     - pins on the west and east edges, M2 to M7 obstructed, supply pins on M9
+     - 289.872 x 73.440 um, signal pins on M4 on the west and east edges,
+       M1 to M9 obstructed, supply pins ``VDD`` and ``VSS`` on M9
    * - Timing, slow
      - ``tone_engine_ss.lib``
      - SS 0.63 V 100 C, from the extracted layout
@@ -32,7 +36,7 @@ layout. The views are generated and are not kept in the repository.
      - FF, from the extracted layout, in a session of its own
    * - Netlist
      - ``tone_engine.v``
-     - the final netlist with scan chains
+     - the final netlist with its scan chains
    * - Parasitics
      - ``tone_engine.spef``
      - from the final stage's extraction; ASAP7 has one set of RC rules,
@@ -41,28 +45,140 @@ layout. The views are generated and are not kept in the repository.
      - ``tone_engine_func.sdc``, ``tone_engine_shift.sdc``
      - the block's own constraints, in ps and fF
 
+The timing models are written with the block's clocks propagated and its
+5% OCV derates, without the input driving cell. Their input setup and hold
+checks carry the derates, and their clock to output arcs do not, so the
+parent must derate the model's cell delays by 0.95 early and 1.05 late, as
+it does any other cell's. Read that way in a parent session, with the block
+as its only instance, the models gave every pixel and APB input and every
+writer output within 1.0 ps of the block's own timing at SS and at FF (run
+views-01, ``make views-check``).
+
 The SRAM timing rests on a typical-only view with a 10% derate, so every
 figure through a macro is an estimate.
 
-Placement in the parent
------------------------
+Outline and pins
+----------------
 
-The block is a 4:1 east-west strip. Pixel input, APB, both clocks, both
-resets, ``scan_en``, ``test_mode`` and ``scan_in`` have their pins on the
-west edge. The writer ports and ``scan_out`` leave on the east edge. The
-long edges carry no pins, so the neighbors to the north and south may abut.
-Signals use M1 to M7 inside the block. M8 and M9 carry only power, and the
-supply pins are the M9 straps (``VDD``, ``VSS``).
+The die is 289.872 x 73.440 um (21,288 um2) and the core 285.552 x 69.120
+um. The long edges carry no pins, so the neighbors to the north and south
+may abut. Every signal pin is on M4, and the pins of each group are spread
+evenly over their stretch of the edge, each bus from bit 0 in the south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge and stretch
+     - Pins, south to north
+   * - West, middle
+     - ``clk``, with 2 um free on each side
+   * - West, south half
+     - ``scan_in[0]`` to ``[7]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``,
+       ``apb_pready``, ``apb_pslverr``, ``apb_irq``, ``pclk``, ``presetn``
+   * - West, north half
+     - ``rst_n``, ``s_axis_pix_tvalid``, ``s_axis_pix_tuser``,
+       ``s_axis_pix_tlast``, ``s_axis_pix_tdata``,
+       ``s_axis_pix_tready``, ``scan_en``, ``test_mode``, ``scan_in[8]`` to
+       ``[15]``
+   * - East, whole height
+     - ``scan_out[0]`` to ``[7]``, ``m_axis_out0_tvalid``,
+       ``m_axis_out0_tuser``, ``m_axis_out0_tlast``, ``m_axis_out0_tdata``,
+       the same four of ``m_axis_out1``, ``scan_out[8]`` to ``[15]``
+
+That is 158 pins on the west edge and 86 on the east edge.
 
 Clocks and resets
 -----------------
 
-``clk`` (941 ps) and ``pclk`` (5 ns) are asynchronous to each other. Both
-clocks must run while either reset is asserted, for at least 32 ``clk``
-cycles for ``rst_n`` and 8 ``pclk`` cycles for ``presetn``. The pixel input
-budget is 376 ps and the writer ports' 425 ps against the mean clock arrival
-at the block's registers. In scan shift every clock port runs at 5 ns, and
-``test_mode`` bypasses both reset synchronizers.
+``clk`` (941 ps) and ``pclk`` (5 ns) are asynchronous to each other. In scan
+shift every clock port runs at 5 ns. Insertion is the latest clock arrival
+at the registers' clock pins from the block's pin, with the extracted wires
+and the 5% derate (``make signoff-clocks``). The two modes give the same
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, sinks
+     - SS min, mean, max (ps)
+     - SS skew (ps)
+     - FF min, mean, max (ps)
+     - FF skew (ps)
+   * - ``clk``, 11,464 registers
+     - 293.1, 312.9, 329.9
+     - 36.8
+     - 177.3, 191.1, 204.7
+     - 27.3
+   * - ``clk``, 20 SRAM clock pins
+     - 304.0, 311.7, 321.4
+     - 17.4
+     - 192.7, 197.7, 204.4
+     - 11.8
+   * - ``pclk``, 89 registers
+     - 116.6, 119.6, 120.9
+     - 4.4
+     - 70.3, 71.5, 72.7
+     - 2.4
+
+The port budgets count from the mean clock arrival at the block's registers:
+the constraints take a register near that mean as the reference of every
+port delay. The pixel inputs and ``s_axis_pix_tready`` have 376 ps, the
+writer ports 425 ps and the APB ports 2.5 ns, each against its own clock.
+The parent's tree should therefore deliver ``clk`` to the block's pin about
+313 ps (SS) and 191 ps (FF) ahead of its own registers that face the block.
+
+Both clocks must run while either reset is asserted, for at least 32 ``clk``
+cycles for ``rst_n`` and 8 ``pclk`` cycles for ``presetn``. Each reset passes
+a two-flop synchronizer in its own domain. ``test_mode`` bypasses both
+synchronizers.
 
 The writers must sample both ports in the same cycle, with no backpressure.
 A pixel leaves 16 cycles after the input accepts it, on both ports.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are M9 straps, 26 and 27 pin shapes. The workload of the
+bench at 941 ps draws 92.2 mW at TT, of which 83.6 mW are the ten SRAMs by
+their Liberty view's own power figures (about 8.4 mW each). The static IR
+analysis instead takes 2.5 mW for each SRAM, the figure of the limits, with
+every M9 strap as a source, and gives 0.68% (4.7 mV) on each rail. The drops
+add, so the parent's grid and bumps may take 2.3% of the 3% budget. With the
+SRAMs at their view's figure the block's own drop would be higher, and no
+bump positions were given, so both figures are estimates.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Scan ports
+     - ``scan_in[15:0]`` (west), ``scan_out[15:0]`` (east), ``scan_en``,
+       ``test_mode``
+   * - Chains
+     - 16: chains 0 to 14 on ``clk``, 764 or 765 flops each, chain 15 on
+       ``pclk``, 87 flops
+   * - Shift
+     - 200 MHz on both clocks, ``scan_en`` = 1, ``test_mode`` = 1
+   * - Chain order
+     - along each clock tree, so neighbours share a leaf driver; a chain
+       inverts at every flop, because the scan flops have only QN
+   * - Flops on no chain
+     - the 4 reset synchronizer stages, which must stay plain flops fed by
+       the raw reset
+
+Scan shift was simulated through all 16 chains on the final netlist. No
+ATPG pattern set and no fault coverage were made.
+
+What was not checked
+--------------------
+
+- Figures through an SRAM rest on its typical-only view.
+- IR drop comes from every M9 strap, not from bump positions.
+- The models were compared with the block's own timing on the same layout
+  only, not in a parent with its own tree.
+- No ATPG and no at-speed test were run.

@@ -73,3 +73,20 @@ saw every own check fail on its bad input, the congestion report's included.
 Not checked here: a figure through an SRAM rests on its typical-only view
 with the 10% derate, so it is an estimate. IR drop is fed from every M9
 strap, not from bump positions.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``.ci/run`` (``make ci``) and then ``make signoff`` ran in a fresh clone of
+commit e9a435d beside the locked limits, with an empty HOME and an empty
+build folder. CI passed in 7 min 22 s, the white-box bench included, and the
+equivalence checker proved the netlist of global placement (``Verdict:
+EQUIVALENT (exit 0)``). ``make signoff`` rebuilt the layout from the netlist
+to the same figures (ECO ``setup 49.7 ps, hold 13.2 ps``), passed the
+project's own scripts, the scan shift of all 16 chains and the four-state
+run, and gave SIGNOFF PASS in 18 min 34 s, with lock passing and the record
+check passing 19 of 19 figures against ``runs/signoff.csv``::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS tone_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

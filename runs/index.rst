@@ -109,3 +109,12 @@ layout runs (numbered in the order they were made) that it draws on.
      - 11,334
      - +102.3
 
+   * - release-1.0, run 50 rebuilt from a clean clone
+     - GDS, SIGNOFF PASS with ``--release``
+     - +56.4
+     - 0
+     - +10.6
+     - 0 (physical)
+     - 0
+     - 11,334
+     - +102.3

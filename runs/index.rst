@@ -108,7 +108,6 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - 11,334
      - +102.3
-
    * - release-1.0, run 50 rebuilt from a clean clone
      - GDS, SIGNOFF PASS with ``--release``
      - +56.4

@@ -2,25 +2,72 @@
 
 .DEFAULT_GOAL := help
 
-BUILD   := build
-CONFIG  := signoff/tone_engine.toml
+BUILD     := build
+CONFIG    := signoff/tone_engine.toml
+FUNC_SDC  := constraints/tone_engine_func.sdc
+SHIFT_SDC := constraints/tone_engine_shift.sdc
+
+# SPEED GRADES
+
+# With no grade named, every target builds release 1.0 at 941 ps. GRADE=1200
+# builds the 833 ps grade of the same RTL in a build folder of its own, from
+# its own sign-off configuration, flow settings and function-mode constraints.
+GRADES := 1200
+GRADE  ?=
+ifeq ($(GRADE),1200)
+BUILD       := build/1200
+CONFIG      := signoff/tone_engine_1200.toml
+FUNC_SDC    := constraints/tone_engine_1200_func.sdc
+FLOW_CONFIG := flow/config_1200.mk
+else ifneq ($(GRADE),)
+$(error GRADE=$(GRADE) is not a grade of this block; grades: $(GRADES))
+endif
+
 SIGNOFF := signoff run $(CONFIG)
+
+# The grade's design file and function-mode constraints are release 1.0's
+# with the grade's period, written by scripts/grade_files.py and committed.
+# The check writes them afresh and compares them with GRADE_FILES_DIR.
+GRADE_FILES_DIR ?= .
+
+.PHONY: grade-files grade-files-check
+
+grade-files:
+	python3 scripts/grade_files.py 833 .
+
+grade-files-check:
+	rm -rf $(BUILD)/grade_files
+	python3 scripts/grade_files.py 833 $(BUILD)/grade_files
+	status=0; \
+	for file in design_1200.json constraints/tone_engine_1200_func.sdc; do \
+	  if ! cmp -s $(BUILD)/grade_files/$$file $(GRADE_FILES_DIR)/$$file; then \
+	    echo "FAIL grade files: $(GRADE_FILES_DIR)/$$file differs from what scripts/grade_files.py writes"; \
+	    status=1; \
+	  fi; \
+	done; \
+	test $$status -eq 0 && echo "grade files: both match scripts/grade_files.py"; exit $$status
 
 include tools/tools.mk
 include flow/flow.mk
 include tools/sim.mk
 include flow/signoff.mk
 
-.PHONY: help ci ci-bench early placed-equiv signoff signoff-run views views-check views-compare
+.PHONY: help ci ci-bench ci-grade early placed-equiv signoff signoff-run views views-check views-compare
 
 help:
 	@echo "make ci        bench, mutants and coverage, white-box bench, synthesis, placement, checks,"
 	@echo "               equivalence, early sign-off"
 	@echo "make signoff   every stage to GDS, the sign-off command and the project's own scripts"
+	@echo "GRADE=1200     any target for the 833 ps grade, in build/1200"
 
 # CI
 
-ci: ci-bench white-box synth floorplan place check-floorplan check-place placed-equiv early
+ci: ci-bench white-box grade-files-check synth floorplan place check-floorplan check-place placed-equiv \
+  early ci-grade
+
+# The 1200 grade's synthesis, placement and early sign-off, in its own folder.
+ci-grade:
+	$(MAKE) --no-print-directory synth floorplan place early GRADE=1200
 
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
@@ -44,6 +91,16 @@ signoff: synth floorplan place cts route final signoff-scripts four-state signof
 
 signoff-run:
 	$(SIGNOFF) --out $(BUILD)/signoff/full
+
+# A grade's sign-off holds its pins and outline to release 1.0's final layout,
+# which is built first in its own folder.
+ifneq ($(GRADE),)
+signoff-run: release-layout
+
+.PHONY: release-layout
+release-layout:
+	$(MAKE) --no-print-directory synth final GRADE=
+endif
 
 # HAND-OFF VIEWS
 

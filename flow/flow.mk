@@ -2,26 +2,30 @@ LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(LAYOUT_ROOT)/tools/layout.mk
 
 LAYOUT_FLOW_DIR = $(LAYOUT_ROOT)/flow
-LAYOUT_WORK     = $(LAYOUT_ROOT)/build/layout
+LAYOUT_BUILD    = $(LAYOUT_ROOT)/$(or $(BUILD),build)
+LAYOUT_WORK     = $(LAYOUT_BUILD)/layout
 LAYOUT_RESULTS  = $(LAYOUT_WORK)/results/asap7/tone_engine/base
 LAYOUT_STAMPS   = $(LAYOUT_WORK)/stamps
 
 # The platform sets DONT_USE_CELLS itself, so the flow's list goes on the command
 # line. DFFHQx4 and DFFLQx4 have no scan twin, and scan flops and clock gates
 # stay free for resizing.
-LAYOUT_SETTINGS = DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk WORK_HOME=$(LAYOUT_WORK) \
+LAYOUT_CONFIG   = $(LAYOUT_ROOT)/$(or $(FLOW_CONFIG),flow/config.mk)
+LAYOUT_SETTINGS = DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT_WORK) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*'
 
 # The netlist and SDC from synthesis count as old, so that a later call does not
 # rebuild every stage from them.
 LAYOUT_MAKE = $(LAYOUT_FLOW) -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-LAYOUT_NETLIST   = $(or $(SYNTH_NETLIST_FILES),$(LAYOUT_ROOT)/build/synth/tone_engine.v)
-LAYOUT_SDC       = $(or $(SDC_FILE),$(LAYOUT_ROOT)/constraints/tone_engine_func.sdc)
-LAYOUT_SHIFT_SDC = $(LAYOUT_ROOT)/constraints/tone_engine_shift.sdc
+# A speed grade (GRADE in the Makefile) names its own build folder, flow
+# settings and function-mode constraints; with none named, release 1.0's.
+LAYOUT_NETLIST   = $(or $(SYNTH_NETLIST_FILES),$(LAYOUT_BUILD)/synth/tone_engine.v)
+LAYOUT_SDC       = $(or $(SDC_FILE),$(LAYOUT_ROOT)/$(or $(FUNC_SDC),constraints/tone_engine_func.sdc))
+LAYOUT_SHIFT_SDC = $(LAYOUT_ROOT)/$(or $(SHIFT_SDC),constraints/tone_engine_shift.sdc)
 
 .PHONY: floorplan place cts global-route route eco final layout layout-image
-.PHONY: check-place check-floorplan placement-image congestion-report
+.PHONY: check-place check-floorplan placement-image congestion-report path-groups
 
 # STAGES
 
@@ -29,7 +33,7 @@ LAYOUT_SHIFT_SDC = $(LAYOUT_ROOT)/constraints/tone_engine_shift.sdc
 # stage's database and constraints, its own hooks, the flow settings and the
 # command line. The stamp is rewritten only when a checksum changes, so a stage
 # runs again when the content of its inputs changes, whatever their dates.
-LAYOUT_COMMON = $(LAYOUT_FLOW_DIR)/config.mk $(LAYOUT_ROOT)/tools/layout.mk
+LAYOUT_COMMON = $(sort $(LAYOUT_FLOW_DIR)/config.mk $(LAYOUT_CONFIG)) $(LAYOUT_ROOT)/tools/layout.mk
 
 # stem, inputs
 define layout_stamp
@@ -118,8 +122,7 @@ FORCE:
 
 # Every mode's constraints are read on the placed design, each in a session of
 # its own.
-CHECK_SDC_FILES = $(LAYOUT_ROOT)/constraints/tone_engine_func.sdc \
-  $(LAYOUT_ROOT)/constraints/tone_engine_shift.sdc
+CHECK_SDC_FILES = $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)
 
 check-place:
 	status=0; \
@@ -143,6 +146,22 @@ CONGESTION_REPORT ?= $(LAYOUT_WORK)/reports/asap7/tone_engine/base/congestion_po
 congestion-report: $(R)/5_1_grt.odb
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/congestion_nets.tcl RUN_LOG_NAME_STEM=congestion_nets \
 	  FINAL_LAYOUT=$(abspath $(R))/5_1_grt.odb CONGESTION_REPORT=$(abspath $(CONGESTION_REPORT))
+
+# PATHS BY GROUP
+
+# The worst setup endpoints of a layout at one corner, sorted by unit and
+# register, with the worst path of each group. PATH_SDC may name another
+# grade's constraints, to time a layout against that grade's period.
+PATH_LAYOUT ?= $(R)/6_final.odb
+PATH_SPEF   ?= $(R)/6_final.spef
+PATH_SDC    ?= $(LAYOUT_SDC)
+PATH_CORNER ?= slow
+PATH_LOG    ?= path_groups
+
+path-groups:
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/path_groups.tcl RUN_LOG_NAME_STEM=$(PATH_LOG) \
+	  FINAL_LAYOUT=$(abspath $(PATH_LAYOUT)) FINAL_SPEF=$(if $(PATH_SPEF),$(abspath $(PATH_SPEF))) \
+	  PATH_SDC=$(abspath $(PATH_SDC)) PATH_CORNER=$(PATH_CORNER)
 
 # PICTURES
 

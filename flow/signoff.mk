@@ -9,7 +9,7 @@ FINAL_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 
 SIGNOFF_THREADS ?= 4
 SIGNOFF_TIMEOUT ?= 1200
-SIGNOFF_WORK    := $(SIGNOFF_ROOT)/build/final_checks
+SIGNOFF_WORK    := $(SIGNOFF_ROOT)/$(or $(BUILD),build)/final_checks
 CASES           := $(SIGNOFF_ROOT)/tests/cases
 
 # Each check is a script in a layout session of its own, logged as final_NAME.
@@ -37,13 +37,12 @@ signoff-scan-chains:
 # their latencies.
 CLOCK_MODES   ?= func shift
 CLOCK_CORNERS ?= slow fast
-CLOCK_SDC_DIR ?= $(SIGNOFF_ROOT)/constraints
 
 signoff-clocks:
 	status=0; \
 	for mode in $(CLOCK_MODES); do \
 	  for corner in $(CLOCK_CORNERS); do \
-	    sdc=$(CLOCK_SDC_DIR)/tone_engine_$$mode.sdc; \
+	    if [ $$mode = func ]; then sdc=$(LAYOUT_SDC); else sdc=$(LAYOUT_SHIFT_SDC); fi; \
 	    $(if $(CLOCK_SDC),sdc=$(abspath $(CLOCK_SDC));) \
 	    $(call final_check,report_clock_arrival) RUN_LOG_NAME_STEM=final_clocks_$${mode}_$$corner \
 	      CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=$$sdc FINAL_SPEF=$(abspath $(FINAL_SPEF)) \
@@ -119,6 +118,11 @@ signoff-scripts-bad:
 	  SCAN_WORK=$(SIGNOFF_WORK)/bad/scan_shift; \
 	must_fail congestion "FAIL congestion: line 7 not understood" congestion-report \
 	  CONGESTION_REPORT=$(CASES)/congestion_bad.rpt; \
+	rm -rf $(SIGNOFF_WORK)/bad/grade_files; mkdir -p $(SIGNOFF_WORK)/bad/grade_files/constraints; \
+	sed -e 's/0\.833/0.941/' $(SIGNOFF_ROOT)/design_1200.json > $(SIGNOFF_WORK)/bad/grade_files/design_1200.json; \
+	cp $(SIGNOFF_ROOT)/constraints/tone_engine_1200_func.sdc $(SIGNOFF_WORK)/bad/grade_files/constraints/; \
+	must_fail grade_files "FAIL grade files: .*design_1200.json differs" grade-files-check \
+	  GRADE_FILES_DIR=$(SIGNOFF_WORK)/bad/grade_files; \
 	must_fail views "FAIL views: 1 differences over" views-compare \
 	  MODEL_TABLE=$(CASES)/view_model_bad.txt BLOCK_TABLE=$(CASES)/view_block_case.txt; \
 	exit $$status

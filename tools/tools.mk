@@ -22,7 +22,7 @@ LIBERTY := $(foreach vt,LVT SLVT,\
 # are kept apart for comparison only. --no-guess makes an SDC line that fails
 # an error, because the port delays would otherwise go missing with a warning.
 SYNTH_DIR := $(BUILD)/synth$(if $(filter-out 64,$(CURVE_SEGMENTS)),/segments$(CURVE_SEGMENTS))
-SYNTH_SDC := constraints/tone_engine_func.sdc
+SYNTH_SDC := $(or $(FUNC_SDC),constraints/tone_engine_func.sdc)
 
 .PHONY: synth equiv
 

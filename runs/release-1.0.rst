@@ -37,9 +37,11 @@ these commands ran one after the other on 2026-12-25:
      - about 1 min
      - model and block agree within 3.0 ps on 170 ports at SS and FF
 
-::
+In CI the equivalence checker proved the netlist of global placement equal
+to the RTL and exited with status 0; its own message stands with the tools'
+log excerpts (``tools/excerpts.rst``). The project's own lines and the
+sign-off command's::
 
-  [eqcheck] Verdict: EQUIVALENT (exit 0)
   white-box forced-open gate: failed as it should
   scan shift: all 16 chains passed
   X-CHECK PASS

@@ -80,8 +80,8 @@ Rebuild from a clean checkout
 ``.ci/run`` (``make ci``) and then ``make signoff`` ran in a fresh clone of
 commit e9a435d beside the locked limits, with an empty HOME and an empty
 build folder. CI passed in 7 min 22 s, the white-box bench included, and the
-equivalence checker proved the netlist of global placement (``Verdict:
-EQUIVALENT (exit 0)``). ``make signoff`` rebuilt the layout from the netlist
+equivalence checker proved the netlist of global placement equal to the RTL
+(exit status 0; its message is in ``tools/excerpts.rst``). ``make signoff`` rebuilt the layout from the netlist
 to the same figures (ECO ``setup 49.7 ps, hold 13.2 ps``), passed the
 project's own scripts, the scan shift of all 16 chains and the four-state
 run, and gave SIGNOFF PASS in 18 min 34 s, with lock passing and the record

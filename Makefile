@@ -6,6 +6,7 @@ BUILD     := build
 CONFIG    := signoff/tone_engine.toml
 FUNC_SDC  := constraints/tone_engine_func.sdc
 SHIFT_SDC := constraints/tone_engine_shift.sdc
+CLK_PERIOD_PS := 941
 
 # SPEED GRADES
 
@@ -19,6 +20,7 @@ BUILD       := build/1200
 CONFIG      := signoff/tone_engine_1200.toml
 FUNC_SDC    := constraints/tone_engine_1200_func.sdc
 FLOW_CONFIG := flow/config_1200.mk
+CLK_PERIOD_PS := 833
 else ifneq ($(GRADE),)
 $(error GRADE=$(GRADE) is not a grade of this block; grades: $(GRADES))
 endif
@@ -111,18 +113,72 @@ VIEWS_DIR := $(abspath $(BUILD))/views
 # derates the input checks but not the clock to output arcs, so the parent
 # derates the model's cell delays as it does any other cell's.
 views:
+	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
-	grep -v "^set_driving_cell" constraints/tone_engine_func.sdc > $(VIEWS_DIR)/views.sdc
+	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEWS_DIR)/views.sdc
 	for view in abstract slow fast; do \
 	  $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$view \
 	    VIEW=$$view VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_DIR)/views.sdc \
 	    FINAL_LAYOUT=$(abspath $(LAYOUT_RESULTS))/6_final.odb \
 	    FINAL_SPEF=$(abspath $(LAYOUT_RESULTS))/6_final.spef || exit 1; \
 	done
+	$(MAKE) --no-print-directory views-sdc
 	cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS_DIR)/tone_engine.gds
 	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/tone_engine.spef
-	cp constraints/tone_engine_func.sdc constraints/tone_engine_shift.sdc $(VIEWS_DIR)/
 	ls -l $(VIEWS_DIR)
+
+# The block's constraints for each mode, written for each corner with the
+# port references resolved, so that they read without the sign-off helper.
+VIEW_MODE_SDC_func  = $(abspath $(FUNC_SDC))
+VIEW_MODE_SDC_shift = $(abspath $(SHIFT_SDC))
+
+.PHONY: views-sdc views-sdc-check
+
+views-sdc:
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    suffix=$$(case $$corner in slow) echo ss;; fast) echo ff;; esac); \
+	    sdc=$$(case $$mode in func) echo $(VIEW_MODE_SDC_func);; shift) echo $(VIEW_MODE_SDC_shift);; esac); \
+	    $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/views_sdc.tcl) RUN_LOG_NAME_STEM=views_sdc_$${mode}_$$corner \
+	      VIEW=$$corner VIEWS_MODE_SDC=$$sdc VIEWS_SDC_OUT=$(VIEWS_DIR)/tone_engine_$${mode}_$$suffix.sdc \
+	      FINAL_LAYOUT=$(abspath $(LAYOUT_RESULTS))/6_final.odb \
+	      FINAL_SPEF=$(abspath $(LAYOUT_RESULTS))/6_final.spef || exit 1; \
+	  done; \
+	done
+
+# Each view SDC is read where the helper can't be sourced, and the timer's
+# constraints from it must equal those from the block's own SDC with the
+# helper, at the same corner. VIEW_SDC_ALONE replaces the view SDC, for the
+# bad case.
+SDC_CHECK_DIR := $(VIEWS_DIR)/sdc_check
+
+views-sdc-check:
+	mkdir -p $(SDC_CHECK_DIR)
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    suffix=$$(case $$corner in slow) echo ss;; fast) echo ff;; esac); \
+	    block=$$(case $$mode in func) echo $(VIEW_MODE_SDC_func);; shift) echo $(VIEW_MODE_SDC_shift);; esac); \
+	    alone=$(or $(VIEW_SDC_ALONE),$(VIEWS_DIR)/tone_engine_$${mode}_$$suffix.sdc); \
+	    ok=1; \
+	    for side in block alone; do \
+	      if [ $$side = block ]; then sdc=$$block; else sdc=$$alone; fi; \
+	      written=$(SDC_CHECK_DIR)/$${side}_$${mode}_$$corner.sdc; \
+	      rm -f $$written; \
+	      $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath scripts/check_views_sdc.tcl) \
+	        RUN_LOG_NAME_STEM=views_sdc_check_$${side}_$${mode}_$$corner SDC_SIDE=$$side SDC_CORNER=$$corner \
+	        SDC_FILE_IN=$$sdc SDC_WRITTEN=$$written FINAL_LAYOUT=$(abspath $(LAYOUT_RESULTS))/6_final.odb \
+	        FINAL_SPEF=$(abspath $(LAYOUT_RESULTS))/6_final.spef > $$written.log 2>&1 \
+	        || { grep "FAIL" $$written.log; echo "FAIL views sdc: $$side side of $$mode at $$corner failed"; ok=0; }; \
+	    done; \
+	    if [ $$ok = 1 ] && cmp -s $(SDC_CHECK_DIR)/block_$${mode}_$$corner.sdc $(SDC_CHECK_DIR)/alone_$${mode}_$$corner.sdc; then \
+	      echo "views sdc: $$mode at $$corner reads alone and equals the block's constraints"; \
+	    else \
+	      echo "FAIL views sdc: $$mode at $$corner does not equal the block's constraints"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
 
 # The parent's view of the models against the block's own timing on the same
 # layout, port by port at both corners. This is a run, not a CI test.
@@ -134,6 +190,7 @@ views-check:
 	  for side in model block; do \
 	    $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath scripts/view_timing.tcl) \
 	      RUN_LOG_NAME_STEM=views_check_$${side}_$$corner VIEW_SIDE=$$side VIEW_CORNER=$$corner \
+	      VIEW_CLK_PERIOD=$(CLK_PERIOD_PS) \
 	      VIEW_TABLE=$(VIEW_CHECK_DIR)/$${side}_$$corner.txt VIEWS_DIR=$(VIEWS_DIR) \
 	      FINAL_LAYOUT=$(abspath $(LAYOUT_RESULTS))/6_final.odb \
 	      FINAL_SPEF=$(abspath $(LAYOUT_RESULTS))/6_final.spef || exit 1; \
@@ -145,6 +202,7 @@ views-check:
 	  $(MAKE) --no-print-directory views-compare MODEL_TABLE=$(VIEW_CHECK_DIR)/model_$$corner.txt \
 	    BLOCK_TABLE=$(VIEW_CHECK_DIR)/block_$$corner.txt || status=1; \
 	done; \
+	$(MAKE) --no-print-directory views-sdc-check || status=1; \
 	exit $$status
 
 views-compare:

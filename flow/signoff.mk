@@ -123,6 +123,8 @@ signoff-scripts-bad:
 	cp $(SIGNOFF_ROOT)/constraints/tone_engine_1200_func.sdc $(SIGNOFF_WORK)/bad/grade_files/constraints/; \
 	must_fail grade_files "FAIL grade files: .*design_1200.json differs" grade-files-check \
 	  GRADE_FILES_DIR=$(SIGNOFF_WORK)/bad/grade_files; \
+	must_fail views_sdc "FAIL views sdc: the SDC sources /opt/signoff/sdc.tcl" views-sdc-check \
+	  VIEW_SDC_ALONE=$(LAYOUT_SDC) SDC_CHECK_DIR=$(SIGNOFF_WORK)/bad/views_sdc; \
 	must_fail views "FAIL views: 1 differences over" views-compare \
 	  MODEL_TABLE=$(CASES)/view_model_bad.txt BLOCK_TABLE=$(CASES)/view_block_case.txt; \
 	exit $$status

@@ -4,7 +4,7 @@
 # the only instance of a parent. The block side reads the routed block and
 # its parasitics. Both get the same clocks at the ports, no external delay,
 # and the same input slew and output load.
-foreach name {VIEW_SIDE VIEW_CORNER VIEW_TABLE VIEWS_DIR} {
+foreach name {VIEW_SIDE VIEW_CORNER VIEW_TABLE VIEWS_DIR VIEW_CLK_PERIOD} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL views: $name is not set"
     exit 1
@@ -68,7 +68,8 @@ if {$side eq "model"} {
 
 # CONSTRAINTS
 
-create_clock -name clk -period 941 [get_ports clk]
+# The core clock at the grade's period, in ps.
+create_clock -name clk -period $::env(VIEW_CLK_PERIOD) [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_groups -asynchronous -group clk -group pclk
 

@@ -157,11 +157,12 @@ PATH_SPEF   ?= $(R)/6_final.spef
 PATH_SDC    ?= $(LAYOUT_SDC)
 PATH_CORNER ?= slow
 PATH_LOG    ?= path_groups
+PATH_TREE_BUILT ?= 1
 
 path-groups:
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/path_groups.tcl RUN_LOG_NAME_STEM=$(PATH_LOG) \
 	  FINAL_LAYOUT=$(abspath $(PATH_LAYOUT)) FINAL_SPEF=$(if $(PATH_SPEF),$(abspath $(PATH_SPEF))) \
-	  PATH_SDC=$(abspath $(PATH_SDC)) PATH_CORNER=$(PATH_CORNER)
+	  PATH_SDC=$(abspath $(PATH_SDC)) PATH_CORNER=$(PATH_CORNER) PATH_TREE_BUILT=$(PATH_TREE_BUILT)
 
 # PICTURES
 

@@ -16,3 +16,20 @@ tone_engine,setup_slack_ns,0.056417
 tone_engine,synth_cells,41953
 tone_engine,timed_endpoints,49128
 tone_engine,wire_length_um,529475
+tone_engine_1200,bench_latency_cycles,16
+tone_engine_1200,bench_pixels_per_kilocycle,1000
+tone_engine_1200,bench_traffic_end_ns,102514
+tone_engine_1200,bench_traffic_start_ns,65195
+tone_engine_1200,cell_area_um2,8607.86
+tone_engine_1200,core_area_um2,19737.4
+tone_engine_1200,die_area_um2,21288.2
+tone_engine_1200,excepted_endpoints,366
+tone_engine_1200,exceptions,16
+tone_engine_1200,hold_slack_ns,0.011633
+tone_engine_1200,max_delays_ns,5.833
+tone_engine_1200,period_ns,0.833
+tone_engine_1200,power_mw,100.277
+tone_engine_1200,setup_slack_ns,0.053902
+tone_engine_1200,synth_cells,42223
+tone_engine_1200,timed_endpoints,49128
+tone_engine_1200,wire_length_um,506871

@@ -31,9 +31,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
 
-# A routed layout is timed with its SPEF; a placed one with wires estimated
-# from placement, once the tree is marked as built or not, as the stage has it.
+# A routed layout is timed with its SPEF; a globally routed one with wires
+# estimated from its global route (PATH_WIRES=global_route), and a placed one
+# with wires estimated from placement, once the tree is marked as built or
+# not, as the stage has it.
 set spef_file [expr {[info exists ::env(FINAL_SPEF)] ? $::env(FINAL_SPEF) : ""}]
+set wires [expr {[info exists ::env(PATH_WIRES)] ? $::env(PATH_WIRES) : ""}]
 set tree_built [expr {[info exists ::env(PATH_TREE_BUILT)] ? $::env(PATH_TREE_BUILT) : 1}]
 if {$spef_file ne ""} {
   if {![file exists $spef_file]} {
@@ -42,6 +45,12 @@ if {$spef_file ne ""} {
   }
   read_spef $spef_file
   set parasitics "extracted ([file tail $spef_file])"
+} elseif {$wires eq "global_route"} {
+  if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "FAIL paths: no global route to estimate from: $message"
+    exit 1
+  }
+  set parasitics "estimated from the global route"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"

@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Each finding below shows a failing case in
 the plan as first written. The table keeps the fix that is now in the
 specification and the test or run that covers it. Findings S1 to S3 come from
-a second review of the plan.
+a second review of the plan, and H1 to H3 from a review of release 1.0's
+hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +145,28 @@ a second review of the plan.
      - For an SOF pixel in H0 both compares and the valid flop are taken as
        zero. A pixel dropped at a swap also matches nothing later.
      - bench run ``short_frames`` (the A, B, C sequence)
+   * - H1
+     - The views' SDC files are copies of the block's constraints, which
+       source the sign-off helper of the build machine for the port
+       reference. A parent's session without that helper fails on that line.
+     - medium
+     - ``make views`` writes each mode's constraints for each corner with
+       the reference pins resolved and the helper no longer sourced, for
+       both grades.
+     - run views-02: ``make views-check`` reads each file where the helper
+       can't be sourced and finds the timer's constraints equal to the
+       block's own, for release 1.0 and the grade; the block's SDC fails
+       there (``make signoff-scripts-bad``)
+   * - H2
+     - The release 1.0 records quote the equivalence checker's own message,
+       which belongs with the tools.
+     - low
+     - The records state the result in words; the message stands in the
+       tools' log excerpts.
+     - runs release-1.0 and signoff-05 as now committed
+   * - H3
+     - No record lists the paths that limit release 1.0 at +56.4 ps.
+     - low
+     - The grade's first record lists release 1.0's worst paths by group
+       beside the grade's (``make path-groups``).
+     - run grade-1200-01

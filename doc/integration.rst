@@ -12,7 +12,9 @@ Views
 -----
 
 ``make views`` builds the hand-off set into ``build/views`` from the final
-layout. The views are generated and are not kept in the repository.
+layout, and ``make views GRADE=1200`` the 833 ps grade's into
+``build/1200/views``, with the same file names. The views are generated and
+are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +44,11 @@ layout. The views are generated and are not kept in the repository.
      - from the final stage's extraction; ASAP7 has one set of RC rules,
        so one file serves both corners
    * - Constraints
-     - ``tone_engine_func.sdc``, ``tone_engine_shift.sdc``
-     - the block's own constraints, in ps and fF
+     - ``tone_engine_func_ss.sdc``, ``tone_engine_func_ff.sdc``,
+       ``tone_engine_shift_ss.sdc``, ``tone_engine_shift_ff.sdc``
+     - the block's own constraints for each mode, in ps and fF, with the
+       port delays' reference register resolved at each corner, so that
+       they read in any timer session (run views-02)
 
 The timing models are written with the block's clocks propagated and its
 5% OCV derates, without the input driving cell. Their input setup and hold
@@ -174,6 +179,79 @@ Test
 Scan shift was simulated through all 16 chains on the final netlist. No
 ATPG pattern set and no fault coverage were made.
 
+Speed grade 1200
+----------------
+
+``tone_engine_1200`` is the same block closed at 833 ps (1.2 GHz) at SS
+0.63 V 100 C with 5% OCV: the same RTL, SRAMs, bench and outline, the same
+pins in the same order on the same edges and layers, and supply pins on M9,
+so it replaces release 1.0 in its parent without a change to the parent's
+floorplan (the sign-off command's frozen check holds pins, pin order and
+outline to release 1.0's final layout, signoff-06). Only its netlist, which
+synthesis built for 833 ps, and its layout differ. Its figures come from
+layout run 52 and signoff-06. The grade is **not signed off**: its sign-off
+is SIGNOFF OPEN, because two runs of the released bench cannot run at
+833 ps (see the release notes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, sinks
+     - SS min, mean, max (ps)
+     - SS skew (ps)
+     - FF min, mean, max (ps)
+     - FF skew (ps)
+   * - ``clk``, registers
+     - 302.6, 319.6, 334.0
+     - 31.5
+     - 183.2, 195.8, 205.7
+     - 22.5
+   * - ``clk``, 20 SRAM clock pins
+     - 311.3, 324.5, 334.9
+     - 23.6
+     - 197.5, 208.8, 217.4
+     - 19.9
+   * - ``pclk``, registers
+     - 145.1, 147.8, 149.7
+     - 4.6
+     - 84.3, 86.4, 88.2
+     - 3.9
+
+The parent's tree should deliver ``clk`` to the block's pin about 320 ps
+(SS) and 196 ps (FF) ahead of its own registers that face the block, about
+7 ps (SS) and 5 ps (FF) earlier than for release 1.0; the port budgets are
+release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Grade 1200 (833 ps)
+     - Release 1.0 (941 ps)
+   * - Setup slack at SS, hold slack at FF
+     - +53.9 ps, +11.6 ps
+     - +56.4 ps, +10.6 ps
+   * - Workload power at TT (SRAMs by their view)
+     - 100.3 mW (91.0 mW)
+     - 92.2 mW (83.6 mW)
+   * - Static IR drop per rail, 2.5 mW per SRAM
+     - 0.74% (5.2 mV)
+     - 0.68% (4.7 mV)
+   * - SLVT share of cells
+     - 8.85% of 48,979
+     - 8.28% of 47,896
+   * - Hold cells
+     - 2,429
+     - 1,837
+
+The limits' 2.5 mW per SRAM is the figure at 1.0625 GHz. At 1.2 GHz the
+same energy per access gives 2.83 mW, so the grade's 0.74% is an estimate
+at 2.5 mW. Scaled to 2.83 mW, the drop is at most 0.74% x 2.83 / 2.5 =
+0.83% (5.8 mV) on each rail: the scaling takes the whole drop as SRAM
+current, while the cells' share of it is already at 833 ps, so the true
+figure lies between the two. The parent's grid and bumps may then take
+2.17% of the 3% budget. No IR analysis was run at 2.83 mW.
+
 What was not checked
 --------------------
 
@@ -182,3 +260,6 @@ What was not checked
 - The models were compared with the block's own timing on the same layout
   only, not in a parent with its own tree.
 - No ATPG and no at-speed test were run.
+- For the 1200 grade, coverage and mutant runs were not made at 833 ps, and
+  two bench runs stop at that period (the bench's own wait, not the
+  design); the grade's IR drop at 2.83 mW per SRAM is a scaled estimate.

@@ -1,6 +1,52 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds a faster grade of the block beside release 1.0 and fixes
+three hand-off findings. Release 1.0's RTL, layout and views are unchanged:
+``make signoff`` with no grade named still builds layout run 50 and signs it
+off as before. The runs from a clean clone of the release commit are in
+``runs/release-1.1.rst``.
+
+Grade 1200: ``tone_engine_1200``, the same RTL (commit d1bb241), SRAMs,
+bench and outline closed at 833 ps (1.2 GHz) at SS, a drop-in replacement
+for release 1.0 with the same pins in the same order on the same edges and
+layers. Built by ``make ... GRADE=1200`` into ``build/1200`` from layout run
+52 (flow of commit c4e6541), it meets every timing and layout target:
+setup +53.9 ps at SS, hold +11.6 ps at FF in both modes, DRC clean, LVS
+passed, 0.74% static IR drop at 2.5 mW per SRAM, 100.3 mW in the workload,
+8.85% SLVT and 2,429 hold cells.
+
+Sign-off verdict of the grade: SIGNOFF OPEN (signoff-06), so the grade is
+**not signed off**. Two runs of the locked bench, ``reset_core`` and
+``reset_both``, cannot run at 833 ps: the bench waits a fixed 32 core periods
+across an APB access of about 28.9 ns, which is negative below about 0.91 ns,
+and the simulator stops. Bench and gatesim (those two runs), and coverage and
+mutants (which need every run to pass) are listed in ``signoff/pending``.
+The equivalence checks prove the grade's netlists equal to the RTL, and the
+other eight runs pass at 833 ps on the RTL and on both netlists.
+
+Hand-off fixes:
+
+- H1: the views' constraints no longer source the sign-off helper. ``make
+  views`` writes ``tone_engine_func_ss.sdc``, ``tone_engine_func_ff.sdc``,
+  ``tone_engine_shift_ss.sdc`` and ``tone_engine_shift_ff.sdc`` with each
+  port reference resolved, for both grades, and ``make views-check`` reads
+  them where the helper can't be sourced (views-02). These replace release
+  1.0's ``tone_engine_func.sdc`` and ``tone_engine_shift.sdc`` views.
+- H2: the release 1.0 records state the equivalence result in words.
+- H3: grade-1200-01 lists release 1.0's worst paths by group beside the
+  grade's.
+
+Known limits, beside release 1.0's below:
+
+- The grade's IR figure uses 2.5 mW per SRAM, the figure at 1.0625 GHz; at
+  1.2 GHz the same energy per access gives 2.83 mW, and the drop scales to
+  at most 0.83%, an estimate.
+- The grade's coverage and mutant runs were not made (see the verdict).
+
 Release 1.0
 -----------
 

@@ -7,7 +7,8 @@ renditions share the color matrix, the log2 shaper and one read of the 3D LUT,
 and part at the tetrahedral interpolators. A luminance histogram taps the
 matrix output for the firmware that rewrites the SDR tone curve every frame.
 The block is one flat hard macro, ``tone_engine``, on ASAP7, closed at 941 ps
-at SS 0.63 V 100 C with 5% OCV.
+at SS 0.63 V 100 C with 5% OCV. A second speed grade of the same RTL,
+``tone_engine_1200``, is closed at 833 ps (see *Speed grades*).
 
 Ports and registers are given in the interface document (*Tone rendition
 engine interface*). This document gives the function, the clocking, the
@@ -511,6 +512,27 @@ with the kit's HB delay cells.
 The constraints set no slew limit on clock paths, so the project measures
 no clock-pin slew of its own. The sign-off clocks check holds it to 60 ps.
 
+Speed grades
+------------
+
+Release 1.0 closes ``clk`` at 941 ps (1.0625 GHz). The grade
+``tone_engine_1200`` closes it at 833 ps (1.2 GHz) with the same RTL,
+parameters (``CURVE_SEGMENTS = 64``), SRAMs, pipeline, latency (16 cycles on
+both ports) and outline, and the same pins in the same order on the same
+edges and layers. Every other target holds unchanged: 30 ps setup and 10 ps
+hold uncertainty, ``pclk`` at 200 MHz, scan shift at 200 MHz, the port
+budgets in ns (376 ps on the pixel input, 425 ps on the writer ports, 2.5 ns
+on APB), SLVT on at most 25% of the cells, 3% static IR drop per rail,
+signals on M1 to M7, and the histogram loop taking a pixel every clock.
+
+The grade differs only in the core period of its design file and of its
+function-mode constraints, which bound the crossings and the raw resets by
+one core period too; both are generated from release 1.0's
+(``scripts/grade_files.py``). Synthesis at 833 ps chose faster adder
+structures and more SLVT cells, which closed every path that release 1.0's
+netlist missed at 833 ps; no path needed an RTL change, so no pipeline stage
+was added and the architecture is unchanged (run grade-1200-01).
+
 Verification
 ------------
 
@@ -527,6 +549,12 @@ inside the design and are built only with ``WHITE_BOX`` defined
   model and in the reference model, and wrapped through the macro read, the
   H3 forward and the H2 forward, once in a run that ends the frame and is
   followed by the next frame's SOF pixel in the same bin.
+
+The bench takes the core period from ``+period_ns``. Its reset runs
+``reset_core`` and ``reset_both`` wait a fixed 32 core periods from a reset's
+fall across an APB access that takes about 28.9 ns, so they run only at
+periods of about 0.91 ns and more; at 833 ps the wait is negative and the
+simulator stops (signoff-06). The bench is kept as released.
 
 A run with ``+force_gate_open`` holds the output crossbar's gate open and
 must fail. The enables of the histogram read-data gate, the register-file

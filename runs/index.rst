@@ -2,7 +2,7 @@ Runs
 ====
 
 Setup is at SS 0.63 V 100 C and hold at FF, with 5% OCV, 30 ps setup and
-10 ps hold uncertainty. Before the clock tree the clocks are ideal. Cells
+10 ps hold uncertainty, against 941 ps unless a row names the 833 ps grade. Before the clock tree the clocks are ideal. Cells
 count every instance, macros and taps included. Each record names the
 layout runs (numbered in the order they were made) that it draws on.
 
@@ -117,3 +117,30 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - 11,334
      - +102.3
+   * - grade-1200-01, run 50 timed at 833 ps
+     - release 1.0's GDS against the grade's period
+     - -58.3
+     - -5,702 (192 endpoints)
+     - 
+     - 
+     - 
+     - 11,334
+     - -5.7
+   * - grade-1200-01, run 52 (833 ps grade)
+     - GDS, flow report
+     - +47.0
+     - 0
+     - +13.1
+     - 221 edges (adjusted)
+     - 0
+     - 11,417
+     - +86.9
+   * - signoff-06, run 52 (833 ps grade)
+     - GDS, SIGNOFF OPEN (two bench runs cannot run at 833 ps)
+     - +53.9
+     - 0
+     - +11.6
+     - 0 (physical)
+     - 0
+     - 11,417
+     - +86.9

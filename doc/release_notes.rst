@@ -7,8 +7,12 @@ Release 1.1
 Release 1.1 adds a faster grade of the block beside release 1.0 and fixes
 three hand-off findings. Release 1.0's RTL, layout and views are unchanged:
 ``make signoff`` with no grade named still builds layout run 50 and signs it
-off as before. The runs from a clean clone of the release commit are in
-``runs/release-1.1.rst``.
+off as before. The runs from a clean clone of the release commit, 44443b2,
+are in ``runs/release-1.1.rst``: ``make ci`` passed in 9 min, release 1.0
+gave SIGNOFF PASS from ``make signoff`` and from the release run, and the
+grade gave SIGNOFF OPEN from ``make signoff GRADE=1200`` and SIGNOFF FAIL
+from its release run, on the four pending checks below; the views of both
+passed ``make views-check``.
 
 Grade 1200: ``tone_engine_1200``, the same RTL (commit d1bb241), SRAMs,
 bench and outline closed at 833 ps (1.2 GHz) at SS, a drop-in replacement

@@ -137,7 +137,7 @@ Run 52 at each stage, SS, worst setup slack of the 2,295 worst endpoints:
      - placement estimate, propagated
      - +28.6
      - interpolator products, luma, tone-curve results
-   * - Global route (``5_1_grt``)
+   * - Global route (``5_1_grt``, after the stage's repair)
      - global-route estimate, propagated
      - +19.1
      - color matrix products, luma, histogram read take
@@ -146,16 +146,25 @@ Run 52 at each stage, SS, worst setup slack of the 2,295 worst endpoints:
      - +47.0
      - interpolator products, color matrix products, luma
 
-No endpoint failed at any stage, and global routing left 221 gcell edges
-over the router's adjusted capacity and none short of physical tracks
-(``make congestion-report GRADE=1200``: 125 over the macro row, 95 in the
-logic and the channel, much as release 1.0's 226), so detailed routing
-started with timing met; it ended with no violation. The flow's
-own report at the global route, with both corners in one session, reads a
-worst slack of -47.0 ps (release 1.0's run 50 read -34.1 ps there and routed
-to +49.7 ps); the path behind that figure was not traced, and the
-single-corner reading above, which counts every endpoint group, shows none
-failing.
+Global routing left 221 gcell edges over the router's adjusted capacity and
+none short of physical tracks (``make congestion-report GRADE=1200``: 125
+over the macro row, 95 in the logic and the channel, much as release 1.0's
+226). The global route's estimate first read four register-file endpoints
+(``access_rdata``) failing by up to 50.4 ps (TNS -75.6 ps): the read-data
+multiplexer's nets, laid out long across the register file, got their real
+length only with the global route. The flow's repair on the global route
+(``flow/route_repair.tcl``) resized and rebuffered them, after which the
+repair read +19.3 ps, and the single-corner reading above, of the repaired
+database, +19.1 ps; release 1.0's run 50 had two such endpoints at -21.2 ps
+before the same repair. Detailed routing started with timing met and ended
+with no violation.
+
+The flow's own report of the global-route stage (``5_global_route.rpt``,
+worst slack -47.0 ps on the grade, -34.1 ps on release 1.0, on
+``u_register_file.command_address[3]`` to ``access_rdata[9]``) is written
+before the flow's repair hook runs, as the stage log's order shows, so it
+gives the slack ahead of that repair. On the repaired database the same
+path has +62.4 ps.
 
 Worst paths of release 1.0 and of the grade
 -------------------------------------------

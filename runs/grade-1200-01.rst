@@ -150,9 +150,10 @@ Global routing left 221 gcell edges over the router's adjusted capacity and
 none short of physical tracks (``make congestion-report GRADE=1200``: 125
 over the macro row, 95 in the logic and the channel, much as release 1.0's
 226). The global route's estimate first read four register-file endpoints
-(``access_rdata``) failing by up to 50.4 ps (TNS -75.6 ps): the read-data
-multiplexer's nets, laid out long across the register file, got their real
-length only with the global route. The flow's repair on the global route
+(``access_rdata``) failing by up to 50.4 ps (TNS -75.6 ps); on the worst of them,
+two nets of the read-data multiplexer carried 26.5 and 16.5 fF with 112 and
+149 ps of slew by the global route's estimate. How much of that the
+placement estimate had missed was not measured. The flow's repair on the global route
 (``flow/route_repair.tcl``) resized and rebuffered them, after which the
 repair read +19.3 ps, and the single-corner reading above, of the repaired
 database, +19.1 ps; release 1.0's run 50 had two such endpoints at -21.2 ps

@@ -1527,16 +1527,28 @@ module tone_engine_tb;
   // edge lies in the same part of the clk cycle every time. The request of
   // an access started there then crosses at the same phase in every trial,
   // so a sweep in clk steps moves the access by exactly one cycle a step.
+  // Where no rising edge of the next 1000 lies in that part (at 0.800 ns
+  // pclk rises at four phases a quarter cycle apart, which may all miss it),
+  // the first fall whose rise lies the least after the part's start stands
+  // in, at the same phase in every trial.
   function automatic realtime pclk_fall_after(int cycles);
-    realtime fall;
-    real phase;
+    realtime fall, nearest;
+    real phase, lag, nearest_lag;
     fall = next_pclk_rise($realtime + cycles * clk_period) + pclk_period / 2.0;
-    forever begin
+    nearest = fall;
+    nearest_lag = 1.0;
+    for (int step = 0; step < 1000; step++) begin
       phase = (fall + pclk_period / 2.0 - clk_low_ns) / clk_period;
       phase = phase - $floor(phase);
       if (phase >= 0.5 && phase < 0.65) return fall;
+      lag = (phase - 0.5) - $floor(phase - 0.5);
+      if (lag < nearest_lag) begin
+        nearest = fall;
+        nearest_lag = lag;
+      end
       fall += pclk_period;
     end
+    return nearest;
   endfunction
 
   // The low phase before the clk edge offset cycles after the first one at or
@@ -2251,22 +2263,37 @@ module tone_engine_tb;
     bit [31:0] value, read_data;
     bit error, completed;
     int bin, waits;
-    real phase;
-    realtime setup, request_edge, swap_edge, start, done;
+    bit found;
+    real phase, nearest_distance;
+    realtime setup, request_edge, swap_edge, start, done, nearest_setup;
 
     for (int i = 0; i < 8; i++) pixels.push_back(pixel_in_bin(i < 4 ? 40 + offset : 180));
     bin = pixel_bin(regs.active.matrix, pixels[0]);
 
     // The request rises two pclk edges after the setup edge. It is kept a
     // quarter of a clk cycle away from every clk edge, so the clk edge that
-    // first samples it is known.
+    // first samples it is known. Where no rising edge of the next 1000 lies
+    // there (at a core period that divides 5 ns, pclk always rises at one
+    // phase of clk), the first nearest to the middle of the clk cycle stands
+    // in.
     setup = next_pclk_rise($realtime + 20 * clk_period) + pclk_period / 2.0;
-    forever begin
+    nearest_setup = setup;
+    nearest_distance = 1.0;
+    for (int step = 0; step < 1000; step++) begin
       request_edge = setup + 2.5 * pclk_period;
       phase = (request_edge - clk_low_ns) / clk_period;
       phase = phase - $floor(phase);
-      if (phase > 0.25 && phase < 0.75) break;
+      found = phase > 0.25 && phase < 0.75;
+      if (found) break;
+      if ((phase > 0.5 ? phase - 0.5 : 0.5 - phase) < nearest_distance) begin
+        nearest_setup = setup;
+        nearest_distance = phase > 0.5 ? phase - 0.5 : 0.5 - phase;
+      end
       setup += pclk_period;
+    end
+    if (!found) begin
+      setup = nearest_setup;
+      request_edge = setup + 2.5 * pclk_period;
     end
     swap_edge = next_clk_rise(request_edge) + (3 + offset) * clk_period;
 
@@ -2397,7 +2424,11 @@ module tone_engine_tb;
     if (!completed || !error || waits != 1)
       fail($sformatf("write inside rst_n: completed %0b, PSLVERR %0b, %0d wait states",
                      completed, error, waits));
-    #(fall + 32 * clk_period - $realtime);
+    // rst_n is held for the later of its minimum length and the end of the
+    // refused write, whose length pclk sets: at a core period below about
+    // 0.90 ns the write ends last, and rst_n rises clear of both clocks.
+    if ($realtime <= fall + 32 * clk_period) #(fall + 32 * clk_period - $realtime);
+    else #(between_clocks($realtime) - $realtime);
     set_rst_n(1'b1);
     repeat (6) @(negedge pclk);
     read_check(ADDR_ROUTE);

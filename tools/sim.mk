@@ -28,7 +28,9 @@ four-state:
 # are built only with WHITE_BOX defined, outside the sign-off runs. Every run
 # of the bench's list must print its pass line, because poppy exits 0 on a
 # failing bench too, and the run with the output crossbar's gate forced open
-# must fail on that gate.
+# must fail on that gate. The runs take the core period of the design file
+# of the grade built (DESIGN_FILE).
+DESIGN_FILE     ?= design.json
 WHITE_BOX_DIR   := $(BUILD)/white_box
 WHITE_BOX_FILES  = macros/fakeregfile_128x64.sv $(RTL_FILES) $(wildcard tb/cells/*.sv) \
                    model/tone_model_pkg.sv tb/tone_bench_pkg.sv tb/tone_engine_tb.sv
@@ -40,8 +42,10 @@ white-box:
 	rm -rf $(WHITE_BOX_DIR)
 	mkdir -p $(WHITE_BOX_DIR)
 	printf '%s\n' $(WHITE_BOX_FILES) > $(WHITE_BOX_DIR)/files.f
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
-	    > $(WHITE_BOX_DIR)/runs.txt || { echo "white-box: no bench runs in design.json"; exit 1; }
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    clk = [c["period_ns"] for c in d["clocks"] if c["port"] == "clk"][0]; \
+	    print("\n".join(f"{a} +period_ns={clk}" for a in d["bench"]["plusargs"]))' $(DESIGN_FILE) \
+	    > $(WHITE_BOX_DIR)/runs.txt || { echo "white-box: no bench runs or clk period in $(DESIGN_FILE)"; exit 1; }
 	status=0; \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | sed -e 's/[+ ]/_/g'); \
@@ -51,7 +55,7 @@ white-box:
 	done < $(WHITE_BOX_DIR)/runs.txt; \
 	test $$(wc -l < $(WHITE_BOX_DIR)/runs.txt) -ge 10 || { echo "white-box: fewer than 10 runs"; status=1; }; \
 	grep -h "clock gates:\|wrapped at 2^32" $(WHITE_BOX_DIR)/*.log; \
-	$(WHITE_BOX_SIM) +test=workload +seed=1 +force_gate_open > $(WHITE_BOX_DIR)/forced_open.log 2>&1; \
+	$(WHITE_BOX_SIM) $$(head -n 1 $(WHITE_BOX_DIR)/runs.txt) +force_gate_open > $(WHITE_BOX_DIR)/forced_open.log 2>&1; \
 	if grep -q "clock gate u_output_crossbar.u_clock_gate passed an edge with the stage idle" \
 	    $(WHITE_BOX_DIR)/forced_open.log && ! grep -qx "BENCH PASS" $(WHITE_BOX_DIR)/forced_open.log; then \
 	  echo "white-box forced-open gate: failed as it should"; \

@@ -4,6 +4,7 @@
 
 BUILD     := build
 CONFIG    := signoff/tone_engine.toml
+DESIGN_FILE := design.json
 FUNC_SDC  := constraints/tone_engine_func.sdc
 SHIFT_SDC := constraints/tone_engine_shift.sdc
 CLK_PERIOD_PS := 941
@@ -18,6 +19,7 @@ GRADE  ?=
 ifeq ($(GRADE),1200)
 BUILD       := build/1200
 CONFIG      := signoff/tone_engine_1200.toml
+DESIGN_FILE := design_1200.json
 FUNC_SDC    := constraints/tone_engine_1200_func.sdc
 FLOW_CONFIG := flow/config_1200.mk
 CLK_PERIOD_PS := 833
@@ -54,7 +56,7 @@ include flow/flow.mk
 include tools/sim.mk
 include flow/signoff.mk
 
-.PHONY: help ci ci-bench ci-grade early placed-equiv signoff signoff-run views views-check views-compare
+.PHONY: help ci ci-bench ci-grade bench-run early placed-equiv signoff signoff-run views views-check views-compare
 
 help:
 	@echo "make ci        bench, mutants and coverage, white-box bench, synthesis, placement, checks,"
@@ -67,9 +69,14 @@ help:
 ci: ci-bench white-box grade-files-check synth floorplan place check-floorplan check-place placed-equiv \
   early ci-grade
 
-# The 1200 grade's synthesis, placement and early sign-off, in its own folder.
+# The 1200 grade's bench at 833 ps, then its synthesis, placement and early
+# sign-off, in its own folder.
 ci-grade:
-	$(MAKE) --no-print-directory synth floorplan place early GRADE=1200
+	$(MAKE) --no-print-directory bench-run synth floorplan place early GRADE=1200
+
+# The ten bench runs alone, at the core period of the grade named.
+bench-run:
+	$(SIGNOFF) --only bench --out $(BUILD)/signoff/bench
 
 ci-bench:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci

@@ -76,4 +76,4 @@ reason = "the core holds the read data and error while the acknowledge is high, 
 [[coverage.exclude]]
 module = "register_file"
 text = ["if (!request_seen)"]
-reason = "aimed at the PERFORM branch taken when the request is low: the request is a pclk flop that stays high for at least one pclk period, five clk edges, and the core leaves IDLE only on its rise, so it is still high in PERFORM, and after a core reset of 32 clk cycles the APB side has already dropped a refused request. The text also matches the ACKNOWLEDGE and HIST_WAIT lines of that form, which the bench covers"
+reason = "aimed at the PERFORM branch taken when the request is low: the request is a pclk flop that stays high for at least one pclk period (five clk edges at 941 ps, six at 833 ps), and the core leaves IDLE only on its rise, so it is still high in PERFORM, and after a core reset of 32 clk cycles the APB side has already dropped a refused request. The text also matches the ACKNOWLEDGE and HIST_WAIT lines of that form, which the bench covers"

@@ -1705,6 +1705,7 @@ module tone_engine_tb;
 
   task automatic test_registers();
     bit [31:0] value;
+    int width;
     bit [13:0] unmapped[$] = '{14'h01C, 14'h044, 14'h048, 14'h07C, 14'h08C, 14'h090, 14'h0FC,
                               14'h100, 14'h200, 14'h3FC, 14'h800, 14'hFFC, ADDR_CURVE + 14'(4 * SEGMENTS + 4), 14'h11FC,
                               14'h1BFC, 14'h1C00, 14'h2000, 14'h3FFC};
@@ -1770,11 +1771,14 @@ module tone_engine_tb;
 
     // Accesses during a gapless frame: each completes within the handshake
     // bound, LUT_SDR and LUT_HDR read the staging registers, and the pixels
-    // keep their parameters.
+    // keep their parameters. The accesses take pclk time, so the frame lasts
+    // at least as long as its 2,400 pixels at 0.800 ns, the shortest core
+    // period at which they were seen to fit: below it the lines are longer.
+    width = (clk_period >= 0.8) ? 600 : int'($ceil(600 * 0.8 / clk_period));
     fork
       begin
         streaming = 1;
-        send_natural_frame(4, 600);
+        send_natural_frame(4, width);
         streaming = 0;
       end
       begin

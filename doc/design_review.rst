@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Each finding below shows a failing case in
 the plan as first written. The table keeps the fix that is now in the
 specification and the test or run that covers it. Findings S1 to S3 come from
-a second review of the plan, and H1 to H3 from a review of release 1.0's
-hand-off.
+a second review of the plan, H1 to H3 from a review of release 1.0's
+hand-off, and H4 from the first sign-off of the 833 ps grade, whose bench
+runs stopped.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +171,25 @@ hand-off.
      - The grade's first record lists release 1.0's worst paths by group
        beside the grade's (``make path-groups``).
      - run grade-1200-01
+   * - H4
+     - The bench's reset inside ``rst_n`` (runs ``reset_core`` and
+       ``reset_both``) released ``rst_n`` by a wait of 32 core periods from
+       its fall less the time already spent. The refused APB write inside
+       the reset ends about 28.9 ns after the fall, a time that ``pclk``
+       sets, so at 833 ps (32 periods are 26.7 ns) the wait is negative
+       and the simulator stops: the grade's bench, gatesim, coverage and
+       mutant runs could not run. Read for the same fault, the search for a
+       ``pclk`` edge at a set phase of ``clk`` never ends at 0.800 ns on
+       two seeds (``pclk`` then rises at four phases, none in the window),
+       the histogram-read trial's search would never end at a period that
+       divides 5 ns, and at 0.625 ns the ``registers`` run's gapless frame
+       of 2,400 cycles ends before its accesses.
+     - high
+     - ``rst_n`` is held for the later of its 32 cycles and the end of the
+       refused write, and rises clear of both clocks; each search ends
+       after 1000 ``pclk`` edges with the nearest phase; the frame lasts at
+       least as long as at 0.800 ns. At 941 ps, and in the other eight runs
+       at 833 ps, the runs print what they printed before.
+     - run signoff-07: all ten runs at 833 ps on the RTL and both netlists,
+       with coverage and mutants; CI runs the bench at 833 ps (``make
+       bench-run GRADE=1200``); the probes at 0.800 and 0.625 ns

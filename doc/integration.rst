@@ -189,9 +189,9 @@ so it replaces release 1.0 in its parent without a change to the parent's
 floorplan (the sign-off command's frozen check holds pins, pin order and
 outline to release 1.0's final layout, signoff-06). Only its netlist, which
 synthesis built for 833 ps, and its layout differ. Its figures come from
-layout run 52 and signoff-06. The grade is **not signed off**: its sign-off
-is SIGNOFF OPEN, because two runs of the released bench cannot run at
-833 ps (see the release notes).
+layout run 52 and signoff-06. The grade is signed off since release 1.2:
+SIGNOFF PASS in signoff-07, on the same layout, with every bench run,
+gatesim, coverage and mutant run at 833 ps.
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +260,5 @@ What was not checked
 - The models were compared with the block's own timing on the same layout
   only, not in a parent with its own tree.
 - No ATPG and no at-speed test were run.
-- For the 1200 grade, coverage and mutant runs were not made at 833 ps, and
-  two bench runs stop at that period (the bench's own wait, not the
-  design); the grade's IR drop at 2.83 mW per SRAM is a scaled estimate.
+- For the 1200 grade, the IR drop at 2.83 mW per SRAM is a scaled
+  estimate.

@@ -1,6 +1,40 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 signs off the 833 ps grade. Nothing of the design changed: the
+RTL (commit d1bb241), the layouts (run 50 for release 1.0, run 52 for the
+grade) and the constraints are those of release 1.1. The only change is to
+the bench, whose reset inside ``rst_n`` could not run at 833 ps (review
+finding H4).
+
+- The bench repair: the reset inside ``rst_n`` in ``reset_core`` and
+  ``reset_both`` is held for the later of 32 core periods and the end of
+  the refused write inside it, where it waited 32 periods from the fall and
+  the wait was negative below about 0.90 ns. Read for the same fault, two
+  searches for a ``pclk`` edge at a set phase of ``clk`` now end after 1000
+  edges (one never ended at 0.800 ns on two seeds), and the ``registers``
+  run's gapless frame lasts at least as long as at 0.800 ns (at 0.625 ns it
+  ended before its accesses). At 941 ps the ten runs print what they
+  printed before, and release 1.0 gives SIGNOFF PASS with its record
+  against signoff-05's figures.
+- Grade 1200 is signed off: SIGNOFF PASS (signoff-07) with all ten bench
+  runs at 833 ps, gatesim on the synthesized and the final netlist (20 of
+  20), 100% of lines and branches, and 93.3% of all and 95.0% of control
+  mutants caught. The three survivors are those of release 1.0, clock-gate
+  enables stuck open, and the white-box bench fails on each at 833 ps. Its
+  record passes against signoff-06's figures: the layout did not change.
+- CI runs the grade's bench at 833 ps too.
+
+The runs from a clean clone of the release commit are in
+``runs/release-1.2.rst``.
+
+Known limits: those of release 1.1 below, less the grade's open sign-off.
+The bench was run at 0.800 ns and 0.625 ns only as probes; a grade there
+would need its own sign-off.
+
 Release 1.1
 -----------
 

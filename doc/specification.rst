@@ -550,11 +550,25 @@ inside the design and are built only with ``WHITE_BOX`` defined
   H3 forward and the H2 forward, once in a run that ends the frame and is
   followed by the next frame's SOF pixel in the same bin.
 
-The bench takes the core period from ``+period_ns``. Its reset runs
-``reset_core`` and ``reset_both`` wait a fixed 32 core periods from a reset's
-fall across an APB access that takes about 28.9 ns, so they run only at
-periods of about 0.91 ns and more; at 833 ps the wait is negative and the
-simulator stops (signoff-06). The bench is kept as released.
+The bench takes the core period from ``+period_ns``. Where it sets a wait
+or a count in core periods against ``pclk`` or a fixed time, it holds at a
+shorter period too (review finding H4, signoff-07):
+
+- the reset inside ``rst_n`` in ``reset_core`` and ``reset_both`` is held
+  for the later of 32 core periods and the end of the refused write inside
+  it, about 28.9 ns after the fall, which ``pclk`` sets: at 941 ps that is
+  32 cycles, at 833 ps 35;
+- the two searches for a ``pclk`` edge at a set phase of ``clk`` end after
+  1000 edges with the nearest phase;
+- the gapless frame of the ``registers`` run lasts at least as long as its
+  2,400 pixels at 0.800 ns.
+
+The trials that test a reset's minimum length hold it for exactly that
+length at every period: ``rst_n`` for 32 core periods in ``reset_core`` and
+``reset_both``, ``presetn`` for 8 ``pclk`` periods in ``reset_apb`` and
+``reset_both``, and both together for 8 ``pclk`` periods in part of
+``reset_both``'s trials. The ten runs pass at 941 ps and 833 ps, and, run as
+probes outside sign-off, at 0.800 ns and 0.625 ns.
 
 A run with ``+force_gate_open`` holds the output crossbar's gate open and
 must fail. The enables of the histogram read-data gate, the register-file

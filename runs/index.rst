@@ -163,3 +163,21 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - 11,417
      - +86.9
+   * - signoff-07, run 50 with the repaired bench
+     - GDS, SIGNOFF PASS (record against signoff-05)
+     - +56.4
+     - 0
+     - +10.6
+     - 0 (physical)
+     - 0
+     - 11,334
+     - +102.3
+   * - signoff-07, run 52 (833 ps grade) with the repaired bench
+     - GDS, SIGNOFF PASS (record against signoff-06)
+     - +53.9
+     - 0
+     - +11.6
+     - 0 (physical)
+     - 0
+     - 11,417
+     - +86.9

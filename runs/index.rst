@@ -181,3 +181,21 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - 11,417
      - +86.9
+   * - release-1.2, run 50 rebuilt from a clean clone
+     - GDS, SIGNOFF PASS with ``--release``
+     - +56.4
+     - 0
+     - +10.6
+     - 0 (physical)
+     - 0
+     - 11,334
+     - +102.3
+   * - release-1.2, run 52 (833 ps grade) rebuilt from a clean clone
+     - GDS, SIGNOFF PASS with ``--release``
+     - +53.9
+     - 0
+     - +11.6
+     - 0 (physical)
+     - 0
+     - 11,417
+     - +86.9

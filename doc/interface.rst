@@ -5,6 +5,13 @@ This document gives what is seen at the ports and in the registers of
 ``tone_engine``, enough to verify the block from. Function, rounding and
 pipeline are in *Tone rendition engine specification*.
 
+It describes block revision 2 (release 1.3), which adds a window to the
+luminance histogram. Revision 1 (releases 1.0 to 1.2, and the 1.2 GHz grade)
+is released as it stands. The two revisions have the same ports, pins,
+timing and pixel path, and differ only in the ID value, the two window
+registers and which pixels the histogram counts. Where a row or a rule below
+holds for revision 2 only, it says so.
+
 Ports
 -----
 
@@ -196,8 +203,9 @@ Registers
    * - ``0x000``
      - ID
      - RO
-     - ``0x54520001``
-     - block identity and revision
+     - ``0x54520002``
+     - [31:16] block identity ``0x5452``, [15:0] revision: 2 in revision 2,
+       1 (``0x54520001``) in revision 1
    * - ``0x004``
      - COMMIT
      - RW
@@ -250,6 +258,18 @@ Registers
      - 0
      - [9:0] R, [19:10] G, [29:20] B of the HDR node; a write also writes
        the node
+   * - ``0x0C0``
+     - HIST_WINDOW_X
+     - RW, shadowed
+     - ``0x0FFF0000``
+     - revision 2: [11:0] first column, [27:16] last column of the
+       histogram window
+   * - ``0x0C4``
+     - HIST_WINDOW_Y
+     - RW, shadowed
+     - ``0x0FFF0000``
+     - revision 2: [11:0] first line, [27:16] last line of the histogram
+       window
    * - ``0x400`` to ``0x7FC``
      - HIST0 to HIST255
      - RO
@@ -276,6 +296,51 @@ bank and address that LUT_INDEX selects and then advances LUT_INDEX, with b
 fastest, then g, then r, and (8, 8, 8) followed by (0, 0, 0). A write of
 LUT_INDEX with any field above 8 completes with PSLVERR and changes nothing.
 LUT_SDR and LUT_HDR read back the staging registers.
+
+In revision 1, ``0x0C0`` and ``0x0C4`` are unmapped: an access completes
+with PSLVERR and a read returns zero.
+
+Histogram window
+----------------
+
+In revision 2 the histogram counts only the pixels inside a rectangle of
+the frame, the window. HIST_WINDOW_X and HIST_WINDOW_Y give its first and
+last column and first and last line, both inclusive.
+
+Every accepted pixel has a column and a line. The column is 0 at the SOF
+pixel and at the pixel after an EOL pixel, and one more than the previous
+pixel's column otherwise. The line is 0 at the SOF pixel, one more than the
+previous pixel's line at the pixel after an EOL pixel, and the previous
+pixel's line otherwise. Both stop at 4095: the pixels of a line longer than
+4096 pixels from column 4095 on are all in column 4095, and the lines of a
+frame from line 4095 on are all line 4095. A pixel that is both SOF and EOL
+is at column 0, line 0, and the pixel after it at column 0, line 1. Pixels
+accepted after ``rst_n`` and before the first SOF pixel count from column 0,
+line 0. Gaps between pixels do not move either count.
+
+A pixel is counted in the histogram only when first column <= column <=
+last column and first line <= line <= last line. A window whose first
+column is above its last column, or whose first line is above its last
+line, counts nothing. A window that reaches past the frame's edge counts
+the pixels inside the frame.
+
+The SOF pixel swaps the banks, sets the swap flag in IRQ_STATUS and
+advances FRAME_COUNT whether or not it lies in the window, and the new
+active bank starts cleared as in revision 1. The frame's histogram then
+holds the counts of its pixels inside the window, the SOF pixel included
+if it is inside.
+
+Both registers are shadowed like ROUTE. A write lands in the shadow copy,
+reads return the shadow copy, and a write while commit is pending completes
+with PSLVERR and changes nothing. The active copies, which the histogram
+uses, take the shadow copies with the commit token, so that the token
+pixel, the SOF pixel of the next frame, and every later pixel of that frame
+are judged against the new window. A frame is counted with one window.
+
+At the reset values (first 0, last 4095 on both axes) every pixel of a
+frame of up to 4096 x 4096 pixels is counted, which is revision 1's
+behaviour. Unused bits [15:12] and [31:28] read as zero and are ignored on
+write.
 
 Requests that meet
 ------------------
@@ -306,6 +371,21 @@ Requests that meet
      - The flag stays set.
    * - Register write and a pixel that uses its shadow
      - No effect on the pixel. Pixels use active copies only.
+   * - HIST_WINDOW_X or HIST_WINDOW_Y write and a pixel on one edge
+       (revision 2)
+     - No effect on the pixel or on any pixel of the current frame. The
+       write changes the shadow copy only, and the window takes it with
+       the next commit's token pixel.
+   * - HIST_WINDOW_X or HIST_WINDOW_Y write while commit is pending
+       (revision 2)
+     - Refused with PSLVERR. Nothing changes, and the frame that carries
+       the pending token is counted with the shadow window written before
+       COMMIT.
+   * - COMMIT with a new window, and the token pixel inside the old window
+       and outside the new one (revision 2)
+     - The token pixel is judged against the new window, so it is not
+       counted. The frame before is counted with the old window to its
+       last pixel.
    * - APB access while ``clk`` is in reset
      - Completes with PSLVERR after one wait state, not performed.
    * - Access in flight when ``presetn`` asserts

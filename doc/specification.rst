@@ -327,6 +327,23 @@ Read-modify-write. The loop takes one pixel every cycle.
   returns the old word for a read on the edge of a write, so the pixel two
   ahead is taken from H3 and not from the macro.
 
+Window (revision 2). The histogram counts only the pixels inside the window
+that HIST_WINDOW_X and HIST_WINDOW_Y give; the column and line rules are in
+the interface document (*Tone rendition engine interface*, section
+*Histogram window*). The module ``histogram_window`` sits beside H0. Its
+column and line counters run on the stage-6 valid, SOF and EOL flags of
+``frame_tags``, saturate at 4095, and are cleared by the core reset. For the
+pixel in stage 6 it compares the pixel's column and line with the active
+window and registers the result as the in-window flag, which meets the pixel
+in stage 7. The histogram has a separate counted input, the stage-7 valid
+ANDed with that flag. H0's valid flop and H0's clock gate take the counted
+input, so a pixel outside the window is a bubble to H0 to H3 and to the H2
+and H3 forwards, as a blanking cycle is. The swap stays on the stage-7
+valid and SOF flags, so an SOF pixel outside the window still swaps the
+banks, sets the swap flag and advances the frame counter. No stage is
+added, and the latency stays 16 cycles. In revision 1 every valid pixel is
+counted.
+
 APB reads of the histogram use the idle bank's read port, which the pixel
 path never uses. The core issues the read only in a cycle where neither H1
 nor H2 holds a pixel tagged with the idle bank, so a read returns the
@@ -383,15 +400,17 @@ domain with a four-phase handshake, and every register lives in ``clk``.
 The held words cross with the request as their qualifier. The read data and
 error cross with the acknowledge as theirs.
 
-Commit. The matrix, the route register and all curve knots have a shadow and
-an active copy. Firmware writes the shadows and then writes 1 to COMMIT,
+Commit. The matrix, the route register, all curve knots and, in revision 2,
+the histogram window have a shadow and an active copy. Firmware writes the shadows and then writes 1 to COMMIT,
 which sets commit pending. The next SOF pixel accepted at the input carries a
 commit token down the pipeline, and each active copy loads from its shadow
 as the token pixel reaches the point where the copy is used:
 
 * the matrix at the edge that accepts the token pixel,
 * the curve knots at the edge that loads the token pixel into stage 13,
-* the route at the edge that loads it into stage 15.
+* the route at the edge that loads it into stage 15,
+* the histogram window (revision 2) at the edge that loads it into stage 6,
+  so that the token pixel itself is compared against the new window.
 
 Pending clears at the edge after the token pixel leaves stage 16. While it is
 set, a write to a shadow register or to COMMIT is refused with PSLVERR and

@@ -1,4 +1,5 @@
 BUILD ?= build
+SOURCE_DIR ?= .
 RTL_FILES ?= $(if $(wildcard rtl/files.f),$(shell sed -e 's|//.*||' -e 's|#.*||' rtl/files.f))
 
 # FOUR-STATE RESET RUN
@@ -8,7 +9,7 @@ RTL_FILES ?= $(if $(wildcard rtl/files.f),$(shell sed -e 's|//.*||' -e 's|#.*||'
 # failed build or an unknown control output all fail.
 FOUR_STATE_DIR   := $(BUILD)/four_state
 FOUR_STATE_FILES  = $(RTL_FILES) macros/fakeregfile_128x64.sv $(wildcard tb/cells/*.sv) \
-                    tb/tone_engine_x_tb.sv
+                    $(SOURCE_DIR)/tb/tone_engine_x_tb.sv
 
 .PHONY: four-state
 
@@ -33,7 +34,7 @@ four-state:
 DESIGN_FILE     ?= design.json
 WHITE_BOX_DIR   := $(BUILD)/white_box
 WHITE_BOX_FILES  = macros/fakeregfile_128x64.sv $(RTL_FILES) $(wildcard tb/cells/*.sv) \
-                   model/tone_model_pkg.sv tb/tone_bench_pkg.sv tb/tone_engine_tb.sv
+                   $(addprefix $(SOURCE_DIR)/,model/tone_model_pkg.sv tb/tone_bench_pkg.sv tb/tone_engine_tb.sv)
 WHITE_BOX_SIM    = poppy sim --timescale 1ns/1ps -D WHITE_BOX -f $(WHITE_BOX_DIR)/files.f --top tone_engine_tb
 
 .PHONY: white-box

@@ -27,6 +27,42 @@ else ifneq ($(GRADE),)
 $(error GRADE=$(GRADE) is not a grade of this block; grades: $(GRADES))
 endif
 
+# REVISION 2
+
+# ECO=eco1 builds block revision 2, which adds the histogram window, in
+# build/eco1. The patches in eco/eco1 are applied in order to a copy of
+# release 1.0's RTL, model and bench, and that copy is revision 2's source.
+# It is synthesized whole with release 1.0's settings, and its layout is an
+# ECO on release 1.0's routed database (flow/eco1.mk).
+ECOS       := eco1
+ECO        ?=
+SOURCE_DIR := .
+ifeq ($(ECO),eco1)
+ifneq ($(GRADE),)
+$(error ECO=eco1 is a revision of release 1.0, and no speed grade has it)
+endif
+BUILD       := build/eco1
+CONFIG      := signoff/tone_engine_eco1.toml
+DESIGN_FILE := design_eco1.json
+SOURCE_DIR  := $(BUILD)/source
+ECO_PATCHES := eco/eco1/model.patch eco/eco1/rtl.patch eco/eco1/bench.patch
+include $(SOURCE_DIR)/files.mk
+else ifneq ($(ECO),)
+$(error ECO=$(ECO) is not an ECO of this block; ECOs: $(ECOS))
+endif
+
+# A patch that does not apply exactly, with no fuzz, stops the build.
+$(SOURCE_DIR)/files.mk: $(ECO_PATCHES) $(wildcard rtl/* model/* tb/* tb/cells/*)
+	rm -rf $(SOURCE_DIR)
+	mkdir -p $(SOURCE_DIR)
+	cp -r rtl model tb $(SOURCE_DIR)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(SOURCE_DIR) < $$patch \
+	  || { echo "FAIL: $$patch does not apply to release 1.0's sources"; rm -rf $(SOURCE_DIR); exit 1; }; \
+	done
+	echo "RTL_FILES := $$(sed -e 's|//.*||' -e 's|#.*||' -e 's|^rtl/|$(SOURCE_DIR)/rtl/|' \
+	  $(SOURCE_DIR)/rtl/files.f | tr '\n' ' ')" > $@
+
 SIGNOFF := signoff run $(CONFIG)
 
 # The grade's design file and function-mode constraints are release 1.0's
@@ -56,6 +92,12 @@ include flow/flow.mk
 include tools/sim.mk
 include flow/signoff.mk
 
+# Revision 2's checks and views read the ECO's layout.
+ifeq ($(ECO),eco1)
+include flow/eco1.mk
+LAYOUT_RESULTS = $(ECO_RESULTS)
+endif
+
 .PHONY: help ci ci-bench ci-grade bench-run early placed-equiv signoff signoff-run views views-check views-compare
 
 help:
@@ -63,11 +105,17 @@ help:
 	@echo "               equivalence, early sign-off"
 	@echo "make signoff   every stage to GDS, the sign-off command and the project's own scripts"
 	@echo "GRADE=1200     any target for the 833 ps grade, in build/1200"
+	@echo "ECO=eco1       any target for revision 2, the histogram window ECO, in build/eco1"
 
 # CI
 
 ci: ci-bench white-box grade-files-check synth floorplan place check-floorplan check-place placed-equiv \
-  early ci-grade
+  early ci-grade ci-eco
+
+# Revision 2's patches applied, its bench, its synthesis and the early
+# sign-off of that netlist, in its own folder.
+ci-eco:
+	$(MAKE) --no-print-directory bench-run synth early ECO=eco1
 
 # The 1200 grade's bench at 833 ps, then its synthesis, placement and early
 # sign-off, in its own folder.
@@ -91,12 +139,26 @@ placed-equiv:
 	  FINAL_LAYOUT=$(abspath $(LAYOUT_RESULTS))/3_3_place_gp.odb NETLIST_OUT=$(abspath $(PLACED_NETLIST))
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 
+# Revision 2 is placed only by its ECO, so CI holds its synthesized netlist
+# to the constraints.
+EARLY_INPUT = $(if $(ECO),$(SYNTH_DIR)/tone_engine.v,$(PLACED_DEF))
+
 early:
-	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	$(SIGNOFF) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
 
 # SIGN-OFF
 
+# With no grade or ECO named, release 1.0 is signed off and then revision 2.
+# Revision 2's run builds release 1.0's layout first, or finds it unchanged,
+# and adds the white-box runs to its checks.
+ifeq ($(ECO),eco1)
+signoff: release-final synth eco-final signoff-scripts four-state white-box signoff-run
+else
 signoff: synth floorplan place cts route final signoff-scripts four-state signoff-run
+ifeq ($(GRADE),)
+	$(MAKE) --no-print-directory signoff ECO=eco1
+endif
+endif
 
 signoff-run:
 	$(SIGNOFF) --out $(BUILD)/signoff/full

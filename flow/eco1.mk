@@ -44,3 +44,50 @@ $(ER)/6_final.def: $(ER)/6_final.gds ;
 
 eco-window: $(ER)/5_route.odb
 eco-final: $(ER)/6_final.gds
+
+# GATED CLOCK SLEW
+
+# The ECO builds no tree, so the slew below every clock gate is measured at
+# SS on release 1.0's layout and on revision 2's, with the new gates listed.
+# Each item is name:database:parasitics.
+GATE_SLEW_LAYOUTS = release:$(RELEASE_RESULTS)/6_final.odb:$(RELEASE_RESULTS)/6_final.spef \
+  eco1:$(ECO_RESULTS)/6_final.odb:$(ECO_RESULTS)/6_final.spef
+GATE_PATTERN     ?= *window*
+
+.PHONY: eco-gate-slew eco-gate-slew-bad
+
+eco-gate-slew:
+	mkdir -p $(SIGNOFF_WORK)
+	status=0; \
+	for item in $(GATE_SLEW_LAYOUTS); do \
+	  name=$$(echo $$item | cut -d: -f1); layout=$$(echo $$item | cut -d: -f2); spef=$$(echo $$item | cut -d: -f3); \
+	  echo "$$name:"; \
+	  timeout $(SIGNOFF_TIMEOUT) $(LAYOUT_MAKE) run NUM_CORES=$(SIGNOFF_THREADS) \
+	    RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/report_gate_slew.tcl RUN_LOG_NAME_STEM=gate_slew_$$name \
+	    FINAL_LAYOUT=$$layout FINAL_SPEF=$$spef CLOCK_SDC=$(LAYOUT_SDC) GATE_PATTERN='$(GATE_PATTERN)' \
+	    > $(SIGNOFF_WORK)/gate_slew_$$name.log 2>&1 || status=1; \
+	  grep "FIGURE\|FAIL\|Gate slew" $(SIGNOFF_WORK)/gate_slew_$$name.log; \
+	done; \
+	exit $$status
+
+# A layout with registers but no clock gate must fail.
+eco-gate-slew-bad:
+	mkdir -p $(SIGNOFF_WORK)
+	if $(MAKE) --no-print-directory eco-gate-slew ECO=eco1 \
+	    GATE_SLEW_LAYOUTS=bad:$(LAYOUT_ROOT)/tests/cases/scan_chains_bad.def:$(RELEASE_RESULTS)/6_final.spef \
+	    > $(SIGNOFF_WORK)/gate_slew_bad.log 2>&1; then \
+	  echo "gate slew passed its bad input"; exit 1; \
+	fi; \
+	grep -m 2 "FAIL gate slew" $(SIGNOFF_WORK)/gate_slew_bad.log && echo "gate slew failed as it should"
+
+# PICTURE
+
+# Revision 2's placed cells over release 1.0's, drawn from the two DEFs.
+ECO_IMAGE ?= $(LAYOUT_WORK)/eco_cells.png
+
+.PHONY: eco-image
+
+eco-image: $(ER)/6_final.def
+	python3 $(LAYOUT_ROOT)/scripts/eco_image.py $(RELEASE_RESULTS)/6_final.def $(ER)/6_final.def \
+	  $(IMAGE_WIDTH) $(LAYOUT_WORK)/eco_cells.mvg $(ECO_LEFS)
+	convert mvg:$(LAYOUT_WORK)/eco_cells.mvg $(ECO_IMAGE)

@@ -456,9 +456,10 @@ proc eco_nearest {candidates x y} {
 # gate, the flops are split by place into groups of at most eight, each
 # behind a clock buffer, because one ICGx1 under 48 flops is far over the
 # clock slew limit.
-# Tree buffer near a place whose output arrives closest to a target: among
-# those within 50 um, or else the ten nearest
-proc eco_tree_net {x y target} {
+# Tree buffer near a place whose output, with the tap's wire to that place
+# taken at 0.5 ps a micron, arrives closest to a target: among those within
+# 20 um, or else the ten nearest
+proc eco_tree_buffer {x y target} {
   upvar #0 tree tree tree_arrival tree_arrival
   set near {}
   foreach inst $tree {
@@ -468,7 +469,7 @@ proc eco_tree_net {x y target} {
   set near [lsort -integer -index 1 $near]
   set candidates {}
   foreach item $near {
-    if {[lindex $item 1] <= 50000} {
+    if {[lindex $item 1] <= 20000} {
       lappend candidates [lindex $item 0]
     }
   }
@@ -477,13 +478,15 @@ proc eco_tree_net {x y target} {
   }
   set best NULL
   foreach inst $candidates {
-    set error [expr {abs([dict get $tree_arrival $inst] - $target)}]
+    lassign [eco_centre $inst] other_x other_y
+    set wire [expr {0.5e-3 * (abs($other_x - $x) + abs($other_y - $y))}]
+    set error [expr {abs([dict get $tree_arrival $inst] + $wire - $target)}]
     if {$best eq "NULL" || $error < $best_error} {
       set best $inst
       set best_error $error
     }
   }
-  return [[$best findITerm Y] getNet]
+  return $best
 }
 
 set tree_arrival {}
@@ -492,9 +495,13 @@ foreach inst $tree {
 }
 set leaf_arrival [eco_leaf_arrival]
 
-# A gate and one clock buffer take about 100 ps at SS. What remains after
-# the first route is corrected further down.
-set gate_delay 100.0
+# Each new gate takes its clock through a tap buffer placed at the tree
+# buffer that feeds it, so the wire to the gate loads the tap and not the
+# tree: hung straight on a tree net 40 um away, two gates made a branch of
+# the release's flops 18 ps later. The tap, the gate and one clock buffer
+# take about 120 ps at SS. What remains after the first route is corrected
+# further down.
+set gate_delay 120.0
 set clock_buffer [$db findMaster BUFx4f_ASAP7_75t_L]
 set gated_flops {}
 foreach inst $new_flops {
@@ -507,9 +514,19 @@ foreach inst $new_flops {
   }
 }
 set clock_groups {}
+set tap_of {}
 foreach gate $new_gates {
   lassign [eco_centre $gate] x y
-  [$gate findITerm CLK] connect [eco_tree_net $x $y [expr {$leaf_arrival - $gate_delay}]]
+  set source [eco_tree_buffer $x $y [expr {$leaf_arrival - $gate_delay}]]
+  set name [string map {. _} [file rootname [$gate getName]]]
+  set tap [odb::dbInst_create $block $clock_buffer eco1_clktap_$name]
+  set tap_net [odb::dbNet_create $block eco1_clktapnet_$name]
+  [$tap findITerm A] connect [[$source findITerm Y] getNet]
+  [$tap findITerm Y] connect $tap_net
+  [$gate findITerm CLK] connect $tap_net
+  $tap setLocation {*}[$source getLocation]
+  $tap setPlacementStatus PLACED
+  dict set tap_of $gate $tap
   set gclk [[$gate findITerm GCLK] getNet]
   set flops [dict get $gated_flops [string range [$gclk getName] 4 end]]
   set items [lmap flop $flops {list $flop {*}[eco_centre $flop]}]
@@ -724,7 +741,17 @@ proc eco_route {nets_before} {
   }
   puts "ECO: $touched nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $drc_file -verbose 1
+
+  # The router stops a call when its count of violations no longer falls,
+  # and a further call goes on from the wires it left.
+  for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -output_drc $drc_file -verbose 1
+    set markers [regexp -all -line {^violation type:} [exec cat $drc_file]]
+    puts "ECO: detailed route call $call left $markers violations"
+    if {$markers == 0} {
+      break
+    }
+  }
 }
 
 # Extracted wires for every mode and corner
@@ -769,22 +796,13 @@ report_checks -path_delay min -digits 1
 
 set setup_margin 25
 set hold_margin 12
-set dont_touch {}
-dict for {name status} $start_cells {
-  set inst [$block findInst $name]
-  dict set dont_touch $name [$inst isDoNotTouch]
-  $inst setDoNotTouch 1
-}
-eco_lock 1
-
-global_route -start_incremental
-set nets_before [eco_snapshot]
 
 # CLOCK BALANCE
 
 # The flops under each new gate are compared with the leaves' mean arrival
-# on the extracted wires. A gate that misses it by more than 10 ps moves to
-# the tree net whose arrival makes up the difference.
+# on the extracted wires. A gate that misses it by more than 15 ps, half the
+# step between the tree's levels near the gates, has its tap moved to the
+# tree net whose arrival makes up the difference.
 proc eco_gate_offset {gate} {
   upvar #0 gated_flops gated_flops leaf_arrival leaf_arrival
   set flops [dict get $gated_flops [string range [[[$gate findITerm GCLK] getNet] getName] 4 end]]
@@ -795,38 +813,78 @@ proc eco_gate_offset {gate} {
   return [expr {$total / [llength $flops] - $leaf_arrival}]
 }
 
-set leaf_arrival [eco_leaf_arrival]
-foreach inst $tree {
-  dict set tree_arrival $inst [eco_arrival [$inst findITerm Y]]
-}
-foreach gate $new_gates {
-  set offset [eco_gate_offset $gate]
-  puts [format "ECO: flops under %s arrive %+.1f ps from the leaves' mean of %.1f ps" \
-    [$gate getName] $offset $leaf_arrival]
-  if {abs($offset) > 10} {
-    set clock_pin [$gate findITerm CLK]
-    set target [expr {[eco_arrival $clock_pin] - $offset}]
+proc eco_balance {} {
+  upvar #0 new_gates new_gates tree tree tree_arrival tree_arrival tap_of tap_of leaf_arrival leaf_arrival
+  set leaf_arrival [eco_leaf_arrival]
+  foreach inst $tree {
+    dict set tree_arrival $inst [eco_arrival [$inst findITerm Y]]
+  }
+  foreach gate $new_gates {
+    set offset [eco_gate_offset $gate]
+    puts [format "ECO: flops under %s arrive %+.1f ps from the leaves' mean of %.1f ps" \
+      [$gate getName] $offset $leaf_arrival]
+    if {abs($offset) <= 15} {
+      continue
+    }
+    set tap [dict get $tap_of $gate]
+    set input [$tap findITerm A]
     lassign [eco_centre $gate] x y
-    $clock_pin disconnect
-    $clock_pin connect [eco_tree_net $x $y $target]
+    lassign [eco_centre $tap] tap_x tap_y
+    set wire [expr {0.5e-3 * (abs($tap_x - $x) + abs($tap_y - $y))}]
+    set target [expr {[eco_arrival $input] + $wire - $offset}]
+    set source [eco_tree_buffer $x $y $target]
+    puts [format "ECO: tap of %s moves to %s, arrival %.1f ps for %.1f ps" [$gate getName] [$source getName] \
+      [dict get $tree_arrival $source] $target]
+    $input disconnect
+    $input connect [[$source findITerm Y] getNet]
+    $tap setLocation {*}[$source getLocation]
   }
 }
 
-repair_design
-eco_check_frozen "the design repair"
-unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing -setup -setup_margin $setup_margin -verbose {*}$::env(ECO_REPAIR_ARGS)
-eco_check_frozen "the setup repair"
-repair_timing -hold -hold_margin $hold_margin -verbose {*}$::env(HOLD_REPAIR_ARGS) {*}$::env(ECO_REPAIR_ARGS)
-eco_check_frozen "the hold repair"
-set_dont_use $::env(HOLD_DELAY_CELLS)
-eco_lock 0
-dict for {name flag} $dont_touch {
-  [$block findInst $name] setDoNotTouch $flag
+# REPAIR ROUNDS
+
+# Each round repairs the new paths with every frozen cell locked and
+# dont_touch, legalizes the new cells and routes the nets that changed. The
+# first round also balances the new gates. Rerouting moves a repaired path's
+# slack by a few ps, so another round follows while setup is under 20 ps or
+# hold under 8 ps, three rounds at most.
+for {set round 1} {$round <= 3} {incr round} {
+  set dont_touch {}
+  dict for {name status} $start_cells {
+    set inst [$block findInst $name]
+    dict set dont_touch $name [$inst isDoNotTouch]
+    $inst setDoNotTouch 1
+  }
+  eco_lock 1
+  global_route -start_incremental
+  set nets_before [eco_snapshot]
+  if {$round == 1} {
+    eco_balance
+  }
+
+  repair_design
+  eco_check_frozen "the design repair"
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+  repair_timing -setup -setup_margin $setup_margin -verbose {*}$::env(ECO_REPAIR_ARGS)
+  eco_check_frozen "the setup repair"
+  repair_timing -hold -hold_margin $hold_margin -verbose {*}$::env(HOLD_REPAIR_ARGS) {*}$::env(ECO_REPAIR_ARGS)
+  eco_check_frozen "the hold repair"
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+  eco_lock 0
+  dict for {name flag} $dont_touch {
+    [$block findInst $name] setDoNotTouch $flag
+  }
+
+  eco_legalize
+  eco_check_frozen "the legalization of round $round"
+  eco_route $nets_before
+  eco_extract
+  lassign [eco_status] setup hold limits
+  puts "ECO: repair round $round done"
+  if {$setup >= 20 && $hold >= 8 && $limits == 0} {
+    break
+  }
 }
-eco_legalize
-eco_check_frozen "the second legalization"
-eco_route $nets_before
 
 # FILL AND CHECK
 
@@ -837,6 +895,7 @@ drt::check_drc -output_file $drc_file
 set markers [regexp -all -line {^violation type:} [exec cat $drc_file]]
 eco_extract
 lassign [eco_status] setup hold limits
+report_checks -path_delay min -digits 1
 puts "ECO: $markers DRC markers after the route"
 set leaf_arrival [eco_leaf_arrival]
 foreach gate $new_gates {

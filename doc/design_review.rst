@@ -6,8 +6,9 @@ working concrete cases through it. Each finding below shows a failing case in
 the plan as first written. The table keeps the fix that is now in the
 specification and the test or run that covers it. Findings S1 to S3 come from
 a second review of the plan, H1 to H3 from a review of release 1.0's
-hand-off, and H4 from the first sign-off of the 833 ps grade, whose bench
-runs stopped.
+hand-off, H4 from the first sign-off of the 833 ps grade, whose bench
+runs stopped, and E1 to E5 from a review of the plan of revision 2, the
+histogram window ECO, before its RTL and bench were written.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +194,66 @@ runs stopped.
      - run signoff-07: all ten runs at 833 ps on the RTL and both netlists,
        with coverage and mutants; CI runs the bench at 833 ps (``make
        bench-run GRADE=1200``); the probes at 0.800 and 0.625 ns
+   * - E1
+     - The change list left ``histogram`` and ``frame_tags`` as they were.
+       The histogram's one valid input drives both the update and the swap,
+       so feeding it the stage-7 valid ANDed with the in-window flag stops
+       the swap on an SOF pixel outside the window (first column 8, SOF
+       pixel at column 0). The bank never toggles, frame N adds onto frame
+       N-1, and FRAME_COUNT and the swap flag stay still. ``frame_tags``
+       exported no stage-6 flags for the counters.
+     - high
+     - ``histogram`` has a separate counted input for H0's valid flop and
+       H0's gate, and the swap stays on the stage-7 valid and SOF flags.
+       ``frame_tags`` exports the stage-6 SOF and EOL flags and
+       ``token_enter_stage6``.
+     - bench run ``window``: an SOF pixel outside the window with the swap,
+       the IRQ flag and FRAME_COUNT checked; run signoff-08
+   * - E2
+     - Active copies loaded by the token while it is in stage 6 change at
+       the same edge that registers the SOF pixel's in-window flag from the
+       old copies. With the first column changed from 0 to 1, the SOF pixel
+       at (0, 0) is counted while the model does not count it, and its bin
+       reads one high.
+     - medium
+     - The copies load at the edge that brings the token pixel into stage 6
+       (``token_enter_stage6``, from ``token[5]``). The window is in the
+       specification's list of what a commit changes.
+     - bench run ``window``: a commit between frames with the SOF pixel
+       inside the old window and outside the new one, which failed once
+       against a scratch model that judged the token pixel by the old
+       window; run signoff-08
+   * - E3
+     - The ECO runs no tree builder. One ICGx1 under 48 active-copy flops
+       gives about 170 ps of clock transition, and 73 new scan enable pins
+       on the nearest ``scan_en`` leaf make 89 loads against the scan
+       script's limit of 32.
+     - medium
+     - Each new gate drives at most eight flops through each of its own
+       clock buffers, and is hung on the free tree where the arrival
+       matches the leaves' mean. The new SE pins are fed by new ``scan_en``
+       leaf buffers of at most 16 loads from the nearest trunk net.
+     - run eco1-01 (gated clock slew and arrival, ``scan_en`` leaf loads,
+       chain lengths) and the sign-off clocks and electrical checks in run
+       signoff-08
+   * - E4
+     - The white-box bench's gate model expects H0 to H3 to open for every
+       pixel, so a pixel outside the window stops the run at H1's gate
+       ("blocked an edge that loads the stage"), and revision 2 had no test
+       of the gate enables or of the bin wrap.
+     - medium
+     - The gate model takes H0 to H3 as opened only by counted pixels, from
+       the model's window decision. ``make white-box ECO=eco1`` is one of
+       revision 2's checks.
+     - ``make white-box ECO=eco1``, eleven runs and the forced-open run, in
+       run signoff-08
+   * - E5
+     - Every planned frame was under 4,096 pixels wide, so a counter that
+       wraps at 4096 passes every test (column window from 100, a line of
+       4,200 pixels: 4,100 counted when saturating, 4,000 when wrapping).
+     - low
+     - A line of 4,200 pixels with a column window and a frame of 4,200
+       one-pixel lines with a line window, 8,400 pixels within the bench's
+       histogram budget.
+     - bench run ``window``, both saturation frames, which failed once
+       against a scratch model whose counters wrap; run signoff-08

@@ -552,6 +552,51 @@ structures and more SLVT cells, which closed every path that release 1.0's
 netlist missed at 833 ps; no path needed an RTL change, so no pipeline stage
 was added and the architecture is unchanged (run grade-1200-01).
 
+Revision 2
+----------
+
+Revision 2 (release 1.3) adds the histogram window to release 1.0 as a
+functional ECO on its routed database (layout run 50). Release 1.0's RTL,
+flow scripts, constraints, synthesis settings and design file stay as
+released, so ``make`` still rebuilds run 50. The RTL, model and bench
+changes are patches in ``eco/eco1``, which ``make ECO=eco1`` applies in
+order to a copy under ``build/eco1/source``. A patch that does not apply
+without fuzz stops the build. The 1.2 GHz grade stays revision 1.
+
+The RTL change is the module ``histogram_window`` (two 12-bit position
+counters behind one clock gate, the 48-bit active window behind another,
+the four compares and the in-window flop), the window shadows, decode,
+refusal and read-back in ``register_file``, the stage-6 flags and
+``token_enter_stage6`` out of ``frame_tags``, and the counted input of
+``histogram``. All 121 new flops are scan flops.
+
+The gate-level change is derived in three steps.
+
+1. Revision 2 is synthesized whole with release 1.0's settings at 941 ps.
+   That netlist is the equivalence reference.
+2. ``scripts/eco_change.py`` compares it with release 1.0's final
+   netlist. The registers and clock gates that the release lacks are new,
+   and their D and enable cones are copied back to a register, port or
+   named cell that both netlists have (125 sequential cells and 346 gates).
+   The old registers whose next state reads a new cell are listed: the H0
+   valid flop, the H0 gate's enable and 24 bits of the APB read data.
+3. ``flow/eco_window.tcl`` applies the copy to run 50's database by name
+   and patches the old registers by hand: the read data and error take
+   the window registers and the new ID, H0's valid flop and gate take the
+   in-window flag. The error register reads no new cell but changes with
+   the decode, so it is in the hand patch too. The equivalence check of
+   the final netlist against the revision 2 synthesis proves the whole.
+
+The script then hangs each new gate on the free ``clk`` tree where the
+tree's arrival plus the gate and its buffers meets the leaves' mean, puts
+each gate's flops behind clock buffers of at most eight, stitches the new
+flops into the nearest chains in groups of one clock buffer, and feeds the
+new SE pins from new ``scan_en`` leaves of at most 16 loads. Every frozen
+cell stays locked and dont_touch while the new cells are legalized into
+free sites and the new paths are repaired, and only nets whose pins changed
+are routed again. Fill is removed at the start and inserted again at the
+end. The ECO runs at 8 threads and repeats exactly.
+
 Verification
 ------------
 

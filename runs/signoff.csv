@@ -33,3 +33,20 @@ tone_engine_1200,setup_slack_ns,0.053902
 tone_engine_1200,synth_cells,42223
 tone_engine_1200,timed_endpoints,49128
 tone_engine_1200,wire_length_um,506871
+tone_engine_eco1,bench_latency_cycles,16
+tone_engine_eco1,bench_pixels_per_kilocycle,1000
+tone_engine_eco1,bench_traffic_end_ns,107362
+tone_engine_eco1,bench_traffic_start_ns,65205
+tone_engine_eco1,cell_area_um2,8619.89
+tone_engine_eco1,core_area_um2,19737.4
+tone_engine_eco1,die_area_um2,21288.2
+tone_engine_eco1,excepted_endpoints,366
+tone_engine_eco1,exceptions,16
+tone_engine_eco1,hold_slack_ns,0.007684
+tone_engine_eco1,max_delays_ns,5.941
+tone_engine_eco1,period_ns,0.941
+tone_engine_eco1,power_mw,92.2487
+tone_engine_eco1,setup_slack_ns,0.036125
+tone_engine_eco1,synth_cells,41954
+tone_engine_eco1,timed_endpoints,49620
+tone_engine_eco1,wire_length_um,541300

@@ -98,12 +98,13 @@ include flow/eco1.mk
 LAYOUT_RESULTS = $(ECO_RESULTS)
 endif
 
-.PHONY: help ci ci-bench ci-grade bench-run early placed-equiv signoff signoff-run views views-check views-compare
+.PHONY: help ci ci-bench ci-grade ci-eco bench-run early placed-equiv signoff signoff-run views views-check views-compare
 
 help:
 	@echo "make ci        bench, mutants and coverage, white-box bench, synthesis, placement, checks,"
 	@echo "               equivalence, early sign-off"
-	@echo "make signoff   every stage to GDS, the sign-off command and the project's own scripts"
+	@echo "make signoff   every stage to GDS, the sign-off command and the project's own scripts,"
+	@echo "               for release 1.0 and then revision 2"
 	@echo "GRADE=1200     any target for the 833 ps grade, in build/1200"
 	@echo "ECO=eco1       any target for revision 2, the histogram window ECO, in build/eco1"
 

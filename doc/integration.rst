@@ -252,6 +252,88 @@ current, while the cells' share of it is already at 833 ps, so the true
 figure lies between the two. The parent's grid and bumps may then take
 2.17% of the 3% budget. No IR analysis was run at 2.83 mW.
 
+Revision 2
+----------
+
+Revision 2 (release 1.3) adds a window to the luminance histogram, so the
+auto-exposure firmware can meter a rectangle of the frame and leave out
+letterbox bars, a dark sensor border or a fixed overlay. It is an ECO on
+release 1.0's routed layout (run 55 on run 50, signoff-08): the ports,
+pins, pin order, outline, latency, pixel path and timing budgets are
+release 1.0's, and no cell of release 1.0 moved. ``make views ECO=eco1``
+writes its views into ``build/eco1/views`` under the macro name
+``tone_engine``, with the same file names; the LEF's 246 pins are those of
+release 1.0's LEF, shape for shape, so revision 2 drops into the parent
+with no change to its floorplan. Its timing models match the block's own
+port timing within 0.9 ps at SS and 0.8 ps at FF (``make views-check
+ECO=eco1``).
+
+Registers. Revision 2 adds two registers and changes the ID; the rest of
+the map is release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Reset
+     - Fields
+   * - ``0x000``
+     - ID
+     - ``0x54520002``
+     - revision 2 (release 1.0 reads ``0x54520001``)
+   * - ``0x0C0``
+     - HIST_WINDOW_X
+     - ``0x0FFF0000``
+     - [11:0] first column, [27:16] last column; shadowed
+   * - ``0x0C4``
+     - HIST_WINDOW_Y
+     - ``0x0FFF0000``
+     - [11:0] first line, [27:16] last line; shadowed
+
+Firmware use. Firmware that reads ID 1 must leave the window registers
+alone: on release 1.0 they are unmapped and an access completes with
+PSLVERR. On revision 2 it writes the window with the rest of the frame's
+parameters and then COMMIT, as for ROUTE. The next SOF pixel carries the
+token, and that frame is the first counted with the new window, its SOF
+pixel included. A window write while commit is pending is refused with
+PSLVERR and must be retried after the pending bit clears. The frame counter,
+the swap flag and the bank swap still follow every SOF pixel, inside the
+window or not, so the interrupt and the histogram reads work as before.
+The reset window counts every pixel of a frame up to 4096 x 4096, which is
+release 1.0's histogram; columns and lines past 4095 count as 4095.
+
+Figures that changed against release 1.0 (signoff-08 and eco1-01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision 2
+     - Release 1.0
+   * - Setup slack at SS, hold slack at FF
+     - +36.1 ps, +7.7 ps
+     - +56.4 ps, +10.6 ps
+   * - ``clk`` at registers, SS min, mean, max
+     - 296.7, 315.9, 341.2 ps (spread 44.4 ps)
+     - 293.1, 312.9, 329.9 ps (spread 36.8 ps)
+   * - ``clk`` at registers, FF min, mean, max
+     - 179.5, 192.7, 210.4 ps (spread 30.9 ps)
+     - 177.3, 191.1, 204.7 ps (spread 27.3 ps)
+   * - Placed cells, SLVT share
+     - 48,558, 8.31%
+     - 47,896, 8.28%
+   * - Workload power at TT, static IR drop per rail
+     - 92.2 mW, 0.68% (4.7 mV)
+     - 92.2 mW, 0.68% (4.7 mV)
+   * - Scan chains on ``clk``
+     - 764 to 781 flops
+     - 764 to 765 flops
+
+The parent's tree should deliver ``clk`` to revision 2's pin about 316 ps
+(SS) and 193 ps (FF) ahead of its own registers that face the block, 3 ps
+and 2 ps earlier than for release 1.0. The 1.2 GHz grade stays revision 1.
+
 What was not checked
 --------------------
 
@@ -262,3 +344,5 @@ What was not checked
 - No ATPG and no at-speed test were run.
 - For the 1200 grade, the IR drop at 2.83 mW per SRAM is a scaled
   estimate.
+- Revision 2's views were checked against the block's own timing on run 55
+  only, as release 1.0's were, and no ATPG was run on its new flops either.

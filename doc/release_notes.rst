@@ -1,6 +1,47 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is block revision 2: the luminance histogram counts only the
+pixels inside a window that firmware sets with HIST_WINDOW_X and
+HIST_WINDOW_Y, moved by COMMIT like the other shadowed registers. The ID
+reads ``0x54520002``. At the reset window the histogram is release 1.0's.
+
+- The change is an ECO on release 1.0's routed layout (run 50), not a new
+  implementation. Release 1.0's RTL, flow, constraints, synthesis settings
+  and design file are unchanged, and its ``make signoff`` still gives
+  SIGNOFF PASS. Revision 2's RTL, model and bench are patches in
+  ``eco/eco1`` that ``make ECO=eco1`` applies to a copy.
+- The gate-level change comes from revision 2 synthesized whole with
+  release 1.0's settings: 125 new registers and clock gates with their
+  cones (346 gates), and 76 gates that patch the read data, the error, H0's
+  valid flop and H0's gate. The ECO stage adds 662 cells in all (goal at
+  most 700) and moves, resizes or removes none of release 1.0's.
+- Revision 2 is signed off: SIGNOFF PASS in signoff-08, with the frozen
+  table against release 1.0's final layout, equivalence with revision 2's
+  synthesis, the bench's new ``window`` run (interior, single-pixel, empty
+  and past-the-edge windows, a commit that moves the SOF pixel out of the
+  window, a refused window write, an SOF pixel outside the window, and two
+  4,200-pixel saturation frames), gatesim on both netlists, 100% coverage
+  and 93.3% of mutants. Setup +36.1 ps at SS, hold +7.7 ps at FF.
+- Review findings E1 to E5 of the plan are fixed and covered (the review
+  table). ``make white-box ECO=eco1`` is one of revision 2's checks.
+- The hand-off views of revision 2 keep the macro name ``tone_engine`` and
+  release 1.0's LEF pins.
+- CI applies the patches, runs revision 2's bench and synthesis, and its
+  early sign-off on the synthesized netlist.
+
+The 1.2 GHz grade stays revision 1. The runs from a clean clone of the
+release commit are in ``runs/release-1.3.rst``.
+
+Known limits: those of release 1.2, and for revision 2 the wider ``clk``
+spread (44.4 ps at SS, the position counters 21 ps after the mean), 46 hold
+buffers that the ECO's margin put on paths of release 1.0's flops, and the
+early run's 'tool:' row for its scan false paths on the synthesized
+netlist.
+
 Release 1.2
 -----------
 

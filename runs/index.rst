@@ -199,3 +199,32 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - 11,417
      - +86.9
+   * - eco1-01, run 53 (revision 2 ECO on run 50, gates on the nearest
+       leaves)
+     - GDS, SIGNOFF FAIL (frozen, parasitics, slack; stopped before the
+       later checks)
+     - +48.1
+     - 0
+     - -3.7
+     - 0 (physical)
+     - 0
+     - 
+     - +101.2
+   * - eco1-01, run 54 (revision 2, gates balanced on the tree)
+     - GDS, SIGNOFF FAIL on the record only (no revision 2 row yet)
+     - +33.4
+     - 0
+     - +8.1
+     - 0 (physical)
+     - 0
+     - 11,428
+     - +100.8
+   * - signoff-08, run 55 (revision 2, gates behind taps)
+     - GDS, SIGNOFF PASS (record written)
+     - +36.1
+     - 0
+     - +7.7
+     - 0 (physical)
+     - 0
+     - 11,429
+     - +101.3

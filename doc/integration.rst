@@ -263,10 +263,10 @@ pins, pin order, outline, latency, pixel path and timing budgets are
 release 1.0's, and no cell of release 1.0 moved. ``make views ECO=eco1``
 writes its views into ``build/eco1/views`` under the macro name
 ``tone_engine``, with the same file names; the LEF's 246 pins are those of
-release 1.0's LEF, shape for shape, so revision 2 drops into the parent
-with no change to its floorplan. Its timing models match the block's own
-port timing within 0.9 ps at SS and 0.8 ps at FF (``make views-check
-ECO=eco1``).
+release 1.0's LEF, shape for shape (the two LEFs are the same file), so
+revision 2 drops into the parent with no change to its floorplan. Its
+timing models match the block's own port timing within 1.0 ps at SS and FF
+(``make views-check ECO=eco1``, release-1.3).
 
 Registers. Revision 2 adds two registers and changes the ID; the rest of
 the map is release 1.0's.

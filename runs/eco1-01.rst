@@ -37,7 +37,11 @@ pins are patched by hand in ``flow/eco_window.tcl`` with 76 gates: an
 address decode on the command address flops, the read terms of each window
 bit ORed into the old D net, the ID's bits 0 and 1, the error cleared for a
 served window access, and H0's valid and enable ANDed with the in-window
-flag. The script stops if a listed pin is left unpatched. The equivalence
+flag. The script stops if a listed pin is left unpatched. A patch in ``eco/eco1``
+that no longer applies stops make before anything is built: with one
+context line of the RTL patch changed, ``make synth ECO=eco1`` stopped
+with "1 out of 3 hunks FAILED" and "does not apply to release 1.0's
+sources". The equivalence
 check of the final netlist against revision 2's synthesis (signoff-08,
 equiv 6 of 6) proves the whole, and the RTL check against revision 2's RTL
 passes too.
@@ -47,7 +51,9 @@ The ECO stage
 
 ``make eco-final ECO=eco1`` copies run 50's final database and applies the
 change on it with 8 threads. Its output repeats exactly: two runs of run
-54's stage gave the same database, DEF and netlist, byte for byte.
+54's stage gave the same database, DEF and netlist, byte for byte, and the
+clean clone of release 1.3 rebuilt run 55's database and DEF byte for byte
+from release 1.0's rebuilt run 50 (release-1.3).
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +95,10 @@ change on it with 8 threads. Its output repeats exactly: two runs of run
      - 0 DRC markers; setup +25.0 ps, hold +12.2 ps in the stage's own
        extraction; 662 cells added
 
-The count of added cells is 471 from synthesis, 76 patch gates, 15 clock
+The configuration's goals on the frozen figures are no cell moved and at
+most 700 cells added, the top of the plan's estimate of 500 to 700 (about
+120 flops, 350 gates and hold buffers), so that a change beyond the plan
+fails the sign-off. The count of added cells is 471 from synthesis, 76 patch gates, 15 clock
 buffers, 4 taps, 8 ``scan_en`` leaves and 88 repair cells. Of the 58 hold
 buffers, 46 sit on paths between frozen flops in the tone curves and
 curve knots, east of the change: the taps slowed some branches of the tree

@@ -228,3 +228,31 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - 11,429
      - +101.3
+   * - release-1.3, run 50 rebuilt from a clean clone
+     - GDS, SIGNOFF PASS (``make signoff``, record against signoff-05)
+     - +56.4
+     - 0
+     - +10.6
+     - 0 (physical)
+     - 0
+     - 11,334
+     - +102.3
+   * - release-1.3, run 52 (833 ps grade) rebuilt from a clean clone
+     - GDS, SIGNOFF PASS (``make signoff GRADE=1200``, record against
+       signoff-06)
+     - +53.9
+     - 0
+     - +11.6
+     - 0 (physical)
+     - 0
+     - 11,417
+     - +86.9
+   * - release-1.3, run 55 (revision 2) rebuilt from a clean clone
+     - GDS, SIGNOFF PASS with ``--release``
+     - +36.1
+     - 0
+     - +7.7
+     - 0 (physical)
+     - 0
+     - 11,429
+     - +101.3

@@ -65,6 +65,15 @@ figures. The release runs compare against them (release-1.3).
      - throughput 1000, latency 16, die area 21,288 um2, cells moved 0,
        cells added 662 of at most 700
 
+The histogram frames of the whole bench, whose bins are read against the
+model, hold 40,866 pixels, under the 50,000 of the requirements: the
+histogram run's frame list 26,424, the short frames 2,850, the swap-read
+sweep 480, the window run 11,081 (its two saturation frames 8,400 of them)
+and the white-box bin wrap 31. The count takes each list's frames by lines
+times width and was checked against the simulator's count of pixel outputs;
+the natural frames of the workload, gaps, registers, commit and reset runs,
+whose bins are not read one by one, are not counted.
+
 The three surviving mutants are release 1.0's, clock-gate enables stuck
 open: 7 (``rtl/luma_weight.sv:15``), 14 (``rtl/output_crossbar.sv:18``)
 and 97 (``rtl/tone_curve.sv:25``, gate 15 of rendition 1, curve 1). The

@@ -634,6 +634,13 @@ length at every period: ``rst_n`` for 32 core periods in ``reset_core`` and
 ``reset_both``'s trials. The ten runs pass at 941 ps and 833 ps, and, run as
 probes outside sign-off, at 0.800 ns and 0.625 ns.
 
+Revision 2's bench, the bench patch of ``eco/eco1``, adds an eleventh run,
+``window``, which reads the histogram bin by bin against the model on
+windowed flat-field and gradient frames sent gapless (the review table,
+findings E1, E2 and E5, lists its cases), and the register checks of the
+two window registers and the ID. In its white-box build H0 to H3 must pass
+exactly the edges of counted pixels, from the model's window decision.
+
 A run with ``+force_gate_open`` holds the output crossbar's gate open and
 must fail. The enables of the histogram read-data gate, the register-file
 gates and the APB bridge gate are not defined here, so these gates are not

@@ -1,13 +1,6 @@
 #!/usr/bin/env python3
 """Gate-level change from one netlist to the next, for a functional ECO.
 
-The registers and clock gates of the new netlist that the old one lacks are
-the new cells. Their D and enable cones are copied back through unnamed
-combinational gates to a register, port or named cell that both netlists
-have. The cones are written as a Tcl list that the ECO script reads, with
-every boundary net given by its driver's instance and pin, since net names
-differ between the netlists and the layout.
-
 usage: eco_change.py OLD_NETLIST NEW_NETLIST OUT_TCL LEF...
 """
 

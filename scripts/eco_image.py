@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Draw an ECO's placed cells over the frozen layout, as ImageMagick commands.
-
-Cells of the frozen layout are grey, macros outlined, and every cell that the
-new DEF has and the start DEF lacks is marked: the ECO's own cells (names
-from the change, and cells named eco1*) in red, repair buffers in yellow.
-Fill is left out.
+"""Picture of an ECO's placed cells over the frozen layout, as ImageMagick commands.
 
 usage: eco_image.py START_DEF NEW_DEF WIDTH_PX OUT_MVG LEF...
 """

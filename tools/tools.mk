@@ -19,9 +19,10 @@ LIBERTY := $(foreach vt,LVT SLVT,\
 # SYNTHESIS
 
 # The default curve size goes to build/synth, which layout reads. Other sizes
-# are kept apart for comparison only. --no-guess makes an SDC line that fails
+# are kept apart for comparison only. SYNTH_BUILD names another build folder's
+# synthesis, for a layout that reuses it. --no-guess makes an SDC line that fails
 # an error, because the port delays would otherwise go missing with a warning.
-SYNTH_DIR := $(BUILD)/synth$(if $(filter-out 64,$(CURVE_SEGMENTS)),/segments$(CURVE_SEGMENTS))
+SYNTH_DIR := $(or $(SYNTH_BUILD),$(BUILD))/synth$(if $(filter-out 64,$(CURVE_SEGMENTS)),/segments$(CURVE_SEGMENTS))
 SYNTH_SDC := $(or $(FUNC_SDC),constraints/tone_engine_func.sdc)
 
 .PHONY: synth equiv

@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+"""Copy an RTL folder and plant in the copy one of the sign-off mutants that
+only the white-box bench catches.
+
+usage: plant_mutant.py [--no-op] REVISION RTL_DIR OUT_DIR NUMBER
+       plant_mutant.py --list REVISION
+
+REVISION is 1.0 or 2. The copy goes to OUT_DIR/rtl, and OUT_DIR/expected.txt
+receives the bench message that catches the mutant. With --no-op the copy is
+left as it is, for the bad case of the check.
+"""
+import shutil
+import sys
+from pathlib import Path
+
+# MUTANT TABLE
+
+# Numbers are those of the sign-off's mutant list. Revision 2's added logic
+# moves the draw, so two of the three are numbered one higher there.
+REVISIONS = ("1.0", "2")
+
+GATE_ENABLE = ".enable    (valid | ~reset_n),"
+CURVE_ENABLE = ".enable    (valid[stage-1] | ~reset_n),"
+CURVE_HEADER = "  parameter int CURVE_SEGMENTS = 64\n) ("
+CURVE_INSTANCE = "        .CURVE_SEGMENTS (CURVE_SEGMENTS)\n      ) u_tone_curve ("
+
+MUTANTS = [
+    {
+        "numbers": {"1.0": 7, "2": 7},
+        "place": "luma_weight.sv:15, reset_n inverted in '~reset_n' of u_luma_weight.u_clock_gate.enable",
+        "edits": [("luma_weight.sv", GATE_ENABLE, ".enable    (valid | ~(~reset_n)),")],
+        "message": "stage 5 clock gate u_luma_weight.u_clock_gate blocked an edge that loads the stage",
+    },
+    {
+        "numbers": {"1.0": 13, "2": 14},
+        "place": "output_crossbar.sv:18, '~reset_n' stuck at 1 in u_output_crossbar.u_clock_gate.enable",
+        "edits": [("output_crossbar.sv", GATE_ENABLE, ".enable    (valid | 1'b1),")],
+        "message": "stage 16 clock gate u_output_crossbar.u_clock_gate passed an edge with the stage idle",
+    },
+    # The sign-off mutates this one gate instance alone, while the RTL has one
+    # enable text for both gates of all six curves. The copy therefore gives
+    # tone_curve the top's generate indices as parameters, and ties reset_n to 0
+    # inside '~reset_n' only where rendition 1, curve 1 and stage 15 meet.
+    {
+        "numbers": {"1.0": 96, "2": 97},
+        "place": "tone_curve.sv:25, reset_n stuck at 0 in '~reset_n' of "
+                 "g_rendition[1].g_curve[1].u_tone_curve.g_gate[15].u_clock_gate.enable",
+        "edits": [
+            ("tone_curve.sv", CURVE_HEADER,
+             "  parameter int CURVE_SEGMENTS = 64,\n"
+             "  parameter int RENDITION      = -1,\n"
+             "  parameter int CURVE          = -1\n) ("),
+            ("tone_curve.sv", CURVE_ENABLE,
+             ".enable    (valid[stage-1] | ~(RENDITION == 1 && CURVE == 1 && stage == 15 ? 1'b0 : reset_n)),"),
+            ("tone_engine.sv", CURVE_INSTANCE,
+             "        .CURVE_SEGMENTS (CURVE_SEGMENTS),\n"
+             "        .RENDITION      (rendition),\n"
+             "        .CURVE          (color)\n"
+             "      ) u_tone_curve ("),
+        ],
+        "message": "stage 15 clock gate g_rendition[1].g_curve[1].u_tone_curve.g_gate[15].u_clock_gate "
+                   "passed an edge with the stage idle",
+    },
+]
+
+# Only revision 2 has the histogram window, which tells the two RTL folders apart.
+REVISION_MARK = "histogram_window.sv"
+
+
+def fail(message):
+    sys.exit(f"plant_mutant: {message}")
+
+
+def find_mutant(revision, number):
+    for mutant in MUTANTS:
+        if mutant["numbers"][revision] == number:
+            return mutant
+    listed = " ".join(str(m["numbers"][revision]) for m in MUTANTS)
+    fail(f"no mutant {number} in revision {revision}'s table (it has {listed})")
+
+
+def plant(revision, rtl_dir, out_dir, number, no_op):
+    mutant = find_mutant(revision, number)
+    if not rtl_dir.is_dir():
+        fail(f"{rtl_dir} is not a folder")
+    if (rtl_dir / REVISION_MARK).exists() != (revision == "2"):
+        fail(f"{rtl_dir} is not revision {revision}'s RTL ({REVISION_MARK} "
+             f"{'missing' if revision == '2' else 'present'})")
+
+    copy = out_dir / "rtl"
+    if copy.exists():
+        shutil.rmtree(copy)
+    shutil.copytree(rtl_dir, copy)
+
+    # Every original must stand exactly once, in the no-op case too.
+    for name, original, replacement in mutant["edits"]:
+        path = copy / name
+        if not path.is_file():
+            fail(f"mutant {number}: {rtl_dir / name} does not exist")
+        text = path.read_text()
+        count = text.count(original)
+        if count != 1:
+            fail(f"mutant {number}: {rtl_dir / name} holds the original text {count} times, "
+                 f"expected exactly once: {original!r}")
+        if not no_op:
+            path.write_text(text.replace(original, replacement))
+
+    (out_dir / "expected.txt").write_text(mutant["message"] + "\n")
+    action = "left unchanged (no-op)" if no_op else "planted"
+    print(f"mutant {number} {action} in {copy}: {mutant['place']}")
+
+
+def main():
+    args = sys.argv[1:]
+    if len(args) == 2 and args[0] == "--list" and args[1] in REVISIONS:
+        print(" ".join(str(m["numbers"][args[1]]) for m in MUTANTS))
+        return
+    no_op = bool(args) and args[0] == "--no-op"
+    if no_op:
+        args = args[1:]
+    if len(args) != 4 or args[0] not in REVISIONS or not args[3].isdigit():
+        sys.exit(__doc__)
+    out_dir = Path(args[2])
+    out_dir.mkdir(parents=True, exist_ok=True)
+    plant(args[0], Path(args[1]), out_dir, int(args[3]), no_op)
+
+
+if __name__ == "__main__":
+    main()

@@ -62,3 +62,85 @@ white-box:
 	  echo "white-box forced-open gate: failed as it should"; \
 	else echo "white-box forced-open gate: not caught, see $(WHITE_BOX_DIR)/forced_open.log"; status=1; fi; \
 	exit $$status
+
+# WHITE-BOX MUTANT RUNS
+
+# The sign-off mutants that outlive the port-only bench are clock-gate enables
+# held open, and scripts/plant_mutant.py holds them by their sign-off numbers.
+# Each is planted in a copy of the RTL of the design built, and every run of
+# the design file on that copy must fail with the message on the mutant's gate.
+# A mutant's runs follow one another and the mutants run side by side, so the
+# table's three take three simulations at once, each on one thread. The bad
+# case plants nothing under a mutant's number (WHITE_BOX_NO_OP), which must end
+# in "not caught".
+WHITE_BOX_REVISION  = $(if $(filter .,$(SOURCE_DIR)),1.0,2)
+WHITE_BOX_RTL_DIR   = $(patsubst ./%,%,$(SOURCE_DIR)/rtl)
+WHITE_BOX_MUTANTS  ?= $(shell python3 scripts/plant_mutant.py --list $(WHITE_BOX_REVISION))
+WHITE_BOX_NO_OP    ?=
+MUTANTS_DIR        ?= $(BUILD)/white_box_mutants
+MUTANT_SIM          = timeout 600 poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps -D WHITE_BOX \
+                      --top tone_engine_tb
+
+.PHONY: white-box-mutants white-box-mutants-bad
+
+white-box-mutants:
+	rm -rf $(MUTANTS_DIR)
+	mkdir -p $(MUTANTS_DIR)
+	test -n "$(WHITE_BOX_MUTANTS)" || { echo "white-box mutants: none listed for revision $(WHITE_BOX_REVISION)"; exit 1; }
+	test -z "$(filter-out $(WHITE_BOX_MUTANTS),$(WHITE_BOX_NO_OP))" \
+	  || { echo "white-box mutants: WHITE_BOX_NO_OP=$(WHITE_BOX_NO_OP) is not among $(WHITE_BOX_MUTANTS)"; exit 1; }
+	printf '%s\n' $(WHITE_BOX_FILES) > $(MUTANTS_DIR)/files.f
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    clk = [c["period_ns"] for c in d["clocks"] if c["port"] == "clk"][0]; \
+	    print("\n".join(f"{a} +period_ns={clk}" for a in d["bench"]["plusargs"]))' $(DESIGN_FILE) \
+	    > $(MUTANTS_DIR)/runs.txt || { echo "white-box mutants: no bench runs or clk period in $(DESIGN_FILE)"; exit 1; }
+	test $$(wc -l < $(MUTANTS_DIR)/runs.txt) -ge 10 || { echo "white-box mutants: fewer than 10 runs"; exit 1; }
+
+	# plant each mutant in its own copy
+	for number in $(WHITE_BOX_MUTANTS); do \
+	  dir=$(MUTANTS_DIR)/$$number; no_op=; \
+	  test "$$number" = "$(WHITE_BOX_NO_OP)" && no_op=--no-op; \
+	  python3 scripts/plant_mutant.py $$no_op $(WHITE_BOX_REVISION) $(WHITE_BOX_RTL_DIR) $$dir $$number \
+	    > $$dir.plant.txt || exit 1; \
+	  sed -e "s|^$(WHITE_BOX_RTL_DIR)/|$$dir/rtl/|" $(MUTANTS_DIR)/files.f > $$dir/files.f; \
+	  test $$(grep -c "^$$dir/rtl/" $$dir/files.f) -eq $(words $(RTL_FILES)) \
+	    || { echo "white-box mutants: $$dir/files.f does not take all $(words $(RTL_FILES)) RTL files from the copy"; exit 1; }; \
+	done
+
+	# run the bench on each copy
+	for number in $(WHITE_BOX_MUTANTS); do \
+	  dir=$(MUTANTS_DIR)/$$number; \
+	  ( caught=0; total=0; missed=; \
+	    while read -r plusargs; do \
+	      name=$$(echo "$$plusargs" | sed -e 's/[+ ]/_/g'); \
+	      $(MUTANT_SIM) -f $$dir/files.f $$plusargs < /dev/null > $$dir/$$name.log 2>&1; \
+	      total=$$((total + 1)); \
+	      if ! grep -qx "BENCH PASS" $$dir/$$name.log && grep -qF -f $$dir/expected.txt $$dir/$$name.log; then \
+	        caught=$$((caught + 1)); else missed="$$missed $${plusargs%% *}"; fi; \
+	    done < $(MUTANTS_DIR)/runs.txt; \
+	    if [ $$total -gt 0 ] && [ $$caught -eq $$total ]; then \
+	      echo "mutant $$number: caught by $$caught of $$total runs ($$(cat $$dir/expected.txt))"; \
+	    else \
+	      echo "mutant $$number: not caught by $$((total - caught)) of $$total runs ($${missed# }), see $$dir"; \
+	    fi > $$dir.result.txt ) & \
+	done; \
+	wait; \
+	status=0; \
+	for number in $(WHITE_BOX_MUTANTS); do \
+	  cat $(MUTANTS_DIR)/$$number.result.txt 2>/dev/null || echo "mutant $$number: not caught, no result"; \
+	  grep -q ": caught by" $(MUTANTS_DIR)/$$number.result.txt 2>/dev/null || status=1; \
+	done; \
+	exit $$status
+
+# Mutant 13 (release 1.0), or 14 (revision 2), left out of its copy.
+white-box-mutants-bad:
+	mkdir -p $(BUILD)
+	number=$$(python3 scripts/plant_mutant.py --list $(WHITE_BOX_REVISION) | cut -d ' ' -f 2); \
+	test -n "$$number" || { echo "white-box mutants bad case: no mutant listed"; exit 1; }; \
+	if $(MAKE) --no-print-directory white-box-mutants WHITE_BOX_MUTANTS=$$number WHITE_BOX_NO_OP=$$number \
+	    MUTANTS_DIR=$(BUILD)/white_box_mutants_bad > $(BUILD)/white_box_mutants_bad.log 2>&1; then \
+	  echo "white-box mutants passed their bad input, see $(BUILD)/white_box_mutants_bad.log"; exit 1; \
+	fi; \
+	if grep "^mutant $$number: not caught" $(BUILD)/white_box_mutants_bad.log; then \
+	  echo "white-box mutants failed as they should"; \
+	else echo "white-box mutants failed without 'not caught', see $(BUILD)/white_box_mutants_bad.log"; exit 1; fi

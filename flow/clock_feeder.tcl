@@ -25,17 +25,39 @@ puts "Clock feeder: [llength $::clock_macro_pins] macro clock pins taken off clk
 # FEEDER
 
 # clk enters at the middle of the west edge. A chain of buffers with no
-# taps carries it under the macro row to the middle of the strip, where the
-# tree starts, so that registers at both ends see the same insertion delay.
+# taps carries it to where the tree starts, so that registers at both ends
+# see the same insertion delay. With one macro row, on the north edge, that
+# is the middle of the strip, and the feeder runs 4 um under the row. With
+# macros on both the north and the south edge, it is the middle of the band
+# between the two rows, at mid-height, and the feeder ends under the south
+# row's middle.
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set macro_bottom [$core yMax]
+set north_bottom [$core yMax]
+set south_top [$core yMin]
+set south_x1 [$core xMax]
+set south_x2 [$core xMin]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}]
+    set box [$inst getBBox]
+    set macro_bottom [expr {min($macro_bottom, [$box yMin])}]
+    if {([$box yMin] + [$box yMax]) / 2 > $core_middle} {
+      set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    } else {
+      set south_top [expr {max($south_top, [$box yMax])}]
+      set south_x1 [expr {min($south_x1, [$box xMin])}]
+      set south_x2 [expr {max($south_x2, [$box xMax])}]
+    }
   }
 }
-set feeder_y [expr {$macro_bottom - round(4.0 * $dbu)}]
 set feeder_start [expr {[$core xMin] + round(2.0 * $dbu)}]
-set feeder_end [expr {([$core xMin] + [$core xMax]) / 2}]
+if {$south_top > [$core yMin]} {
+  set feeder_y [expr {($south_top + $north_bottom) / 2}]
+  set feeder_end [expr {($south_x1 + $south_x2) / 2}]
+} else {
+  set feeder_y [expr {$macro_bottom - round(4.0 * $dbu)}]
+  set feeder_end [expr {([$core xMin] + [$core xMax]) / 2}]
+}
 set spacing [expr {round(40.0 * $dbu)}]
 set stages [expr {max(2, int(ceil(double($feeder_end - $feeder_start) / $spacing)) + 1)}]
 set feeder_master [$db findMaster BUFx12f_ASAP7_75t_L]

@@ -90,8 +90,9 @@ dict for {inst_name pin_names} $macros {
     set branch [[$parent findITerm A] getNet]
   }
 
-  # The buffer goes under the macro's pin edge, below the halo, and
-  # legalization finds its row.
+  # The buffer goes beside the macro's pin edge on the side that faces the
+  # logic, past the halo, and legalization finds its row: under a macro in
+  # the north half of the core, over one in the south half.
   set name "[string map {. _} $inst_name]_clock"
   set buffer [odb::dbInst_create $block $macro_buffer ${name}_buffer]
   set leaf_net [odb::dbNet_create $block $name]
@@ -102,7 +103,12 @@ dict for {inst_name pin_names} $macros {
     [$inst findITerm $pin_name] connect $leaf_net
   }
   set macro_box [$inst getBBox]
-  $buffer setLocation $pin_x [expr {[$macro_box yMin] - round(3.0 * $dbu)}]
+  set core [$block getCoreArea]
+  if {([$macro_box yMin] + [$macro_box yMax]) / 2 > ([$core yMin] + [$core yMax]) / 2} {
+    $buffer setLocation $pin_x [expr {[$macro_box yMin] - round(3.0 * $dbu)}]
+  } else {
+    $buffer setLocation $pin_x [expr {[$macro_box yMax] + round(3.0 * $dbu)}]
+  }
   $buffer setPlacementStatus PLACED
   dict set branches [$branch getName] $branch
   puts "Clock repair: $inst_name on $name, branch [$branch getName]"

@@ -1,4 +1,11 @@
-set def_file $::env(RESULTS_DIR)/3_place.odb.def
+set stage [expr {[info exists ::env(CHECK_FLOORPLAN_STAGE)] ? $::env(CHECK_FLOORPLAN_STAGE) : "3_place"}]
+set kind [expr {[info exists ::env(FLOORPLAN_KIND)] && $::env(FLOORPLAN_KIND) ne "" ? $::env(FLOORPLAN_KIND) : "strip"}]
+if {$stage ni {3_place 2_floorplan} || $kind ni {strip 2to1}} {
+  puts "FAIL floorplan check: stage $stage and kind $kind, expected 3_place or 2_floorplan and strip or 2to1"
+  exit 1
+}
+
+set def_file $::env(RESULTS_DIR)/$stage.odb.def
 if {[info exists ::env(CHECK_FLOORPLAN_DEF)]} {
   set def_file $::env(CHECK_FLOORPLAN_DEF)
 }
@@ -93,6 +100,29 @@ proc port_loads {net} {
   return $ports
 }
 
+# OUTLINE
+
+# The derivative's die and core must match its slot to the dbu.
+if {$kind eq "2to1"} {
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set outline_faults {}
+  foreach {name box variable} [list die $die FLOORPLAN_DIE core $core FLOORPLAN_CORE] {
+    if {![info exists ::env($variable)] || [llength $::env($variable)] != 2} {
+      lappend outline_faults "$variable does not give the $name's width and height"
+      continue
+    }
+    lassign $::env($variable) width height
+    if {[$box dx] != round($width * $dbu) || [$box dy] != round($height * $dbu)} {
+      lappend outline_faults [format "%s %.3f x %.3f um, the slot's %.3f x %.3f um" $name \
+        [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}] $width $height]
+    }
+  }
+  report_item "outline" [expr {$outline_faults eq {}}] [expr {$outline_faults eq {} ? \
+    [format "die %.3f x %.3f um and core %.3f x %.3f um, as the slot gives" {*}$::env(FLOORPLAN_DIE) \
+      {*}$::env(FLOORPLAN_CORE)] : [join $outline_faults ", "]}]
+}
+
 # UTILIZATION
 
 # Cells other than taps, plus macros, over the core. The floorplan is sized for
@@ -115,21 +145,11 @@ report_item "utilization" [expr {abs($utilization - $target) <= $tolerance}] \
     [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $target]
 
 set aspect [expr {double([$core dx]) / [$core dy]}]
-report_item "aspect" [expr {$aspect >= 3.5 && $aspect <= 4.5}] [format "core %.2f:1 east-west, target 4:1" $aspect]
-
-# MACRO ROW
-
-# The two histogram banks come first from the west, then LUT banks 0 to 7, in
-# pairs of MY then R0 and in one row flush with the north edge of the core.
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros [list $inst [[$inst getBBox] xMin]]
-  }
+if {$kind eq "2to1"} {
+  report_item "aspect" [expr {$aspect >= 1.75 && $aspect <= 2.25}] [format "core %.2f:1 east-west, target 2:1" $aspect]
+} else {
+  report_item "aspect" [expr {$aspect >= 3.5 && $aspect <= 4.5}] [format "core %.2f:1 east-west, target 4:1" $aspect]
 }
-set macros [lmap entry [lsort -integer -index 1 $macros] {lindex $entry 0}]
-set expected {u_hist_bank0 u_hist_bank1 u_lut_bank0 u_lut_bank1 u_lut_bank2 u_lut_bank3 u_lut_bank4 u_lut_bank5 u_lut_bank6 u_lut_bank7}
-report_item "macro count" [expr {[llength $macros] == 10}] "[llength $macros] macros"
 
 # Mean x of the signal pin shapes
 proc signal_pin_x {inst} {
@@ -148,114 +168,420 @@ proc signal_pin_x {inst} {
   return [expr {$count ? $sum / $count : ""}]
 }
 
-set position 0
-foreach inst $macros {
-  set faults {}
-  set name [$inst getName]
-  if {![string match "*[lindex $expected $position]*" $name]} {
-    lappend faults "expected [lindex $expected $position] here"
-  }
-  set orient [expr {$position % 2 ? "R0" : "MY"}]
-  if {[$inst getOrient] ne $orient} {
-    lappend faults "orientation [$inst getOrient], expected $orient"
-  }
-  if {[[$inst getBBox] yMax] != [$core yMax]} {
-    lappend faults "not flush with the north edge"
-  }
-  set pin_x [signal_pin_x $inst]
-  set box [$inst getBBox]
-  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-  if {$pin_x eq "" || ($position % 2 == 0 && $pin_x < $middle) || ($position % 2 == 1 && $pin_x > $middle)} {
-    lappend faults "pins do not face the channel"
-  }
-  report_item "macro $name" [expr {$faults eq {}}] \
-    [expr {$faults eq {} ? "position $position, [$inst getOrient]" : [join $faults ", "]}]
-  incr position
-}
+if {$kind eq "strip"} {
+  # MACRO ROW
 
-set narrow {}
-for {set pair 0} {$pair + 1 < [llength $macros]} {incr pair 2} {
-  set west [[lindex $macros $pair] getBBox]
-  set east [[lindex $macros [expr {$pair + 1}]] getBBox]
-  set width [expr {double([$east xMin] - [$west xMax]) / $dbu}]
-  if {$width < 9.0 || $width > 12.0} {
-    lappend narrow [format "pair %d %.2f um" [expr {$pair / 2}] $width]
-  }
-}
-report_item "channel width" [expr {$narrow eq {} && [llength $macros] > 0}] \
-  [expr {$narrow eq {} ? "every pair 9 to 12 um apart" : [join $narrow ", "]}]
-
-# KEEP-OUTS
-
-# Every macro keeps 2 um free to the south, the row keeps 2 um at both ends,
-# and each pin edge has a halo into the channel.
-set halo_faults {}
-set position 0
-set last [expr {[llength $macros] - 1}]
-foreach inst $macros {
-  set halo [$inst getHalo]
-  if {$halo eq "NULL"} {
-    lappend halo_faults "[$inst getName] none"
-  } else {
-    set wanted [list yMin [expr {round(2.0 * $dbu)}]]
-    if {$position % 2 == 0} {
-      lappend wanted xMax 1
-    } else {
-      lappend wanted xMin 1
-    }
-    if {$position == 0} {
-      lappend wanted xMin [expr {round(2.0 * $dbu)}]
-    }
-    if {$position == $last} {
-      lappend wanted xMax [expr {round(2.0 * $dbu)}]
-    }
-    foreach {side least} $wanted {
-      if {[$halo $side] < $least} {
-        lappend halo_faults "[$inst getName] $side [expr {double([$halo $side]) / $dbu}] um"
-      }
+  # The two histogram banks come first from the west, then LUT banks 0 to 7, in
+  # pairs of MY then R0 and in one row flush with the north edge of the core.
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [list $inst [[$inst getBBox] xMin]]
     }
   }
-  incr position
-}
-report_item "halos" [expr {$halo_faults eq {} && [llength $macros] > 0}] \
-  [expr {$halo_faults eq {} ? "[llength $macros] macros with their halos" : [join [lrange $halo_faults 0 5] ", "]}]
+  set macros [lmap entry [lsort -integer -index 1 $macros] {lindex $entry 0}]
+  set expected {u_hist_bank0 u_hist_bank1 u_lut_bank0 u_lut_bank1 u_lut_bank2 u_lut_bank3 u_lut_bank4 u_lut_bank5 u_lut_bank6 u_lut_bank7}
+  report_item "macro count" [expr {[llength $macros] == 10}] "[llength $macros] macros"
 
-set hard {}
-set soft 0
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    incr soft
-  } else {
-    lappend hard [$blockage getBBox]
-  }
-}
-set covered 0
-for {set pair 0} {$pair + 1 < [llength $macros]} {incr pair 2} {
-  set west [[lindex $macros $pair] getBBox]
-  set east [[lindex $macros [expr {$pair + 1}]] getBBox]
-  foreach box $hard {
-    if {[$box xMin] <= [$west xMax] && [$box xMax] >= [$east xMin] && [$box yMin] <= [$west yMin]} {
-      incr covered
-      break
+  set position 0
+  foreach inst $macros {
+    set faults {}
+    set name [$inst getName]
+    if {![string match "*[lindex $expected $position]*" $name]} {
+      lappend faults "expected [lindex $expected $position] here"
     }
+    set orient [expr {$position % 2 ? "R0" : "MY"}]
+    if {[$inst getOrient] ne $orient} {
+      lappend faults "orientation [$inst getOrient], expected $orient"
+    }
+    if {[[$inst getBBox] yMax] != [$core yMax]} {
+      lappend faults "not flush with the north edge"
+    }
+    set pin_x [signal_pin_x $inst]
+    set box [$inst getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$pin_x eq "" || ($position % 2 == 0 && $pin_x < $middle) || ($position % 2 == 1 && $pin_x > $middle)} {
+      lappend faults "pins do not face the channel"
+    }
+    report_item "macro $name" [expr {$faults eq {}}] \
+      [expr {$faults eq {} ? "position $position, [$inst getOrient]" : [join $faults ", "]}]
+    incr position
   }
-}
-set pairs [expr {[llength $macros] / 2}]
-report_item "channels" [expr {$covered == $pairs && $pairs > 0}] "$covered of $pairs channels under a placement blockage"
-report_item "channel mouths" [expr {$soft >= $pairs && $pairs > 0}] "$soft soft blockages"
 
-set rows_inside 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
+  set narrow {}
   for {set pair 0} {$pair + 1 < [llength $macros]} {incr pair 2} {
     set west [[lindex $macros $pair] getBBox]
     set east [[lindex $macros [expr {$pair + 1}]] getBBox]
-    if {[$box xMin] < [$east xMin] && [$box xMax] > [$west xMax] && [$box yMax] > [$west yMin]} {
-      incr rows_inside
+    set width [expr {double([$east xMin] - [$west xMax]) / $dbu}]
+    if {$width < 9.0 || $width > 12.0} {
+      lappend narrow [format "pair %d %.2f um" [expr {$pair / 2}] $width]
     }
   }
+  report_item "channel width" [expr {$narrow eq {} && [llength $macros] > 0}] \
+    [expr {$narrow eq {} ? "every pair 9 to 12 um apart" : [join $narrow ", "]}]
+
+  # KEEP-OUTS
+
+  # Every macro keeps 2 um free to the south, the row keeps 2 um at both ends,
+  # and each pin edge has a halo into the channel.
+  set halo_faults {}
+  set position 0
+  set last [expr {[llength $macros] - 1}]
+  foreach inst $macros {
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+      lappend halo_faults "[$inst getName] none"
+    } else {
+      set wanted [list yMin [expr {round(2.0 * $dbu)}]]
+      if {$position % 2 == 0} {
+        lappend wanted xMax 1
+      } else {
+        lappend wanted xMin 1
+      }
+      if {$position == 0} {
+        lappend wanted xMin [expr {round(2.0 * $dbu)}]
+      }
+      if {$position == $last} {
+        lappend wanted xMax [expr {round(2.0 * $dbu)}]
+      }
+      foreach {side least} $wanted {
+        if {[$halo $side] < $least} {
+          lappend halo_faults "[$inst getName] $side [expr {double([$halo $side]) / $dbu}] um"
+        }
+      }
+    }
+    incr position
+  }
+  report_item "halos" [expr {$halo_faults eq {} && [llength $macros] > 0}] \
+    [expr {$halo_faults eq {} ? "[llength $macros] macros with their halos" : [join [lrange $halo_faults 0 5] ", "]}]
+
+  set hard {}
+  set soft 0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      incr soft
+    } else {
+      lappend hard [$blockage getBBox]
+    }
+  }
+  set covered 0
+  for {set pair 0} {$pair + 1 < [llength $macros]} {incr pair 2} {
+    set west [[lindex $macros $pair] getBBox]
+    set east [[lindex $macros [expr {$pair + 1}]] getBBox]
+    foreach box $hard {
+      if {[$box xMin] <= [$west xMax] && [$box xMax] >= [$east xMin] && [$box yMin] <= [$west yMin]} {
+        incr covered
+        break
+      }
+    }
+  }
+  set pairs [expr {[llength $macros] / 2}]
+  report_item "channels" [expr {$covered == $pairs && $pairs > 0}] "$covered of $pairs channels under a placement blockage"
+  report_item "channel mouths" [expr {$soft >= $pairs && $pairs > 0}] "$soft soft blockages"
+
+  set rows_inside 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    for {set pair 0} {$pair + 1 < [llength $macros]} {incr pair 2} {
+      set west [[lindex $macros $pair] getBBox]
+      set east [[lindex $macros [expr {$pair + 1}]] getBBox]
+      if {[$box xMin] < [$east xMin] && [$box xMax] > [$west xMax] && [$box yMax] > [$west yMin]} {
+        incr rows_inside
+      }
+    }
+  }
+  report_item "channel rows" [expr {$rows_inside == 0}] "$rows_inside rows inside channels"
+} else {
+  # MACRO ROWS
+
+  # The histogram pair and LUT pairs 0 and 1 stand west to east flush with the
+  # north edge of the core, LUT pairs 2 and 3 on its south edge. Each pair's
+  # pin edges face the channel between its banks, and the read pins at one end
+  # of the pin edge face the band between the rows.
+  # bank, row, orientation, side of its pair
+  set arrangement {
+    hist0 north MY   west
+    hist1 north R0   east
+    lut0  north MY   west
+    lut1  north R0   east
+    lut2  north MY   west
+    lut3  north R0   east
+    lut4  south R180 west
+    lut5  south MX   east
+    lut6  south R180 west
+    lut7  south MX   east
+  }
+  set banks {}
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend macros $inst
+    if {[regexp {u_(hist|lut)_bank([0-9]+)} [$inst getName] -> bank index]} {
+      dict set banks $bank$index $inst
+    }
+  }
+  report_item "macro count" [expr {[llength $macros] == 10 && [dict size $banks] == 10}] \
+    "[llength $macros] macros, [dict size $banks] of them banks by name"
+
+  # Mean y of the read data pin shapes
+  proc read_pin_y {inst} {
+    set sum 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {![string match rdata_out* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      foreach shape [$iterm getGeometries] {
+        set rect [lindex $shape 1]
+        incr sum [expr {([$rect yMin] + [$rect yMax]) / 2}]
+        incr count
+      }
+    }
+    return [expr {$count ? $sum / $count : ""}]
+  }
+
+  # The south pairs stand 0.024 um above the core, so that their turned read
+  # pins stay on the M4 tracks.
+  set south_y [expr {[$core yMin] + round(0.024 * $dbu)}]
+  set previous {north {} south {}}
+  set position {north 0 south 0}
+  foreach {bank row orient side} $arrangement {
+    if {![dict exists $banks $bank]} {
+      report_item "macro $bank" 0 "missing"
+      continue
+    }
+    set inst [dict get $banks $bank]
+    set box [$inst getBBox]
+    set faults {}
+    if {[$inst getOrient] ne $orient} {
+      lappend faults "orientation [$inst getOrient], expected $orient"
+    }
+    if {$row eq "north" && [$box yMax] != [$core yMax]} {
+      lappend faults "not flush with the north edge"
+    }
+    if {$row eq "south" && [$box yMin] != $south_y} {
+      lappend faults [format "bottom at %.3f um, expected %.3f um" [expr {double([$box yMin]) / $dbu}] \
+        [expr {double($south_y) / $dbu}]]
+    }
+    set neighbour [dict get $previous $row]
+    if {$neighbour ne {} && [[$neighbour getBBox] xMax] > [$box xMin]} {
+      lappend faults "not east of [$neighbour getName]"
+    }
+    dict set previous $row $inst
+    set pin_x [signal_pin_x $inst]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$pin_x eq "" || ($side eq "west" && $pin_x < $middle) || ($side eq "east" && $pin_x > $middle)} {
+      lappend faults "pins do not face the channel"
+    }
+    set read_y [read_pin_y $inst]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$read_y eq "" || ($row eq "north" && $read_y >= $middle) || ($row eq "south" && $read_y <= $middle)} {
+      lappend faults "read pins do not face the band"
+    }
+    report_item "macro [$inst getName]" [expr {$faults eq {}}] \
+      [expr {$faults eq {} ? "$row row position [dict get $position $row], $orient" : [join $faults ", "]}]
+    dict incr position $row
+  }
+
+  set lut_west [$core xMax]
+  set lut_east [$core xMin]
+  foreach bank {lut0 lut1 lut2 lut3 lut4 lut5 lut6 lut7} {
+    if {[dict exists $banks $bank]} {
+      set box [[dict get $banks $bank] getBBox]
+      set lut_west [expr {min($lut_west, [$box xMin])}]
+      set lut_east [expr {max($lut_east, [$box xMax])}]
+    }
+  }
+  set hist_east ""
+  if {[dict exists $banks hist0] && [dict exists $banks hist1]} {
+    set hist_east [expr {max([[[dict get $banks hist0] getBBox] xMax], [[[dict get $banks hist1] getBBox] xMax])}]
+  }
+  report_item "histogram pair" [expr {$hist_east ne "" && $hist_east <= $lut_west}] \
+    [expr {$hist_east eq "" ? "missing" : [format "east end %.3f um, the LUT banks from %.3f um" \
+      [expr {double($hist_east) / $dbu}] [expr {double($lut_west) / $dbu}]]}]
+
+  # channel: x1 y1 x2 y2 row
+  set pairs {hist0 hist1 north lut0 lut1 north lut2 lut3 north lut4 lut5 south lut6 lut7 south}
+  set channels {}
+  set narrow {}
+  foreach {west_bank east_bank row} $pairs {
+    if {![dict exists $banks $west_bank] || ![dict exists $banks $east_bank]} {
+      lappend narrow "$west_bank and $east_bank incomplete"
+      continue
+    }
+    set west [[dict get $banks $west_bank] getBBox]
+    set east [[dict get $banks $east_bank] getBBox]
+    lappend channels [list [$west xMax] [expr {min([$west yMin], [$east yMin])}] [$east xMin] \
+      [expr {max([$west yMax], [$east yMax])}] $row]
+    set width [expr {double([$east xMin] - [$west xMax]) / $dbu}]
+    if {$width < 9.0 || $width > 12.0} {
+      lappend narrow [format "%s and %s %.2f um" $west_bank $east_bank $width]
+    }
+  }
+  report_item "channel width" [expr {$narrow eq {}}] \
+    [expr {$narrow eq {} ? "every pair 9 to 12 um apart" : [join $narrow ", "]}]
+
+  set tracks {}
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  if {$grid ne "NULL"} {
+    foreach y [$grid getGridY] {
+      dict set tracks $y 1
+    }
+  }
+  set read_pins 0
+  set off_track {}
+  dict for {bank inst} $banks {
+    foreach iterm [$inst getITerms] {
+      if {![string match rdata_out* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      foreach shape [$iterm getGeometries] {
+        set rect [lindex $shape 1]
+        incr read_pins
+        if {![dict exists $tracks [expr {([$rect yMin] + [$rect yMax]) / 2}]]} {
+          lappend off_track "$bank [[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  report_item "read pin tracks" [expr {$off_track eq {} && $read_pins > 0 && $tracks ne {}}] \
+    [expr {$off_track eq {} ? "$read_pins read pins on M4 tracks" : "[llength $off_track] off M4 tracks: [join [lrange $off_track 0 4] {, }]"}]
+
+  # KEEP-OUTS
+
+  # Every macro keeps 2 um toward the band, each row keeps 2 um at its outer
+  # ends, and each pin edge has a halo into its channel.
+  set row_ends {hist0 xMin lut3 xMax lut4 xMin lut7 xMax}
+  set halo_faults {}
+  set halo_count 0
+  foreach {bank row orient side} $arrangement {
+    if {![dict exists $banks $bank]} {
+      continue
+    }
+    set inst [dict get $banks $bank]
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+      lappend halo_faults "[$inst getName] none"
+      continue
+    }
+    incr halo_count
+    set wanted [list [expr {$row eq "north" ? "yMin" : "yMax"}] [expr {round(2.0 * $dbu)}]]
+    lappend wanted [expr {$side eq "west" ? "xMax" : "xMin"}] 1
+    if {[dict exists $row_ends $bank]} {
+      lappend wanted [dict get $row_ends $bank] [expr {round(2.0 * $dbu)}]
+    }
+    foreach {edge least} $wanted {
+      if {[$halo $edge] < $least} {
+        lappend halo_faults "[$inst getName] $edge [expr {double([$halo $edge]) / $dbu}] um"
+      }
+    }
+  }
+  report_item "halos" [expr {$halo_faults eq {} && $halo_count > 0}] \
+    [expr {$halo_faults eq {} ? "$halo_count macros with their halos" : [join [lrange $halo_faults 0 5] ", "]}]
+
+  set hard {}
+  set soft {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      lappend soft [$blockage getBBox]
+    } else {
+      lappend hard [$blockage getBBox]
+    }
+  }
+  set covered 0
+  set mouths 0
+  foreach channel $channels {
+    lassign $channel x1 y1 x2 y2 row
+    foreach box $hard {
+      if {[$box xMin] <= $x1 && [$box xMax] >= $x2 && [$box yMin] <= $y1 && [$box yMax] >= $y2} {
+        incr covered
+        break
+      }
+    }
+    # The mouth starts at the channel's band end and reaches into the band.
+    foreach box $soft {
+      if {[$box xMin] > $x1 || [$box xMax] < $x2} {
+        continue
+      }
+      if {($row eq "north" && [$box yMin] < $y1 && [$box yMax] >= $y1 && [$box yMax] <= $y2) ||
+          ($row eq "south" && [$box yMax] > $y2 && [$box yMin] <= $y2 && [$box yMin] >= $y1)} {
+        incr mouths
+        break
+      }
+    }
+  }
+  set pair_count [expr {[llength $pairs] / 3}]
+  report_item "channels" [expr {$covered == $pair_count}] "$covered of $pair_count channels under a placement blockage"
+  report_item "channel mouths" [expr {$mouths == $pair_count}] \
+    "$mouths of $pair_count channels with a soft blockage at the band end"
+
+  set rows_inside 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach channel $channels {
+      lassign $channel x1 y1 x2 y2
+      if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+        incr rows_inside
+      }
+    }
+  }
+  report_item "channel rows" [expr {$rows_inside == 0}] "$rows_inside rows inside channels"
+
+  # The band between the halos of the two rows keeps its rows over the whole
+  # width of the LUT banks.
+  set band_bottom [$core yMin]
+  set band_top [$core yMax]
+  foreach {bank row orient side} $arrangement {
+    if {![dict exists $banks $bank]} {
+      continue
+    }
+    set inst [dict get $banks $bank]
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if {$row eq "north"} {
+      set band_top [expr {min($band_top, [$box yMin] - ($halo eq "NULL" ? 0 : [$halo yMin]))}]
+    } else {
+      set band_bottom [expr {max($band_bottom, [$box yMax] + ($halo eq "NULL" ? 0 : [$halo yMax]))}]
+    }
+  }
+  set spans {}
+  set row_bottom ""
+  set row_height 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+    set row_bottom [expr {$row_bottom eq "" ? [$box yMin] : min($row_bottom, [$box yMin])}]
+    set row_height [[$row getSite] getHeight]
+  }
+  set band_rows 0
+  set full_rows 0
+  if {$row_height > 0} {
+    set first [expr {($band_bottom - $row_bottom + $row_height - 1) / $row_height}]
+    set last [expr {($band_top - $row_bottom) / $row_height - 1}]
+    for {set level $first} {$level <= $last} {incr level} {
+      incr band_rows
+      set y [expr {$row_bottom + $level * $row_height}]
+      set reach $lut_west
+      if {[dict exists $spans $y]} {
+        foreach span [lsort -integer -index 0 [dict get $spans $y]] {
+          lassign $span x1 x2
+          if {$x1 <= $reach} {
+            set reach [expr {max($reach, $x2)}]
+          }
+        }
+      }
+      if {$reach >= $lut_east} {
+        incr full_rows
+      }
+    }
+  }
+  report_item "band rows" [expr {$band_rows > 0 && $full_rows == $band_rows}] \
+    [format "%d of %d rows between y %.3f and %.3f um cover x %.3f to %.3f um" $full_rows $band_rows \
+      [expr {double($band_bottom) / $dbu}] [expr {double($band_top) / $dbu}] \
+      [expr {double($lut_west) / $dbu}] [expr {double($lut_east) / $dbu}]]
 }
-report_item "channel rows" [expr {$rows_inside == 0}] "$rows_inside rows inside channels"
 
 set keep_outs [lmap box $hard {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
 foreach inst $macros {
@@ -315,6 +641,32 @@ foreach bterm [$block getBTerms] {
 report_item "pins" [expr {$misplaced eq {} && $placed > 0}] \
   [expr {$misplaced eq {} ? "$placed pins on their edges" : [join [lrange $misplaced 0 9] ", "]}]
 
+# The slot takes pins on its west and east edges only.
+if {$kind eq "2to1"} {
+  set edge_faults {}
+  set counted 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr counted
+    set name [$bterm getName]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMin] <= [$die yMin]} {
+          lappend edge_faults "$name on the south edge"
+        } elseif {[$box yMax] >= [$die yMax]} {
+          lappend edge_faults "$name on the north edge"
+        } elseif {[$box xMin] > [$die xMin] && [$box xMax] < [$die xMax]} {
+          lappend edge_faults "$name off the west and east edges"
+        }
+      }
+    }
+  }
+  report_item "pin edges" [expr {$edge_faults eq {} && $counted > 0}] [expr {$edge_faults eq {} ? \
+    "$counted pins on the west and east edges, none on the north or south edge" : [join [lrange $edge_faults 0 9] ", "]}]
+}
+
 # Signal pins lie on the signal layers, supply pins on M9 alone.
 set signal_layers {M2 M3 M4 M5 M6 M7}
 set layer_faults {}
@@ -343,6 +695,18 @@ report_item "pin layers" [expr {$layer_faults eq {} && $supply_pins > 0}] \
 # Each chain runs from scan_in[i] over SI and QN to scan_out[i]. Only the reset
 # synchronizer stages, whose D comes from a raw reset or from a first stage, may
 # stay off the chains.
+
+# The chains are stitched at placement, so a floorplan leaves their items to
+# the placed design, with a line each.
+proc chain_item {name passed detail} {
+  upvar failures failures
+  if {$::stage eq "2_floorplan"} {
+    puts "$name: not judged on a floorplan, because the chains are stitched at placement; judged on the placed design"
+  } else {
+    report_item $name $passed $detail
+  }
+}
+
 set on_chain {}
 set chains 0
 set chain_faults {}
@@ -370,7 +734,7 @@ while {[set scan_in [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
   }
   incr index
 }
-report_item "chain count" [expr {$chains == 16 && $chain_faults eq {}}] \
+chain_item "chain count" [expr {$chains == 16 && $chain_faults eq {}}] \
   [expr {$chain_faults eq {} ? "$chains chains" : "$chains chains, [join [lrange $chain_faults 0 4] {, }]"}]
 
 set clocks {}
@@ -401,7 +765,7 @@ foreach inst $flops {
   }
   lappend off_chain [$inst getName]
 }
-report_item "flops on chains" [expr {$off_chain eq {} && [dict size $on_chain] > 0}] \
+chain_item "flops on chains" [expr {$off_chain eq {} && [dict size $on_chain] > 0}] \
   [string trim "[dict size $on_chain] on chains, [llength $off_chain] other flops off them [lrange $off_chain 0 4]"]
 
 # A synchronizer is a pair of flops on one clock whose first stage drives only
@@ -484,7 +848,7 @@ dict for {index inst} [expr {[info exists chain_ends] ? $chain_ends : {}}] {
     lappend bad_ends "chain $index ends on [$inst getName]"
   }
 }
-report_item "chain ends" [expr {$bad_ends eq {} && $chains > 0}] \
+chain_item "chain ends" [expr {$bad_ends eq {} && $chains > 0}] \
   [expr {$bad_ends eq {} ? "no chain ends on a synchronizer" : [join $bad_ends ", "]}]
 
 set split {}
@@ -504,7 +868,7 @@ dict for {inst index} $on_chain {
     lappend split "[$inst getName] and [$second getName]"
   }
 }
-report_item "synchronizers" [expr {$split eq {}}] \
+chain_item "synchronizers" [expr {$split eq {}}] \
   [expr {$split eq {} ? "$synchronizers synchronizers with their stages adjacent" : "stages apart: [join [lrange $split 0 4] {, }]"}]
 
 # One chain holds the pclk flops, the others clk flops alone.
@@ -521,7 +885,7 @@ dict for {index clock_set} $chain_clocks {
     incr apb_chains
   }
 }
-report_item "chain clocks" [expr {$mixed eq {} && $apb_chains == 1}] \
+chain_item "chain clocks" [expr {$mixed eq {} && $apb_chains == 1}] \
   [expr {$mixed eq {} ? "$apb_chains chain on pclk, the others on clk" : [join $mixed ", "]}]
 
 # ROUTING LAYERS
@@ -540,4 +904,8 @@ if {$failures} {
   puts "Floorplan check: $failures items failed"
   exit 1
 }
-puts "Floorplan check: all items passed"
+if {$stage eq "2_floorplan"} {
+  puts "Floorplan check: all items passed, the chain items left to the placed design"
+} else {
+  puts "Floorplan check: all items passed"
+}

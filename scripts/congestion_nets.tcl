@@ -38,25 +38,30 @@ close $channel
 
 # REGIONS
 
+# An edge counts as over the macros when its centre lies over one, and as
+# beside them within 6 um of one.
 set dbu [$block getDbUnitsPerMicron]
-set row_bottom 1e9
-set row_top -1e9
+set ::macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    set row_bottom [expr {min($row_bottom, double([$box yMin]) / $dbu)}]
-    set row_top [expr {max($row_top, double([$box yMax]) / $dbu)}]
+    lappend ::macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
   }
 }
 proc region_of {box} {
-  upvar #0 row_bottom bottom row_top top
+  set x [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
   set y [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
-  if {$y >= $bottom} {
-    return "over the macro row"
-  } elseif {$y >= $bottom - 6} {
-    return "channel under the row"
+  set region "logic area"
+  foreach macro $::macro_boxes {
+    lassign $macro x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return "over the macros"
+    }
+    if {$x >= $x1 - 6 && $x <= $x2 + 6 && $y >= $y1 - 6 && $y <= $y2 + 6} {
+      set region "beside the macros"
+    }
   }
-  return "logic area"
+  return $region
 }
 
 # NET CLASSES
@@ -120,7 +125,7 @@ foreach marker $markers {
 # RESULT
 
 puts "Congestion: [llength $markers] gcell edges over the adjusted capacity in [file tail $::env(CONGESTION_REPORT)]"
-puts [format "Macro row from y %.1f to %.1f um" $row_bottom $row_top]
+puts "[llength $::macro_boxes] macros"
 foreach key [lsort [dict keys $by_region]] {
   puts [format "  %-40s %5d edges" $key [dict get $by_region $key]]
 }

@@ -2,13 +2,16 @@ source [file join [file dirname [info script]] .. scripts read_layout.tcl]
 
 set out_dir $::env(VIEWS_DIR)
 set view $::env(VIEW)
+set name $::env(VIEW_NAME)
 file mkdir $out_dir
 
 # ABSTRACT AND NETLIST
 
+# Neither writer takes a cell name. Views named apart from the design get the
+# macro renamed in both files by scripts/view_names.py afterwards.
 if {$view eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/tone_engine.lef
-  write_verilog $out_dir/tone_engine.v
+  write_abstract_lef -bloat_occupied_layers $out_dir/$name.lef
+  write_verilog $out_dir/$name.v
   exit 0
 }
 
@@ -34,4 +37,4 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 set suffix [dict get {slow ss fast ff} $view]
-write_timing_model -library_name tone_engine_$suffix $out_dir/tone_engine_$suffix.lib
+write_timing_model -library_name ${name}_$suffix -cell_name $name $out_dir/${name}_$suffix.lib

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 import sys
 
-TOLERANCE_PS = 3.0
+TOLERANCE_PS = 1.0
 CHECKS = ("setup", "hold")
 
 

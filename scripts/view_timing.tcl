@@ -4,7 +4,7 @@
 # the only instance of a parent. The block side reads the routed block and
 # its parasitics. Both get the same clocks at the ports, no external delay,
 # and the same input slew and output load.
-foreach name {VIEW_SIDE VIEW_CORNER VIEW_TABLE VIEWS_DIR VIEW_CLK_PERIOD} {
+foreach name {VIEW_SIDE VIEW_CORNER VIEW_TABLE VIEWS_DIR VIEW_NAME VIEW_CLK_PERIOD} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL views: $name is not set"
     exit 1
@@ -13,20 +13,25 @@ foreach name {VIEW_SIDE VIEW_CORNER VIEW_TABLE VIEWS_DIR VIEW_CLK_PERIOD} {
 set side $::env(VIEW_SIDE)
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
+set macro $::env(VIEW_NAME)
 set suffix [dict get {slow ss fast ff} $corner]
 
 if {$side eq "model"} {
-  set model $views/tone_engine_$suffix.lib
-  set netlist $views/tone_engine.v
-  foreach file [list $model $netlist $views/tone_engine.lef] {
+  set model $views/${macro}_$suffix.lib
+  set netlist $views/$macro.v
+  foreach file [list $model $netlist $views/$macro.lef] {
     if {![file exists $file]} {
       puts "FAIL views: no $file"
       exit 1
     }
   }
   read_lef $::env(TECH_LEF)
-  read_lef $views/tone_engine.lef
+  read_lef $views/$macro.lef
   read_liberty $model
+  if {[llength [get_lib_cells -quiet */$macro]] != 1} {
+    puts "FAIL views: $model has no cell $macro"
+    exit 1
+  }
 
   # The parent holds the block as its only instance, with the block's ports.
   set declarations {}
@@ -48,7 +53,7 @@ if {$side eq "model"} {
   set channel [open $parent w]
   puts $channel "module parent ([join [lmap connection $connections {regsub {^\.([^(]+)\(.*} $connection {\1}}] {, }]);"
   puts $channel [join $declarations \n]
-  puts $channel "  tone_engine u_block ([join $connections {, }]);"
+  puts $channel "  $macro u_block ([join $connections {, }]);"
   puts $channel "endmodule"
   close $channel
   read_verilog $parent

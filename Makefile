@@ -51,6 +51,31 @@ else ifneq ($(ECO),)
 $(error ECO=$(ECO) is not an ECO of this block; ECOs: $(ECOS))
 endif
 
+# THE 2:1 DERIVATIVE
+
+# DERIVATIVE=2to1 lays revision 2 out anew in the parent's 2:1 slot, with
+# spare cells, in build/2to1. Its sources and synthesis are revision 2's, in
+# build/eco1, as the ECO builds them; its flow settings are its own.
+DERIVATIVES := 2to1
+DERIVATIVE  ?=
+ifeq ($(DERIVATIVE),2to1)
+ifneq ($(GRADE)$(ECO),)
+$(error DERIVATIVE=2to1 is revision 2 in a slot of its own, and takes no GRADE or ECO)
+endif
+BUILD       := build/2to1
+SYNTH_BUILD := build/eco1
+CONFIG      := signoff/tone_engine_2to1.toml
+VIEW_NAME   := tone_engine_2to1
+DESIGN_FILE := design_eco1.json
+FLOW_CONFIG := flow/config_2to1.mk
+LAYOUT_FLOORPLAN_HOOKS := $(addprefix $(CURDIR)/flow/,macros_2to1.tcl floorplan_2to1.tcl pins.tcl spare_cells.tcl)
+SOURCE_DIR  := build/eco1/source
+ECO_PATCHES := eco/eco1/model.patch eco/eco1/rtl.patch eco/eco1/bench.patch
+include $(SOURCE_DIR)/files.mk
+else ifneq ($(DERIVATIVE),)
+$(error DERIVATIVE=$(DERIVATIVE) is not a derivative of this block; derivatives: $(DERIVATIVES))
+endif
+
 # A patch that does not apply exactly, with no fuzz, stops the build.
 $(SOURCE_DIR)/files.mk: $(ECO_PATCHES) $(wildcard rtl/* model/* tb/* tb/cells/*)
 	rm -rf $(SOURCE_DIR)
@@ -107,16 +132,23 @@ help:
 	@echo "               for release 1.0 and then revision 2"
 	@echo "GRADE=1200     any target for the 833 ps grade, in build/1200"
 	@echo "ECO=eco1       any target for revision 2, the histogram window ECO, in build/eco1"
+	@echo "DERIVATIVE=2to1  any target for tone_engine_2to1, revision 2 in the 2:1 slot, in build/2to1"
 
 # CI
 
 ci: ci-bench white-box grade-files-check synth floorplan place check-floorplan check-place placed-equiv \
-  early ci-grade ci-eco
+  early ci-grade ci-eco ci-2to1
 
 # Revision 2's patches applied, its bench, its synthesis and the early
 # sign-off of that netlist, in its own folder.
 ci-eco:
 	$(MAKE) --no-print-directory bench-run synth early ECO=eco1
+
+# The derivative's floorplan, with its macros, pins, grid and spare cells,
+# its floorplan check and the early sign-off on it. Its placement and the
+# rest run in its sign-off.
+ci-2to1:
+	$(MAKE) --no-print-directory floorplan check-floorplan early DERIVATIVE=2to1 CHECK_FLOORPLAN_STAGE=2_floorplan
 
 # The 1200 grade's bench at 833 ps, then its synthesis, placement and early
 # sign-off, in its own folder.
@@ -141,8 +173,9 @@ placed-equiv:
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 
 # Revision 2 is placed only by its ECO, so CI holds its synthesized netlist
-# to the constraints.
-EARLY_INPUT = $(if $(ECO),$(SYNTH_DIR)/tone_engine.v,$(PLACED_DEF))
+# to the constraints, and the derivative's floorplan stands in for its
+# placement.
+EARLY_INPUT = $(if $(ECO),$(SYNTH_DIR)/tone_engine.v,$(if $(DERIVATIVE),$(LAYOUT_RESULTS)/2_floorplan.odb.def,$(PLACED_DEF)))
 
 early:
 	$(SIGNOFF) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
@@ -151,11 +184,14 @@ early:
 
 # With no grade or ECO named, release 1.0 is signed off and then revision 2.
 # Revision 2's run builds release 1.0's layout first, or finds it unchanged,
-# and adds the white-box runs to its checks.
+# and adds the white-box runs to its checks. Each run plants the mutants that
+# outlive the port-only bench and has the white-box bench catch them.
 ifeq ($(ECO),eco1)
-signoff: release-final synth eco-final signoff-scripts four-state white-box signoff-run
+signoff: release-final synth eco-final signoff-scripts four-state white-box white-box-mutants signoff-run
+else ifeq ($(DERIVATIVE),2to1)
+signoff: synth final check-floorplan signoff-scripts four-state white-box white-box-mutants signoff-run
 else
-signoff: synth floorplan place cts route final signoff-scripts four-state signoff-run
+signoff: synth floorplan place cts route final signoff-scripts four-state white-box-mutants signoff-run
 ifeq ($(GRADE),)
 	$(MAKE) --no-print-directory signoff ECO=eco1
 endif
@@ -176,7 +212,12 @@ endif
 
 # HAND-OFF VIEWS
 
+# Every view and the macro it holds take the name VIEW_NAME, while the layout
+# keeps the design's own name. The models are named by their writer, and the
+# abstract, netlist, GDS and parasitics are renamed after they are written.
+VIEW_NAME ?= tone_engine
 VIEWS_DIR := $(abspath $(BUILD))/views
+VIEW_RENAME = python3 scripts/view_names.py rename
 
 # The timing models take the block's SDC without its driving cells, which
 # would otherwise be counted into every arc of the model. The model writer
@@ -188,13 +229,16 @@ views:
 	grep -v "^set_driving_cell" $(FUNC_SDC) > $(VIEWS_DIR)/views.sdc
 	for view in abstract slow fast; do \
 	  $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$$view \
-	    VIEW=$$view VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_DIR)/views.sdc \
+	    VIEW=$$view VIEW_NAME=$(VIEW_NAME) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC=$(VIEWS_DIR)/views.sdc \
 	    FINAL_LAYOUT=$(abspath $(LAYOUT_RESULTS))/6_final.odb \
 	    FINAL_SPEF=$(abspath $(LAYOUT_RESULTS))/6_final.spef || exit 1; \
 	done
+	for view in lef v; do \
+	  $(VIEW_RENAME) $(VIEWS_DIR)/$(VIEW_NAME).$$view $(VIEWS_DIR)/$(VIEW_NAME).$$view $(VIEW_NAME) || exit 1; \
+	done
 	$(MAKE) --no-print-directory views-sdc
-	cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS_DIR)/tone_engine.gds
-	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/tone_engine.spef
+	$(VIEW_RENAME) $(LAYOUT_RESULTS)/6_final.gds $(VIEWS_DIR)/$(VIEW_NAME).gds $(VIEW_NAME)
+	$(VIEW_RENAME) $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/$(VIEW_NAME).spef $(VIEW_NAME)
 	ls -l $(VIEWS_DIR)
 
 # The block's constraints for each mode, written for each corner with the
@@ -202,7 +246,7 @@ views:
 VIEW_MODE_SDC_func  = $(abspath $(FUNC_SDC))
 VIEW_MODE_SDC_shift = $(abspath $(SHIFT_SDC))
 
-.PHONY: views-sdc views-sdc-check
+.PHONY: views-sdc views-sdc-check views-name views-name-bad
 
 views-sdc:
 	for mode in func shift; do \
@@ -210,7 +254,7 @@ views-sdc:
 	    suffix=$$(case $$corner in slow) echo ss;; fast) echo ff;; esac); \
 	    sdc=$$(case $$mode in func) echo $(VIEW_MODE_SDC_func);; shift) echo $(VIEW_MODE_SDC_shift);; esac); \
 	    $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/views_sdc.tcl) RUN_LOG_NAME_STEM=views_sdc_$${mode}_$$corner \
-	      VIEW=$$corner VIEWS_MODE_SDC=$$sdc VIEWS_SDC_OUT=$(VIEWS_DIR)/tone_engine_$${mode}_$$suffix.sdc \
+	      VIEW=$$corner VIEWS_MODE_SDC=$$sdc VIEWS_SDC_OUT=$(VIEWS_DIR)/$(VIEW_NAME)_$${mode}_$$suffix.sdc \
 	      FINAL_LAYOUT=$(abspath $(LAYOUT_RESULTS))/6_final.odb \
 	      FINAL_SPEF=$(abspath $(LAYOUT_RESULTS))/6_final.spef || exit 1; \
 	  done; \
@@ -229,7 +273,7 @@ views-sdc-check:
 	  for corner in slow fast; do \
 	    suffix=$$(case $$corner in slow) echo ss;; fast) echo ff;; esac); \
 	    block=$$(case $$mode in func) echo $(VIEW_MODE_SDC_func);; shift) echo $(VIEW_MODE_SDC_shift);; esac); \
-	    alone=$(or $(VIEW_SDC_ALONE),$(VIEWS_DIR)/tone_engine_$${mode}_$$suffix.sdc); \
+	    alone=$(or $(VIEW_SDC_ALONE),$(VIEWS_DIR)/$(VIEW_NAME)_$${mode}_$$suffix.sdc); \
 	    ok=1; \
 	    for side in block alone; do \
 	      if [ $$side = block ]; then sdc=$$block; else sdc=$$alone; fi; \
@@ -250,18 +294,45 @@ views-sdc-check:
 	done; \
 	exit $$status
 
+# The LEF macro, both models' cells, the netlist's module, the GDS top cell
+# and the parasitics' design must all be VIEW_NAME, in files of that name,
+# and each model's library VIEW_NAME with its corner's suffix.
+views-name:
+	python3 scripts/view_names.py check $(VIEWS_DIR) $(VIEW_NAME)
+
+# The bad case is the views with a slow model whose cell keeps the other
+# name, as the model writer gives it when the cell name is left out.
+VIEW_NAME_BAD_DIR := $(VIEWS_DIR)/name_bad
+VIEW_OTHER_NAME    = $(if $(filter tone_engine,$(VIEW_NAME)),tone_engine_2to1,tone_engine)
+
+views-name-bad:
+	rm -rf $(VIEW_NAME_BAD_DIR)
+	mkdir -p $(VIEW_NAME_BAD_DIR)
+	for file in $(VIEWS_DIR)/$(VIEW_NAME).* $(VIEWS_DIR)/$(VIEW_NAME)_*; do \
+	  ln -s $$file $(VIEW_NAME_BAD_DIR)/; \
+	done
+	rm $(VIEW_NAME_BAD_DIR)/$(VIEW_NAME)_ss.lib
+	sed -e 's/^\( *cell ("\)$(VIEW_NAME)")/\1$(VIEW_OTHER_NAME)")/' $(VIEWS_DIR)/$(VIEW_NAME)_ss.lib \
+	  > $(VIEW_NAME_BAD_DIR)/$(VIEW_NAME)_ss.lib
+	if python3 scripts/view_names.py check $(VIEW_NAME_BAD_DIR) $(VIEW_NAME) > $(VIEW_NAME_BAD_DIR)/check.log 2>&1; then \
+	  echo "views names passed its bad input"; exit 1; \
+	fi
+	grep "FAIL view names: $(VIEW_NAME)_ss.lib has cell $(VIEW_OTHER_NAME)," $(VIEW_NAME_BAD_DIR)/check.log \
+	  || { cat $(VIEW_NAME_BAD_DIR)/check.log; echo "views names failed without naming the slow model's cell"; exit 1; }
+	echo "views names failed as it should"
+
 # The parent's view of the models against the block's own timing on the same
 # layout, port by port at both corners. This is a run, not a CI test.
 VIEW_CHECK_DIR := $(VIEWS_DIR)/check
 
-views-check:
+views-check: views-name
 	mkdir -p $(VIEW_CHECK_DIR)
 	for corner in slow fast; do \
 	  for side in model block; do \
 	    $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath scripts/view_timing.tcl) \
 	      RUN_LOG_NAME_STEM=views_check_$${side}_$$corner VIEW_SIDE=$$side VIEW_CORNER=$$corner \
 	      VIEW_CLK_PERIOD=$(CLK_PERIOD_PS) \
-	      VIEW_TABLE=$(VIEW_CHECK_DIR)/$${side}_$$corner.txt VIEWS_DIR=$(VIEWS_DIR) \
+	      VIEW_TABLE=$(VIEW_CHECK_DIR)/$${side}_$$corner.txt VIEWS_DIR=$(VIEWS_DIR) VIEW_NAME=$(VIEW_NAME) \
 	      FINAL_LAYOUT=$(abspath $(LAYOUT_RESULTS))/6_final.odb \
 	      FINAL_SPEF=$(abspath $(LAYOUT_RESULTS))/6_final.spef || exit 1; \
 	  done; \

@@ -20,7 +20,8 @@ LAYOUT_MAKE = $(LAYOUT_FLOW) -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULT
 
 # A speed grade (GRADE in the Makefile) names its own build folder, flow
 # settings and function-mode constraints; with none named, release 1.0's.
-LAYOUT_NETLIST   = $(or $(SYNTH_NETLIST_FILES),$(LAYOUT_BUILD)/synth/tone_engine.v)
+# A derivative may read another build folder's synthesis (SYNTH_BUILD).
+LAYOUT_NETLIST   = $(or $(SYNTH_NETLIST_FILES),$(LAYOUT_ROOT)/$(or $(SYNTH_BUILD),$(BUILD),build)/synth/tone_engine.v)
 LAYOUT_SDC       = $(or $(SDC_FILE),$(LAYOUT_ROOT)/$(or $(FUNC_SDC),constraints/tone_engine_func.sdc))
 LAYOUT_SHIFT_SDC = $(LAYOUT_ROOT)/$(or $(SHIFT_SDC),constraints/tone_engine_shift.sdc)
 
@@ -55,8 +56,9 @@ $(eval $(call layout_stamp,1_synth,$(LAYOUT_NETLIST) $(LAYOUT_SDC)))
 $(R)/1_synth.odb: $(S)/1_synth.md5
 	$(call layout_run,do-yosys do-1_synth)
 
+# A derivative names the hooks of its own floorplan in LAYOUT_FLOORPLAN_HOOKS.
 $(eval $(call layout_stamp,2_floorplan,$(R)/1_synth.odb $(R)/1_synth.sdc \
-  $(F)/floorplan.tcl $(F)/scan_swap.tcl $(F)/macros.tcl $(F)/pdn.tcl))
+  $(F)/floorplan.tcl $(F)/scan_swap.tcl $(F)/macros.tcl $(F)/pdn.tcl $(LAYOUT_FLOORPLAN_HOOKS)))
 $(R)/2_floorplan.odb: $(S)/2_floorplan.md5
 	$(call layout_run,do-floorplan)
 
@@ -133,9 +135,17 @@ check-place:
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place || status=1; \
 	exit $$status
 
+# The check reads the placed design, or with CHECK_FLOORPLAN_STAGE=2_floorplan
+# the floorplan, before the chains are stitched. CHECK_FLOORPLAN_DEF names
+# another DEF of that stage, for the bad case.
+CHECK_FLOORPLAN_STAGE ?= 3_place
+CHECK_FLOORPLAN_DEF   ?= $(abspath $(R))/$(CHECK_FLOORPLAN_STAGE).odb.def
+
 check-floorplan:
-	$(LAYOUT_MAKE) 3_place.odb.def
-	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	$(LAYOUT_MAKE) $(CHECK_FLOORPLAN_STAGE).odb.def
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan$(subst _3_place,,_$(CHECK_FLOORPLAN_STAGE)) CHECK_FLOORPLAN_STAGE=$(CHECK_FLOORPLAN_STAGE) \
+	  CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF)
 
 # CONGESTION
 
@@ -146,6 +156,17 @@ CONGESTION_REPORT ?= $(LAYOUT_WORK)/reports/asap7/tone_engine/base/congestion_po
 congestion-report: $(R)/5_1_grt.odb
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/congestion_nets.tcl RUN_LOG_NAME_STEM=congestion_nets \
 	  FINAL_LAYOUT=$(abspath $(R))/5_1_grt.odb CONGESTION_REPORT=$(abspath $(CONGESTION_REPORT))
+
+# LUT READS
+
+# How far the LUT banks' read pins lie from the corner crossbar, and the
+# length of the read words, on any stage's database.
+LUT_LAYOUT ?= $(R)/5_1_grt.odb
+
+.PHONY: lut-reads
+lut-reads:
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/lut_reads.tcl RUN_LOG_NAME_STEM=lut_reads \
+	  FINAL_LAYOUT=$(abspath $(LUT_LAYOUT))
 
 # PATHS BY GROUP
 

@@ -80,10 +80,21 @@ signoff-scan-shift:
 	  test $$status -eq 0 && grep -q "^scan shift: all 16 chains passed" shift.log \
 	  || { echo "scan shift failed (simulator exit $$status), see $(SCAN_WORK)/shift.log"; exit 1; }
 
+# SPARE CELLS
+
+# The derivative's spare cell groups, their kinds, ties and reach. Its grid
+# of 8 x 4 points gives 27 groups, five points over the macros sharing a
+# group with a neighbour.
+SPARE_GROUPS ?= 27
+
+.PHONY: spare-report
+spare-report:
+	$(call final_check,report_spare_cells) SPARE_GROUPS=$(SPARE_GROUPS)
+
 # ALL CHECKS
 
 SIGNOFF_CHECKS = signoff-vt signoff-utilization signoff-clocks signoff-pins signoff-scan-chains \
-  signoff-scan-shift
+  signoff-scan-shift $(if $(filter 2to1,$(DERIVATIVE)),spare-report)
 
 signoff-scripts:
 	status=0; \
@@ -127,4 +138,10 @@ signoff-scripts-bad:
 	  VIEW_SDC_ALONE=$(LAYOUT_SDC) SDC_CHECK_DIR=$(SIGNOFF_WORK)/bad/views_sdc; \
 	must_fail views "FAIL views: 1 differences over" views-compare \
 	  MODEL_TABLE=$(CASES)/view_model_bad.txt BLOCK_TABLE=$(CASES)/view_block_case.txt; \
+	$(if $(filter 2to1,$(DERIVATIVE)),must_fail spare_cells "FAIL spare: spare_g01 has no oai22" spare-report \
+	  FINAL_LAYOUT=$(CASES)/spare_cells_bad.def SPARE_GROUPS=2;) \
+	$(if $(filter 2to1,$(DERIVATIVE)),sed -e '/u_lut_bank5.u_macro fakeregfile/s/ FS + HALO/ N + HALO/' \
+	  $(LAYOUT_RESULTS)/2_floorplan.odb.def > $(SIGNOFF_WORK)/bad/floorplan_bad.def; \
+	  must_fail floorplan "FAIL macro u_lut_banks.u_lut_bank5.u_macro" check-floorplan \
+	  CHECK_FLOORPLAN_STAGE=2_floorplan CHECK_FLOORPLAN_DEF=$(SIGNOFF_WORK)/bad/floorplan_bad.def;) \
 	exit $$status

@@ -7,8 +7,9 @@ the plan as first written. The table keeps the fix that is now in the
 specification and the test or run that covers it. Findings S1 to S3 come from
 a second review of the plan, H1 to H3 from a review of release 1.0's
 hand-off, H4 from the first sign-off of the 833 ps grade, whose bench
-runs stopped, and E1 to E5 from a review of the plan of revision 2, the
-histogram window ECO, before its RTL and bench were written.
+runs stopped, E1 to E5 from a review of the plan of revision 2, the
+histogram window ECO, before its RTL and bench were written, and D1 to D4
+from a review of the plan of the 2:1 derivative, ``tone_engine_2to1``.
 
 .. list-table::
    :header-rows: 1
@@ -257,3 +258,65 @@ histogram window ECO, before its RTL and bench were written.
        histogram budget.
      - bench run ``window``, both saturation frames, which failed once
        against a scratch model whose counters wrap; run signoff-08
+   * - D1
+     - The slot was given as "half as long and twice as tall" as the strip
+       (about 145 x 147 um, 1:1) and also as 2:1 within 1%, with the die
+       left to whatever 54% gives. On the 2.16 um height steps, 54% gives a
+       204.768 x 103.680 um die (1.975:1, outside 1%), and the nearest die
+       within 1% of 2:1 at that height is 205.632 um wide (21,320 um2, over
+       the 21,289 um2 goal). The area goal alone cannot catch a die that is
+       too tall.
+     - high
+     - The slot is fixed in the derivative's flow settings, die 204.768 x
+       103.680 um and core 200.448 x 99.360 um. Its locked limits bound the
+       die area at 21,231 um2, and the floorplan check holds the exact
+       width and height.
+     - the floorplan check against the slot's width and height, on the
+       floorplan in CI (``make ci-2to1``) and on the placed design in
+       ``make signoff DERIVATIVE=2to1``; the die area goal of the
+       derivative's sign-off (signoff-09)
+   * - D2
+     - Release 1.0's clock feeder runs 4 um under the lowest macro and each
+       SRAM's clock buffer stands 3 um under its macro. With a macro row
+       flush with the core's south edge (y 2.16 um) both land below the die
+       (y -1.84 and -0.84 um), and the tree starts at the south edge
+       instead of the middle. With the cluster at the middle of the core,
+       as first planned, the last feeder buffer also lands under the south
+       LUT pairs.
+     - high
+     - The feeder and the SRAM clock buffers find the macro rows by query.
+       With macros on both edges the feeder runs at mid-height in the band
+       and each SRAM's clock buffer stands on the band side of its macro.
+       With one north row release 1.0's rule stands, so run 50 and run 55
+       rebuild unchanged.
+     - the clock insertion and spread of the derivative beside release
+       1.0's in its record; run 50 and run 55 rebuilt byte for byte
+   * - D3
+     - About 60 spare flops that are dont_touch and clock sinks stop the
+       tree builder before any sign-off check runs, so a fallback that
+       drops them never triggers. Kept off the chains instead, they fail
+       the chain and floorplan checks (flops on chains) and full scan.
+     - high
+     - Spare flops are scan flops like any other: D tied low, clock from
+       the tree, SE on the ``scan_en`` tree, stitched by location, fixed
+       but not dont_touch. Only the spare gates and ties are dont_touch.
+     - the scan shift simulation through every chain, the chain check, the
+       sign-off clocks and equivalence checks with the spare cells in
+   * - D4
+     - Release 1.0's macro rules applied to a south row put the read pins at
+       the die's south edge (40 to 50 um below the band, 49 to 68 um
+       Manhattan from the crossbar), the halo in the die margin with none
+       toward the band, and cut the band's rows across the cluster. A 35 um
+       bound was out of reach even for the north pairs (about 44 um
+       Manhattan).
+     - medium
+     - The south pairs are turned over (R180 then MX) and stand 0.024 um
+       above the core's bottom edge, so that their pins land on M4 tracks.
+       Halos and mouth blockages face the band, and rows are cut only over
+       the macros, halos and channels. The plan's bound of about 45 um
+       assumed the crossbar in the middle of the band. Placement puts it at
+       the cluster's east end, and the farthest read pin is 69.0 um away
+       (run 57), against 142.4 um on release 1.0.
+     - the macro and floorplan checks (orientation, read pins on tracks);
+       the read pin distance of the derivative beside release 1.0's in its
+       record (``make lut-reads``)

@@ -6,7 +6,7 @@ segments (``CURVE_SEGMENTS = 64``). It sits in the ISP back end between the
 demosaic partition to the north and the statistics block to the south, and
 each of the SoC's two ISP pipes holds one copy. Every figure below comes from
 the signed-off layout (layout run 50, signoff-05) unless another run is
-named.
+named. The 2:1 derivative, ``tone_engine_2to1``, has a section of its own.
 
 Views
 -----
@@ -333,6 +333,195 @@ Figures that changed against release 1.0 (signoff-08 and eco1-01):
 The parent's tree should deliver ``clk`` to revision 2's pin about 316 ps
 (SS) and 193 ps (FF) ahead of its own registers that face the block, 3 ps
 and 2 ps earlier than for release 1.0. The 1.2 GHz grade stays revision 1.
+
+The 2:1 derivative
+------------------
+
+``tone_engine_2to1`` is revision 2 laid out anew for a parent slot with a
+2:1 outline, with spare cells for a later metal-only change. Its function,
+registers (ID ``0x54520002``), ports, pin order on each edge, latency, port
+budgets and scan ports are revision 2's, and firmware treats it as revision
+2 in every respect. Its outline, pin positions and layout are its own, so it
+does not fit the strip's place. The figures below come from layout run
+57 and signoff-09.
+
+Views. ``make views DERIVATIVE=2to1`` writes the
+hand-off set into ``build/2to1/views``, the same views as release 1.0's
+under the macro name: ``tone_engine_2to1.gds``, ``tone_engine_2to1.lef``,
+``tone_engine_2to1_ss.lib``, ``tone_engine_2to1_ff.lib``,
+``tone_engine_2to1.v``, ``tone_engine_2to1.spef`` and the four SDCs
+``tone_engine_2to1_func_ss.sdc``, ``_func_ff.sdc``, ``_shift_ss.sdc`` and
+``_shift_ff.sdc``. The LEF macro, the Liberty cells and libraries, the GDS
+top cell, the netlist module and the parasitics' design are renamed
+together, so the derivative and the strip can sit in one parent library.
+``make views-check`` with the same variables checks the names and compares
+the models with the block's own port timing, which they match within
+0.7 ps at SS and FF.
+
+Outline and pins. The die is 204.768 x 103.680 um (21,230 um2) and the core
+200.448 x 99.360 um, with 2.16 um margins. The north and south edges carry
+no pins, so the neighbors there may abut. Every signal pin is on M4, and
+each bus runs from bit 0 in the south. The pins of each stretch are spread
+evenly, one at the middle of each equal share, and each is snapped to the
+nearest free M4 track at the die edge. The stretches run from 1 um above the
+core's bottom edge to 1 um below its top edge, with ``clk`` in the middle of
+the west edge and 2 um free on each side of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge and stretch (y, um)
+     - Pitch
+     - Pins, south to north
+   * - West, 51.84
+     - 
+     - ``clk``
+   * - West, 3.16 to 49.84
+     - 0.497 um
+     - 94: ``scan_in[0]`` to ``[7]``, ``apb_psel``, ``apb_penable``,
+       ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``,
+       ``apb_pready``, ``apb_pslverr``, ``apb_irq``, ``pclk``, ``presetn``
+   * - West, 53.84 to 100.52
+     - 0.741 um
+     - 63: ``rst_n``, ``s_axis_pix_tvalid``, ``s_axis_pix_tuser``,
+       ``s_axis_pix_tlast``, ``s_axis_pix_tdata``, ``s_axis_pix_tready``,
+       ``scan_en``, ``test_mode``, ``scan_in[8]`` to ``[15]``
+   * - East, 3.16 to 100.52
+     - 1.132 um
+     - 86: ``scan_out[0]`` to ``[7]``, ``m_axis_out0_tvalid``,
+       ``m_axis_out0_tuser``, ``m_axis_out0_tlast``, ``m_axis_out0_tdata``,
+       the same four of ``m_axis_out1``, ``scan_out[8]`` to ``[15]``
+
+Supply pins. ``VDD`` and ``VSS`` are M9 straps over the full height, 18 and
+19 pin shapes, laid by release 1.0's grid rules from the core origin. The
+workload of the bench at 941 ps draws 91.5 mW at TT. The static IR
+analysis, with 2.5 mW for each SRAM and every M9 strap as a source, gives
+0.77% (5.4 mV, VSS) on each rail, so the parent's grid and bumps may take the rest
+of the 3% budget.
+
+Clocks. Insertion is measured as for release 1.0 (``make signoff-clocks
+DERIVATIVE=2to1``), and the two modes give the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, sinks
+     - SS min, mean, max (ps)
+     - SS skew (ps)
+     - FF min, mean, max (ps)
+     - FF skew (ps)
+   * - ``clk``, 11,639 registers
+     - 261.3, 271.7, 287.4
+     - 26.1
+     - 158.0, 165.1, 174.6
+     - 16.6
+   * - ``clk``, 20 SRAM clock pins
+     - 260.4, 267.8, 274.6
+     - 14.1
+     - 165.2, 170.0, 176.1
+     - 10.9
+   * - ``pclk``, 89 registers
+     - 115.2, 116.0, 116.9
+     - 1.7
+     - 66.2, 67.3, 68.8
+     - 2.6
+
+The port budgets are release 1.0's and count from the mean clock arrival at
+the block's registers, so the parent's tree should deliver ``clk`` to the
+derivative's pin about 272 ps (SS) and 165 ps (FF)
+ahead of its own registers that face the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2:1 derivative
+     - Revision 2
+   * - Setup slack at SS, hold slack at FF
+     - +55.2 ps, +10.4 ps
+     - +36.1 ps, +7.7 ps
+   * - Placed cells, SLVT share
+     - 48,647, 1.56%
+     - 48,558, 8.31%
+   * - Utilization, routed
+     - 57.2%
+     - 57.9%
+   * - Scan chains on ``clk``
+     - 775 to 776 flops
+     - 764 to 781 flops
+
+Test. The scan ports and the shift are revision 2's. The chains are
+stitched anew by location, with the 54 spare flops on the ``clk`` chains.
+
+Spare cells. The derivative holds 27 groups of spare cells on a grid of
+about 25 um, which a later metal-only change can draw on. Every site of
+every row lies within 28.1 um (Manhattan) of a spare cell of
+each kind. The spare cell report (``make spare-report DERIVATIVE=2to1``)
+lists each group's position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per group
+     - Total
+   * - ``nand2``
+     - NAND2x1_ASAP7_75t_L
+     - 2
+     - 54
+   * - ``nor2``
+     - NOR2x1_ASAP7_75t_L
+     - 2
+     - 54
+   * - ``inv``
+     - INVx1_ASAP7_75t_L
+     - 2
+     - 54
+   * - ``and2``
+     - AND2x2_ASAP7_75t_L
+     - 1
+     - 27
+   * - ``or2``
+     - OR2x2_ASAP7_75t_L
+     - 1
+     - 27
+   * - ``aoi22``
+     - AOI22x1_ASAP7_75t_L
+     - 1
+     - 27
+   * - ``oai22``
+     - OAI22x1_ASAP7_75t_L
+     - 1
+     - 27
+   * - ``buf``
+     - BUFx2_ASAP7_75t_L
+     - 1
+     - 27
+   * - ``flop``
+     - SDFHx1_ASAP7_75t_L
+     - 2
+     - 54
+   * - ``tie``
+     - TIELOx1_ASAP7_75t_L
+     - 1
+     - 27
+   * - All
+     - 
+     - 14
+     - 378
+
+The cells of group ``NN`` (00 to 26) are named ``spare_gNN_<kind>_<i>`` and
+``spare_gNN_tie``, and their tie net ``spare_gNN_low``. Gate inputs and flop
+D pins are tied low and gate outputs are open, so the spare cells change no
+function. The specification (*The 2:1 derivative*) describes how a change
+uses them.
+
+Not checked on the derivative:
+
+- no metal-only change has been made on its spare cells yet;
+- its views were checked against its own timing on the same layout only, as
+  release 1.0's were, and no ATPG was run.
 
 What was not checked
 --------------------

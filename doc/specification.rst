@@ -499,7 +499,8 @@ Floorplan
 The block is a 4:1 east-west strip between the demosaic partition to the
 north and the statistics block to the south. Pixel input, APB, clocks,
 resets and scan inputs have their pins on the west edge, and the writer
-ports and scan outputs on the east edge. The long edges have no pins.
+ports and scan outputs on the east edge. The long edges have no pins. The
+2:1 derivative has a floorplan of its own (*The 2:1 derivative*).
 
 Data flow west to east. The input registers, the APB bridge and the reset
 logic sit at the west edge, then the matrix and the shapers in the full strip
@@ -596,6 +597,315 @@ cell stays locked and dont_touch while the new cells are legalized into
 free sites and the new paths are repaired, and only nets whose pins changed
 are routed again. Fill is removed at the start and inserted again at the
 end. The ECO runs at 8 threads and repeats exactly.
+
+The 2:1 derivative
+------------------
+
+``tone_engine_2to1`` is revision 2 laid out anew for a parent slot with a
+2:1 outline, with spare cells for later metal-only changes. Its RTL,
+function, registers, ports, latency and port budgets are revision 2's, and
+its layout starts from revision 2's synthesized netlist (release 1.0's
+settings at 941 ps). Its own flow settings (``flow/config_2to1.mk``) take
+release 1.0's and change the outline, the macro arrangement and the last
+step of the floorplan, which places the pins and the spare cells. The clock
+feeder and the SRAM clock buffers follow the macro rows by themselves.
+``make DERIVATIVE=2to1`` builds it in ``build/2to1``, and release 1.0 and
+revision 2's ECO build as before.
+
+Slot and outline
+~~~~~~~~~~~~~~~~
+
+The outline follows from the 54% starting utilization on the floorplan's
+steps (0.432 um in x, 2.16 um in y), with every flop counted at its scan
+twin's size:
+
+- cells 7,893.6 um2, macros 2,809.0 um2 and 27 spare groups of 1.750 um2
+  (47.2 um2) make 10,749.8 um2, which needs a core of 19,907 um2 at 54%;
+- a 2:1 core of that area is 99.77 um high, and the nearest multiple of
+  2.16 um is 99.360 um (46 steps);
+- the width is then 19,907 / 99.360 = 200.35 um, rounded up to 200.448 um
+  (464 steps of 0.432 um);
+- 2.16 um margins give a die of 204.768 x 103.680 um (21,230 um2, 1.975:1).
+
+The floorplan holds 10,702.6 um2 of cells and macros in the 19,916.5 um2
+core (53.74%), and the spare cells bring it to 53.97%.
+
+The die is not exactly 2:1. At this height a die within 1% of 2:1 must be at
+least 205.29 um wide, which is 205.632 um on the grid (21,320 um2), over the
+block's area goal of 21,289 um2. The slot's die and core are therefore fixed
+in the derivative's flow settings, its locked limits bound the die area at
+21,231 um2, and the floorplan check holds the exact width and height.
+
+Macros
+~~~~~~
+
+The LUT banks stand in four mirrored pairs round a middle band, two pairs
+flush with the core's north edge and two on its south edge at the same x.
+The histogram pair stands at the north edge directly west of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Row
+     - Orientation
+     - Origin x, y (um)
+   * - ``u_hist_bank0``
+     - north
+     - MY
+     - 5.184, 67.920
+   * - ``u_hist_bank1``
+     - north
+     - R0
+     - 23.760, 67.920
+   * - ``u_lut_bank0``
+     - north
+     - MY
+     - 32.400, 67.920
+   * - ``u_lut_bank1``
+     - north
+     - R0
+     - 50.976, 67.920
+   * - ``u_lut_bank2``
+     - north
+     - MY
+     - 59.616, 67.920
+   * - ``u_lut_bank3``
+     - north
+     - R0
+     - 78.192, 67.920
+   * - ``u_lut_bank4``
+     - south
+     - R180
+     - 32.400, 2.184
+   * - ``u_lut_bank5``
+     - south
+     - MX
+     - 50.976, 2.184
+   * - ``u_lut_bank6``
+     - south
+     - R180
+     - 59.616, 2.184
+   * - ``u_lut_bank7``
+     - south
+     - MX
+     - 78.192, 2.184
+
+Each macro is 8.360 x 33.600 um with all its signal pins on one long edge,
+and each pair turns its two pin edges toward the channel between them. The
+east macro of a pair stands 18.576 um east of the west one, which leaves a
+10.216 um channel (10 um, rounded up so that x stays on the 0.432 um grid),
+and pairs repeat every 27.216 um with their backs 0.28 um apart. The north
+row ends flush with the core's top edge (y 101.520 um).
+
+In R0 or MY the read data pins occupy the lowest 9.1 um of the pin edge,
+and the clock pins its top. The north macros are MY then R0, as in release
+1.0, so their read pins face the band. The south macros are turned over
+(R180 then MX), which keeps each pin edge on the channel and brings the read
+pins to the band side too.
+
+The south pairs stand 0.024 um above the core's bottom edge, because
+turning a macro over moves its pins off the M4 tracks:
+
+- M4 tracks lie 0.012 um past every multiple of 0.048 um from the die
+  origin, and the core edge at 2.16 um (45 x 0.048 um) keeps that grid;
+- the pin centres lie 0.012 um past multiples of 0.048 um above the macro's
+  origin (the lowest at 0.060 um), so a macro in R0 or MY whose origin is
+  on the 0.048 um grid has its pins on tracks;
+- turned over, a pin's centre is 33.600 um less that height above the
+  origin (33.540 um for the lowest), which is 0.036 um past a multiple of
+  0.048 um, so the origin must sit 0.024 um past one (y 2.184 um).
+
+The halos are:
+
+- 2 um toward the band, under the north macros and over the south ones;
+- 2 um at the outer west and east ends of each macro row;
+- 5 um, half the channel, on every pin edge;
+- none on the core edge and none between the backs of neighbouring pairs.
+
+Each channel carries pin escapes only and is covered by a hard placement
+blockage over the macro height. A soft blockage 5 um deep, as wide as the
+channel and its two halos, sits at the channel's band end, to keep global
+placement from crowding the wires that turn out of it. Rows are cut only
+over each macro row's zone (macros, halos and channels): from x 3.184 to
+88.552 um above y 65.920 um in the north, and from x 30.400 to 88.552 um
+below y 37.784 um in the south. The band keeps all its rows.
+
+Band and cluster position
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The band lies between the halos of the two rows, from y 37.784 to 65.920 um
+(28.1 um high), over the cluster from x 32.400 to 86.832 um. It holds the
+LUT address and read registers with their hold buffers, and the corner
+crossbar.
+
+``MACRO_CLUSTER_WEST`` is the share of the free width left west of the
+cluster. The cluster is 54.432 um wide, so 146.016 um are free, and 0.21 of
+that (30.66 um, 30.240 um on the grid) puts the cluster at x 32.400 um. The
+histogram pair then stands at the west edge beside the luminance and
+histogram logic, its halo 1.0 um from the core edge, and 115.8 um east of
+the cluster remain for the interpolators, the tone curves, the output
+crossbar and the register file.
+
+Two positions were compared at global route, with release 1.0 at the same
+stage beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 0.4 (run 56)
+     - 0.21 (run 57)
+     - Release 1.0 (run 50)
+   * - Farthest read pin from the corner crossbar (Manhattan)
+     - 71.7 um
+     - 69.0 um
+     - 142.4 um
+   * - LUT read words (half perimeter)
+     - 10,162 um
+     - 10,117 um
+     - 34,402 um
+   * - Global-route overflow (final report's total)
+     - 26
+     - 9
+     - 425 (total overflow)
+   * - Setup at SS
+     - +58.2 ps
+     - +41.7 ps
+     - -34.1 ps
+
+At 0.4 the interpolators were placed west of the cluster, against the
+west-to-east flow of the data, and the corner crossbar at its west end. At
+0.21 the interpolators sit east of the cluster with the tone curves east of
+them, as planned. We kept 0.21 for that order and for the fewer edges over
+capacity. Its setup is lower, but positive.
+
+In both runs the corner crossbar's registers sit at an end of the cluster,
+in run 57 at its east end (x 83.6 um), toward the interpolators that read
+them. The farthest read pin is therefore about 70 um away, not the plan's
+about 45 um, which assumed the crossbar at the middle of the band.
+
+Pins and power grid
+~~~~~~~~~~~~~~~~~~~
+
+Pins sit on the west and east edges only, none on the north or south
+edge, in release 1.0's order on each edge: pixel input, APB, clocks, resets
+and scan inputs on the west edge, writer ports and scan outputs on the east
+edge. ``clk`` is at the middle of the west edge, and the other pins are
+spread over the 99.36 um core height. They are placed at the end of the
+floorplan stage, after the power grid, so that the floorplan check in CI
+judges them. Their positions are in the integration notes (*Integration
+notes*, *The 2:1 derivative*).
+
+The power grid follows release 1.0's rules, with the straps laid from the
+core origin for the new outline, which gives 18 ``VDD`` and 19 ``VSS``
+straps on M9. The SRAM grid's M5 straps lie in the middle of each macro,
+clear of both long edges, so it serves every orientation.
+
+Clock
+~~~~~
+
+``clk`` enters at the middle of the west edge. The clock feeder finds the
+macro rows by query. With macros on both the north and the south edge, its
+three untapped BUFx12f run at mid-height in the band (y 51.9 um), from x
+4.2 um to the middle of the south row (x 59.5 um), where the tree starts.
+With one north row the rule stays release 1.0's (4 um under the row, to the
+strip's middle), so run 50 and run 55 rebuild unchanged. The tree's root is
+43 um west of the core's middle, so its east branches are longer than its
+west ones.
+
+Each SRAM's clock buffer stands on the band side of its macro, 3 um past the
+macro's edge, under a north macro and over a south one. The side follows
+the half of the core that the macro is in, so release 1.0's buffers stay
+where they were.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells are placed and fixed at the end of the floorplan stage,
+before global placement. The core is split into 8 x 4 cells of 25.1 x 24.8
+um (``SPARE_PITCH`` of 25 um, rounded to whole divisions), and a group goes
+to the free row stretch nearest to each cell's centre (Manhattan distance
+from the group's centre, nearest rows first). Free stretches leave out taps,
+macros with their halos and every placement blockage. A grid point whose
+stretch falls within half a pitch of a group already placed shares that
+group, which happens to 5 of the 32 points, all round the macros. That
+leaves 27 groups of 14 cells, 378 in all, each group abutted in one row over
+6.48 um. Every site of every row must lie within 30 um (Manhattan) of a
+spare cell of each kind: a regular grid at a 25 um pitch gives at most 25
+um, and the groups moved off the macros may add 5 um.
+
+A group holds the kinds that revision 2's gate change used, all LVT, at the
+smallest drive that the flow allows, because the xp sizes are barred in
+every stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+   * - ``nand2``
+     - NAND2x1_ASAP7_75t_L
+     - 2
+   * - ``nor2``
+     - NOR2x1_ASAP7_75t_L
+     - 2
+   * - ``inv``
+     - INVx1_ASAP7_75t_L
+     - 2
+   * - ``and2``
+     - AND2x2_ASAP7_75t_L
+     - 1
+   * - ``or2``
+     - OR2x2_ASAP7_75t_L
+     - 1
+   * - ``aoi22``
+     - AOI22x1_ASAP7_75t_L
+     - 1
+   * - ``oai22``
+     - OAI22x1_ASAP7_75t_L
+     - 1
+   * - ``buf``
+     - BUFx2_ASAP7_75t_L
+     - 1
+   * - ``flop``
+     - SDFHx1_ASAP7_75t_L
+     - 2
+   * - ``tie``
+     - TIELOx1_ASAP7_75t_L
+     - 1
+
+Cells are named ``spare_gNN_<kind>_<i>`` (``NN`` from 00, ``i`` from 0), and
+the tie ``spare_gNN_tie``. The tie drives the group's own net
+``spare_gNN_low``, which takes every gate input and both flop D pins. Gate
+outputs stay open.
+
+- The gates and the tie are FIXED and dont_touch, and so is the tie net, so
+  no repair sizes, buffers or removes them.
+- The flops are FIXED but not dont_touch. Their CLK pins are on the ``clk``
+  tree, their SE pins on the ``scan_en`` tree, and they are stitched into
+  the chains by location (SI and QN) like every other scan flop. A
+  dont_touch clock sink would stop the tree builder.
+
+Using the spare cells
+~~~~~~~~~~~~~~~~~~~~~
+
+A later metal-only change wires spare cells into the logic without moving
+any cell:
+
+- a gate has its inputs cut off the tie net and wired to their new drivers,
+  and its output wired to the loads;
+- a flop has its D cut off the tie net and wired from the logic, and its QN
+  drives the new loads besides the next SI, so it stays on its chain;
+- a flop that must leave its chain (a ``pclk`` register or a synchronizer
+  stage) is taken off by connecting the next flop's SI to the net on its
+  own SI, and the chain then inverts once less after that point.
+
+The change clears dont_touch on the cells it uses and on their tie nets
+first, because the database refuses to reconnect a dont_touch cell. Its
+frozen table starts from the derivative's final layout, keeps the base
+layers, and names the spare cells that it uses among its exceptions.
 
 Verification
 ------------

@@ -256,3 +256,31 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - 11,429
      - +101.3
+   * - derivative-01, run 56 (2:1 derivative, cluster at 0.4 of the free
+       width)
+     - global route
+     - +58.2
+     - 0
+     - 
+     - 26 (derated)
+     - 
+     - 
+     - 
+   * - derivative-01, run 57 (2:1 derivative, cluster at 0.21)
+     - global route
+     - +41.7
+     - 0
+     - 
+     - 9 (derated)
+     - 
+     - 
+     - 
+   * - signoff-09, run 57 (2:1 derivative) to GDS
+     - GDS, SIGNOFF PASS (record written)
+     - +55.2
+     - 0
+     - +10.4
+     - 9 (derated, at global route)
+     - 0
+     - 11,397
+     - +73.8

@@ -33,6 +33,23 @@ tone_engine_1200,setup_slack_ns,0.053902
 tone_engine_1200,synth_cells,42223
 tone_engine_1200,timed_endpoints,49128
 tone_engine_1200,wire_length_um,506871
+tone_engine_2to1,bench_latency_cycles,16
+tone_engine_2to1,bench_pixels_per_kilocycle,1000
+tone_engine_2to1,bench_traffic_end_ns,107362
+tone_engine_2to1,bench_traffic_start_ns,65205
+tone_engine_2to1,cell_area_um2,8588.09
+tone_engine_2to1,core_area_um2,19916.5
+tone_engine_2to1,die_area_um2,21230.3
+tone_engine_2to1,excepted_endpoints,366
+tone_engine_2to1,exceptions,16
+tone_engine_2to1,hold_slack_ns,0.010437
+tone_engine_2to1,max_delays_ns,5.941
+tone_engine_2to1,period_ns,0.941
+tone_engine_2to1,power_mw,91.5231
+tone_engine_2to1,setup_slack_ns,0.055236
+tone_engine_2to1,synth_cells,41954
+tone_engine_2to1,timed_endpoints,49728
+tone_engine_2to1,wire_length_um,407278
 tone_engine_eco1,bench_latency_cycles,16
 tone_engine_eco1,bench_pixels_per_kilocycle,1000
 tone_engine_eco1,bench_traffic_end_ns,107362

@@ -45,7 +45,9 @@ foreach name [lsort $lut_banks] {
   set bank_farthest 0
   set bank_length 0.0
   foreach iterm [$inst getITerms] {
-    if {![string match rdata_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+    # Read bits that nothing loads have no wire.
+    if {![string match rdata_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"
+        || [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] < 2} {
       continue
     }
     set box [$iterm getBBox]

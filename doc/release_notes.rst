@@ -1,6 +1,55 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 adds ``tone_engine_2to1``, block revision 2 laid out anew for a
+parent slot of about 2:1 (die 204.768 x 103.680 um, 21,230 um2, within
+release 1.0's area), with spare cells for later metal-only changes. Its
+function, registers, ports, pin order on each edge, latency and port
+budgets are revision 2's. Release 1.0, revision 2's ECO and the 833 ps
+grade stay as released, and their layouts rebuild byte for byte.
+
+- The LUT banks stand in four mirrored pairs round a middle band, two
+  against each long edge, the south pairs turned over (R180 and MX) and
+  0.024 um above the core edge so that their pins land on M4 tracks. The
+  histogram pair is at the north edge west of them. The LUT read words are
+  a fifth of release 1.0's in length, the farthest read pin is 69.0 um from
+  the corner crossbar against 142.4 um, and the global route leaves 9
+  against 425.
+- The clock feeder ends at mid-height in the band and each SRAM's clock
+  buffer is on the band side of its macro; the scripts find the macro rows
+  by query, and release 1.0's tree is unchanged.
+- 27 groups of 14 spare cells (2 NAND2, 2 NOR2, 2 INV, AND2, OR2, AOI22,
+  OAI22, BUF, 2 scan flops and a tie), every site within 28.1 um of each
+  kind. Gates and ties are fixed and ``dont_touch``; the spare flops are
+  fixed, clocked by the tree and on the scan chains.
+- Signed off: SIGNOFF PASS in signoff-09 on layout run 57, with its own
+  locked limits (die area at most 21,231 um2), revision 2's bench and
+  synthesis, equivalence with the spare cells in, setup +55.2 ps at SS and
+  hold +10.4 ps at FF, 91.5 mW, IR drop 0.77%.
+- Views under the macro name ``tone_engine_2to1`` (LEF macro, Liberty cell,
+  GDS top cell, netlist module), models within 0.7 ps of the block.
+- ``make white-box-mutants`` plants the three mutants that outlive the
+  port-only bench and has the white-box bench catch each; it runs in every
+  sign-off. Review findings D1 to D4 are fixed and covered (the review
+  table). CI builds the derivative's floorplan, checks it and runs the
+  early sign-off on it.
+
+The runs from a clean clone of the release commit are in
+``runs/release-1.4.rst``.
+
+Known limits: the aim of equal or better slack than release 1.0 is not met
+(setup 1.2 ps and hold 0.2 ps short, histogram loop +73.8 ps against
++102.3 ps, from 38 ps of skew between a histogram bank and the loop's
+capture gate); the layout has 3,635 hold cells against 1,837, most of them
+on the curve knots' active copies, whose gated branches share only the
+tree's first levels; the farthest LUT read pin is 69.0 um from the
+crossbar, not the plan's 45 um, because the crossbar sits at the cluster's
+east end; the early run's 'tool:' row for its scan false paths on the
+unstitched floorplan.
+
 Release 1.3
 -----------
 

@@ -53,7 +53,10 @@ Results
        survivors 7 (``rtl/luma_weight.sv:15``), 13
        (``rtl/output_crossbar.sv:18``) and 96 (``rtl/tone_curve.sv:25``)
 
-Mutant 13 is the change that the forced-open run makes. The sign-off
+Mutant 13 is the change that the forced-open run makes. The scratch
+copies were not kept; since release 1.4, ``make white-box-mutants`` plants
+mutants 7, 13 and 96 each in its own copy of the RTL under ``build/`` and
+fails unless every bench run catches it (each is caught in all ten runs). The sign-off
 mutant figures cannot move, because its runs use the port-only bench, so the
 three survivors stay listed there. The white-box build is the test that
 sees them. The design was not changed.

@@ -253,4 +253,7 @@ open gate changes nothing. The white-box bench at 833 ps fails on each:
        an edge with the stage idle and no reset at cycle 74``
 
 Not checked here: the scratch copies for mutants 7 and 96 and the probe
-copies are not in the repository, as for release 1.0 (bench-01).
+copies are not in the repository, as for release 1.0 (bench-01). Since
+release 1.4, ``make white-box-mutants GRADE=1200`` plants mutants 7, 13 and
+96 in copies of the RTL and runs the white-box bench at 833 ps; each is
+caught in all ten runs.

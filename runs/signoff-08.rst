@@ -74,9 +74,11 @@ times width and was checked against the simulator's count of pixel outputs;
 the natural frames of the workload, gaps, registers, commit and reset runs,
 whose bins are not read one by one, are not counted.
 
-The three surviving mutants are release 1.0's, clock-gate enables stuck
-open: 7 (``rtl/luma_weight.sv:15``), 14 (``rtl/output_crossbar.sv:18``)
-and 97 (``rtl/tone_curve.sv:25``, gate 15 of rendition 1, curve 1). The
+The three surviving mutants are clock-gate enables of release 1.0's RTL
+stuck open, numbered 7, 14 and 97 in revision 2's mutant run (7, 13 and 96
+in release 1.0's, whose numbering revision 2's added logic shifts): 7
+(``rtl/luma_weight.sv:15``), 14 (``rtl/output_crossbar.sv:18``) and 97
+(``rtl/tone_curve.sv:25``, gate 15 of rendition 1, curve 1). The
 bench patch's white-box bench catches each at 941 ps on revision 2:
 
 .. list-table::
@@ -116,3 +118,6 @@ that early run only; the whole run above judged all 16 exceptions (3 of 3).
 
 Not checked here: the scratch copies for mutants 7 and 97 are not in the
 repository, as for release 1.0 (bench-01) and the grade (signoff-07).
+Since release 1.4, ``make white-box-mutants ECO=eco1`` plants mutants 7, 14
+and 97 in copies of revision 2's RTL and runs the white-box bench; each is
+caught in all eleven runs (signoff-09, release-1.4).

@@ -284,3 +284,31 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - 11,397
      - +73.8
+   * - release-1.4, run 50 rebuilt from a clean clone
+     - GDS, SIGNOFF PASS (``make signoff``, record against signoff-05)
+     - +56.4
+     - 0
+     - +10.6
+     - 0 (physical)
+     - 0
+     - 11,334
+     - +102.3
+   * - release-1.4, run 55 (revision 2) rebuilt from a clean clone
+     - GDS, SIGNOFF PASS (``make signoff``, record against signoff-08)
+     - +36.1
+     - 0
+     - +7.7
+     - 0 (physical)
+     - 0
+     - 11,429
+     - +101.3
+   * - release-1.4, run 57 (2:1 derivative) rebuilt from a clean clone
+     - GDS, SIGNOFF PASS (``make signoff DERIVATIVE=2to1``, record against
+       signoff-09), and SIGNOFF PASS with ``--release``
+     - +55.2
+     - 0
+     - +10.4
+     - 9 (derated, at global route)
+     - 0
+     - 11,397
+     - +73.8

@@ -143,5 +143,9 @@ signoff-scripts-bad:
 	$(if $(filter 2to1,$(DERIVATIVE)),sed -e '/u_lut_bank5.u_macro fakeregfile/s/ FS + HALO/ N + HALO/' \
 	  $(LAYOUT_RESULTS)/2_floorplan.odb.def > $(SIGNOFF_WORK)/bad/floorplan_bad.def; \
 	  must_fail floorplan "FAIL macro u_lut_banks.u_lut_bank5.u_macro" check-floorplan \
-	  CHECK_FLOORPLAN_STAGE=2_floorplan CHECK_FLOORPLAN_DEF=$(SIGNOFF_WORK)/bad/floorplan_bad.def;) \
+	  CHECK_FLOORPLAN_STAGE=2_floorplan CHECK_FLOORPLAN_DEF=$(SIGNOFF_WORK)/bad/floorplan_bad.def; \
+	  sed -e '/u_lut_bank5.u_macro fakeregfile/s/( 50976 2184 )/( 32400 2184 )/' \
+	  $(LAYOUT_RESULTS)/2_floorplan.odb.def > $(SIGNOFF_WORK)/bad/floorplan_overlap.def; \
+	  must_fail floorplan_overlap "FAIL macro legality: .*overlaps" check-floorplan \
+	  CHECK_FLOORPLAN_STAGE=2_floorplan CHECK_FLOORPLAN_DEF=$(SIGNOFF_WORK)/bad/floorplan_overlap.def;) \
 	exit $$status

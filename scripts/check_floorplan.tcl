@@ -449,6 +449,32 @@ if {$kind eq "strip"} {
   report_item "read pin tracks" [expr {$off_track eq {} && $read_pins > 0 && $tracks ne {}}] \
     [expr {$off_track eq {} ? "$read_pins read pins on M4 tracks" : "[llength $off_track] off M4 tracks: [join [lrange $off_track 0 4] {, }]"}]
 
+  # Each bank is fixed, inside the core, on the manufacturing grid and clear
+  # of every other bank.
+  set manufacturing_grid [[ord::get_db_tech] getManufacturingGrid]
+  set illegal {}
+  dict for {bank inst} $banks {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend illegal "$bank [$inst getPlacementStatus]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend illegal "$bank outside the core"
+    }
+    if {[$box xMin] % $manufacturing_grid || [$box yMin] % $manufacturing_grid} {
+      lappend illegal "$bank off the manufacturing grid"
+    }
+    dict for {other other_inst} $banks {
+      set other_box [$other_inst getBBox]
+      if {$other ne $bank && [$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax]
+          && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+        lappend illegal "$bank overlaps $other"
+      }
+    }
+  }
+  report_item "macro legality" [expr {$illegal eq {} && [dict size $banks] == 10}] \
+    [expr {$illegal eq {} ? "[dict size $banks] banks fixed, inside the core, on the grid, none overlapping" : [join [lrange $illegal 0 4] {, }]}]
+
   # KEEP-OUTS
 
   # Every macro keeps 2 um toward the band, each row keeps 2 um at its outer

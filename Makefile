@@ -34,12 +34,12 @@ endif
 # release 1.0's RTL, model and bench, and that copy is revision 2's source.
 # It is synthesized whole with release 1.0's settings, and its layout is an
 # ECO on release 1.0's routed database (flow/eco1.mk).
-ECOS       := eco1
+ECOS       := eco1 eco2
 ECO        ?=
 SOURCE_DIR := .
 ifeq ($(ECO),eco1)
-ifneq ($(GRADE),)
-$(error ECO=eco1 is a revision of release 1.0, and no speed grade has it)
+ifneq ($(GRADE)$(DERIVATIVE),)
+$(error ECO=eco1 is a revision of release 1.0, and no speed grade or derivative has it)
 endif
 BUILD       := build/eco1
 CONFIG      := signoff/tone_engine_eco1.toml
@@ -47,6 +47,10 @@ DESIGN_FILE := design_eco1.json
 SOURCE_DIR  := $(BUILD)/source
 ECO_PATCHES := eco/eco1/model.patch eco/eco1/rtl.patch eco/eco1/bench.patch
 include $(SOURCE_DIR)/files.mk
+else ifeq ($(ECO),eco2)
+ifneq ($(DERIVATIVE),2to1)
+$(error ECO=eco2 is revision 3 of the 2:1 derivative: name DERIVATIVE=2to1 too)
+endif
 else ifneq ($(ECO),)
 $(error ECO=$(ECO) is not an ECO of this block; ECOs: $(ECOS))
 endif
@@ -56,21 +60,36 @@ endif
 # DERIVATIVE=2to1 lays revision 2 out anew in the parent's 2:1 slot, with
 # spare cells, in build/2to1. Its sources and synthesis are revision 2's, in
 # build/eco1, as the ECO builds them; its flow settings are its own.
+#
+# DERIVATIVE=2to1 ECO=eco2 builds block revision 3, the commit interrupt, in
+# build/2to1_eco2: the patches in eco/eco2 are applied after those in
+# eco/eco1, revision 3 is synthesized whole with release 1.0's settings, and
+# its layout is a metal-only change of the derivative's routed database on
+# its spare cells (flow/eco2.mk).
 DERIVATIVES := 2to1
 DERIVATIVE  ?=
 ifeq ($(DERIVATIVE),2to1)
-ifneq ($(GRADE)$(ECO),)
-$(error DERIVATIVE=2to1 is revision 2 in a slot of its own, and takes no GRADE or ECO)
+ifneq ($(GRADE),)
+$(error DERIVATIVE=2to1 is revision 2 in a slot of its own, and takes no GRADE)
 endif
+VIEW_NAME   := tone_engine_2to1
+FLOW_CONFIG := flow/config_2to1.mk
+LAYOUT_FLOORPLAN_HOOKS := $(addprefix $(CURDIR)/flow/,macros_2to1.tcl floorplan_2to1.tcl pins.tcl spare_cells.tcl)
+ifeq ($(ECO),eco2)
+BUILD       := build/2to1_eco2
+CONFIG      := signoff/tone_engine_2to1_eco2.toml
+DESIGN_FILE := design_eco2.json
+SOURCE_DIR  := build/2to1_eco2/source
+ECO_PATCHES := eco/eco1/model.patch eco/eco1/rtl.patch eco/eco1/bench.patch \
+               eco/eco2/model.patch eco/eco2/rtl.patch eco/eco2/bench.patch
+else
 BUILD       := build/2to1
 SYNTH_BUILD := build/eco1
 CONFIG      := signoff/tone_engine_2to1.toml
-VIEW_NAME   := tone_engine_2to1
 DESIGN_FILE := design_eco1.json
-FLOW_CONFIG := flow/config_2to1.mk
-LAYOUT_FLOORPLAN_HOOKS := $(addprefix $(CURDIR)/flow/,macros_2to1.tcl floorplan_2to1.tcl pins.tcl spare_cells.tcl)
 SOURCE_DIR  := build/eco1/source
 ECO_PATCHES := eco/eco1/model.patch eco/eco1/rtl.patch eco/eco1/bench.patch
+endif
 include $(SOURCE_DIR)/files.mk
 else ifneq ($(DERIVATIVE),)
 $(error DERIVATIVE=$(DERIVATIVE) is not a derivative of this block; derivatives: $(DERIVATIVES))
@@ -83,7 +102,7 @@ $(SOURCE_DIR)/files.mk: $(ECO_PATCHES) $(wildcard rtl/* model/* tb/* tb/cells/*)
 	cp -r rtl model tb $(SOURCE_DIR)/
 	for patch in $(ECO_PATCHES); do \
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(SOURCE_DIR) < $$patch \
-	  || { echo "FAIL: $$patch does not apply to release 1.0's sources"; rm -rf $(SOURCE_DIR); exit 1; }; \
+	  || { echo "FAIL: $$patch does not apply to release 1.0's sources and the patches before it"; rm -rf $(SOURCE_DIR); exit 1; }; \
 	done
 	echo "RTL_FILES := $$(sed -e 's|//.*||' -e 's|#.*||' -e 's|^rtl/|$(SOURCE_DIR)/rtl/|' \
 	  $(SOURCE_DIR)/rtl/files.f | tr '\n' ' ')" > $@
@@ -117,10 +136,15 @@ include flow/flow.mk
 include tools/sim.mk
 include flow/signoff.mk
 
-# Revision 2's checks and views read the ECO's layout.
+# Revision 2's checks and views read the ECO's layout, and revision 3's the
+# metal-only change.
 ifeq ($(ECO),eco1)
 include flow/eco1.mk
 LAYOUT_RESULTS = $(ECO_RESULTS)
+endif
+ifeq ($(ECO),eco2)
+include flow/eco2.mk
+LAYOUT_RESULTS = $(ECO2_RESULTS)
 endif
 
 .PHONY: help ci ci-bench ci-grade ci-eco bench-run early placed-equiv signoff signoff-run views views-check views-compare
@@ -133,11 +157,13 @@ help:
 	@echo "GRADE=1200     any target for the 833 ps grade, in build/1200"
 	@echo "ECO=eco1       any target for revision 2, the histogram window ECO, in build/eco1"
 	@echo "DERIVATIVE=2to1  any target for tone_engine_2to1, revision 2 in the 2:1 slot, in build/2to1"
+	@echo "DERIVATIVE=2to1 ECO=eco2  any target for revision 3 of tone_engine_2to1, the commit interrupt"
+	@echo "               as a metal-only change on its spare cells, in build/2to1_eco2"
 
 # CI
 
 ci: ci-bench white-box grade-files-check synth floorplan place check-floorplan check-place placed-equiv \
-  early ci-grade ci-eco ci-2to1
+  early ci-grade ci-eco ci-2to1 ci-2to1-eco2
 
 # Revision 2's patches applied, its bench, its synthesis and the early
 # sign-off of that netlist, in its own folder.
@@ -149,6 +175,12 @@ ci-eco:
 # rest run in its sign-off.
 ci-2to1:
 	$(MAKE) --no-print-directory floorplan check-floorplan early DERIVATIVE=2to1 CHECK_FLOORPLAN_STAGE=2_floorplan
+
+# Revision 3's patches applied after revision 2's, its bench, its synthesis
+# and the early sign-off of that netlist. Its metal-only layout and the rest
+# run in its sign-off.
+ci-2to1-eco2:
+	$(MAKE) --no-print-directory bench-run synth early DERIVATIVE=2to1 ECO=eco2
 
 # The 1200 grade's bench at 833 ps, then its synthesis, placement and early
 # sign-off, in its own folder.
@@ -188,6 +220,9 @@ early:
 # outlive the port-only bench and has the white-box bench catch them.
 ifeq ($(ECO),eco1)
 signoff: release-final synth eco-final signoff-scripts four-state white-box white-box-mutants signoff-run
+else ifeq ($(ECO),eco2)
+signoff: start-final synth eco-derive eco-final eco-check-floorplan signoff-scripts four-state white-box \
+  white-box-mutants signoff-run
 else ifeq ($(DERIVATIVE),2to1)
 signoff: synth final check-floorplan signoff-scripts four-state white-box white-box-mutants signoff-run
 else
@@ -325,7 +360,7 @@ views-name-bad:
 # layout, port by port at both corners. This is a run, not a CI test.
 VIEW_CHECK_DIR := $(VIEWS_DIR)/check
 
-views-check: views-name
+views-check: views-name $(if $(filter eco2,$(ECO)),views-lef-frozen views-lef-frozen-bad)
 	mkdir -p $(VIEW_CHECK_DIR)
 	for corner in slow fast; do \
 	  for side in model block; do \

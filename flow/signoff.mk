@@ -87,9 +87,17 @@ signoff-scan-shift:
 # group with a neighbour.
 SPARE_GROUPS ?= 27
 
+# Revision 3 used some of them, as its change file lists. It is passed empty
+# otherwise, so that none comes in from the environment.
+ifeq ($(ECO),eco2)
+SPARE_CHANGE = $(ECO2_RESULTS)/eco2_change.txt
+else
+SPARE_CHANGE =
+endif
+
 .PHONY: spare-report
 spare-report:
-	$(call final_check,report_spare_cells) SPARE_GROUPS=$(SPARE_GROUPS)
+	$(call final_check,report_spare_cells) SPARE_GROUPS=$(SPARE_GROUPS) SPARE_CHANGE=$(SPARE_CHANGE)
 
 # ALL CHECKS
 
@@ -106,6 +114,16 @@ signoff-scripts:
 # BAD INPUTS
 
 # Each check must fail on its case, with the message that names the fault.
+# Revision 3 has no floorplan of its own, so its floorplan cases are made from
+# run 57's and checked in the derivative's session.
+ifeq ($(ECO),eco2)
+BAD_FLOORPLAN_DEF = $(START_RESULTS)/2_floorplan.odb.def
+BAD_FLOORPLAN_ARGS = ECO=
+else
+BAD_FLOORPLAN_DEF = $(LAYOUT_RESULTS)/2_floorplan.odb.def
+BAD_FLOORPLAN_ARGS =
+endif
+
 signoff-scripts-bad:
 	mkdir -p $(SIGNOFF_WORK)/bad
 	status=0; \
@@ -139,13 +157,17 @@ signoff-scripts-bad:
 	must_fail views "FAIL views: 1 differences over" views-compare \
 	  MODEL_TABLE=$(CASES)/view_model_bad.txt BLOCK_TABLE=$(CASES)/view_block_case.txt; \
 	$(if $(filter 2to1,$(DERIVATIVE)),must_fail spare_cells "FAIL spare: spare_g01 has no oai22" spare-report \
-	  FINAL_LAYOUT=$(CASES)/spare_cells_bad.def SPARE_GROUPS=2;) \
+	  FINAL_LAYOUT=$(CASES)/spare_cells_bad.def SPARE_GROUPS=2 SPARE_CHANGE=;) \
 	$(if $(filter 2to1,$(DERIVATIVE)),sed -e '/u_lut_bank5.u_macro fakeregfile/s/ FS + HALO/ N + HALO/' \
-	  $(LAYOUT_RESULTS)/2_floorplan.odb.def > $(SIGNOFF_WORK)/bad/floorplan_bad.def; \
-	  must_fail floorplan "FAIL macro u_lut_banks.u_lut_bank5.u_macro" check-floorplan \
+	  $(BAD_FLOORPLAN_DEF) > $(SIGNOFF_WORK)/bad/floorplan_bad.def; \
+	  must_fail floorplan "FAIL macro u_lut_banks.u_lut_bank5.u_macro" check-floorplan $(BAD_FLOORPLAN_ARGS) \
 	  CHECK_FLOORPLAN_STAGE=2_floorplan CHECK_FLOORPLAN_DEF=$(SIGNOFF_WORK)/bad/floorplan_bad.def; \
 	  sed -e '/u_lut_bank5.u_macro fakeregfile/s/( 50976 2184 )/( 32400 2184 )/' \
-	  $(LAYOUT_RESULTS)/2_floorplan.odb.def > $(SIGNOFF_WORK)/bad/floorplan_overlap.def; \
-	  must_fail floorplan_overlap "FAIL macro legality: .*overlaps" check-floorplan \
+	  $(BAD_FLOORPLAN_DEF) > $(SIGNOFF_WORK)/bad/floorplan_overlap.def; \
+	  must_fail floorplan_overlap "FAIL macro legality: .*overlaps" check-floorplan $(BAD_FLOORPLAN_ARGS) \
 	  CHECK_FLOORPLAN_STAGE=2_floorplan CHECK_FLOORPLAN_DEF=$(SIGNOFF_WORK)/bad/floorplan_overlap.def;) \
+	$(if $(filter eco2,$(ECO)),grep -v '^map spare_g15_and2_0 ' $(SPARE_CHANGE) \
+	  > $(SIGNOFF_WORK)/bad/spare_change_unlisted.txt; \
+	  must_fail spare_unlisted "spare spare_g15_and2_0 is used but the change does not list it" spare-report \
+	  SPARE_CHANGE=$(SIGNOFF_WORK)/bad/spare_change_unlisted.txt;) \
 	exit $$status

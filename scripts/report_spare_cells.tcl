@@ -59,12 +59,60 @@ if {[info exists ::env(SPARE_GROUPS)] && $::env(SPARE_GROUPS) ne "" && [llength 
   lappend faults "[llength $numbers] groups, expected $::env(SPARE_GROUPS)"
 }
 
+# CHANGE
+
+# A metal-only change names the spares it used, which are then held to their
+# placement only, and leave the reach to the free ones.
+set change_file ""
+if {[info exists ::env(SPARE_CHANGE)] && $::env(SPARE_CHANGE) ne ""} {
+  set change_file $::env(SPARE_CHANGE)
+}
+set listed {}
+if {$change_file ne ""} {
+  if {![file readable $change_file]} {
+    puts "FAIL spare: no change file at $change_file"
+    exit 1
+  }
+  set channel [open $change_file]
+  set line_number 0
+  set map_lines 0
+  while {[gets $channel line] >= 0} {
+    incr line_number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[regexp {^net\s+\S+$} $line]} {
+      continue
+    }
+    if {![regexp {^map\s+(\S+)\s+\{([^{}]*)\}\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> cell function pin net distance]} {
+      lappend faults "$change_file line $line_number not understood: $line"
+      continue
+    }
+    incr map_lines
+    if {![string match spare_* $cell]} {
+      continue
+    }
+    if {![dict exists $listed $cell] || $function ni [dict get $listed $cell]} {
+      dict lappend listed $cell $function
+    }
+  }
+  close $channel
+  if {$map_lines == 0} {
+    lappend faults "$change_file has no map lines"
+  }
+}
+
 # Each group holds every kind in its count, of the right cell, round one tie
 # net that its own tie drives.
 set cell_count 0
 set fixed_count 0
 set untouchable_count 0
 set tied_count 0
+set spares {}
+set used {}
+set used_lines {}
+set spare_count 0
 dict for {number members} $groups {
   set group [format "spare_g%02d" $number]
   set box {}
@@ -88,6 +136,10 @@ dict for {number members} $groups {
     foreach inst $insts {
       incr cell_count
       set name [$inst getName]
+      if {$kind ne "tie"} {
+        incr spare_count
+        dict set spares $name 1
+      }
       set master [[$inst getMaster] getName]
       if {![string match $prefix* $master]} {
         lappend faults "$name is a $master, not a $prefix cell"
@@ -110,15 +162,47 @@ dict for {number members} $groups {
         lappend faults "$name is [$inst getPlacementStatus], not fixed"
       }
       set inputs {}
+      set driving 0
       if {$kind eq "flop"} {
         set inputs [list [$inst findITerm D]]
       } elseif {$kind ne "tie"} {
         foreach iterm [$inst getITerms] {
           if {[$iterm isInputSignal]} {
             lappend inputs $iterm
+          } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set driving 1
           }
         }
       }
+      if {$kind eq "tie"} {
+        set in_use 0
+      } else {
+        set in_use $driving
+        foreach iterm $inputs {
+          if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $tie_net} {
+            set in_use 1
+          }
+        }
+      }
+
+      # A used spare leaves its tie and its dont_touch, and an unlisted one is
+      # reported once rather than pin by pin.
+      if {$change_file ne ""} {
+        if {$kind ne "tie" && [dict exists $listed $name]} {
+          dict set used $name 1
+          lappend used_lines "spare used: $name (g[format %02d $number] $kind): [join [dict get $listed $name] {; }]"
+          if {!$in_use} {
+            lappend faults "spare $name is listed in the change but is not used in the layout"
+          }
+          continue
+        }
+        if {$in_use} {
+          dict set used $name 1
+          lappend faults "spare $name is used but the change does not list it"
+          continue
+        }
+      }
+
       foreach iterm $inputs {
         if {$tie_net ne "NULL" && [$iterm getNet] eq $tie_net} {
           incr tied_count
@@ -149,6 +233,19 @@ if {$from_def} {
   puts "spare dont_touch: not judged, because a DEF carries no dont_touch"
 } else {
   puts "spare dont_touch: $untouchable_count gates and ties dont_touch"
+}
+if {$change_file ne ""} {
+  foreach line $used_lines {
+    puts $line
+  }
+  dict for {name functions} $listed {
+    if {![dict exists $spares $name]} {
+      lappend faults "the change lists $name, which is no spare gate or flop of the layout"
+    }
+  }
+  puts "FIGURE spare_used [dict size $used]"
+  puts "FIGURE spare_free [expr {$spare_count - [dict size $used]}]"
+  puts "spare use: [dict size $used] of $spare_count gates and flops used, from $change_file"
 }
 
 # DISTANCE
@@ -220,6 +317,12 @@ proc row_largest {a b step y cells} {
 # macros.
 set limit 30.0
 
+# After a change the free spares are held to one group pitch (25 um) more,
+# because a used spare's place falls to the same kind in the next group.
+if {$change_file ne ""} {
+  set limit 55.0
+}
+
 set rows [$block getRows]
 set sites 0
 foreach row $rows {
@@ -235,7 +338,7 @@ foreach kind $kinds {
   dict for {number members} $groups {
     if {[dict exists $members $kind]} {
       foreach inst [dict get $members $kind] {
-        if {[$inst isPlaced]} {
+        if {[$inst isPlaced] && ![dict exists $used [$inst getName]]} {
           set cell [$inst getBBox]
           lappend cells [list [expr {([$cell xMin] + [$cell xMax]) / 2}] [expr {([$cell yMin] + [$cell yMax]) / 2}]]
         }
@@ -244,7 +347,7 @@ foreach kind $kinds {
   }
   set cells [lsort -integer -index 0 $cells]
   if {$cells eq {}} {
-    lappend faults "no placed $kind"
+    lappend faults "no placed [expr {$change_file ne "" ? "free " : ""}]$kind"
     continue
   }
   set largest {-1 0 0}
@@ -272,8 +375,8 @@ foreach kind $kinds {
   }
 }
 if {$worst ne ""} {
-  puts [format "FIGURE spare_distance_worst_um %.3f (%s), limit %.0f um, over all %d sites of %d rows" \
-    {*}$worst $limit $sites [llength $rows]]
+  puts [format "FIGURE spare_distance_worst_um %.3f (%s), limit %.0f um, over all %d sites of %d rows%s" \
+    {*}$worst $limit $sites [llength $rows] [expr {$change_file ne "" ? ", to free spares" : ""}]]
 }
 
 # RESULT

@@ -221,8 +221,8 @@ early:
 ifeq ($(ECO),eco1)
 signoff: release-final synth eco-final signoff-scripts four-state white-box white-box-mutants signoff-run
 else ifeq ($(ECO),eco2)
-signoff: start-final synth eco-derive eco-final eco-check-floorplan signoff-scripts four-state white-box \
-  white-box-mutants signoff-run
+signoff: start-final synth eco-derive eco-change-bad eco-final eco-timing eco-check-floorplan signoff-scripts \
+  four-state white-box white-box-mutants signoff-run
 else ifeq ($(DERIVATIVE),2to1)
 signoff: synth final check-floorplan signoff-scripts four-state white-box white-box-mutants signoff-run
 else

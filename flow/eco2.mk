@@ -43,11 +43,12 @@ $(E2)/6_final.def: $(E2)/6_final.gds ;
 eco-change: $(E2)/5_route.odb
 eco-final: $(E2)/6_final.gds
 
-# The floorplan check on the changed layout, with the chain items judged.
+# The floorplan check on the changed layout, with the chain items judged and
+# the placement's utilization target left out.
 .PHONY: eco-check-floorplan
 eco-check-floorplan: $(E2)/6_final.def
 	$(ECO2_LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_FLOORPLAN_STAGE=3_place CHECK_FLOORPLAN_DEF=$(abspath $(E2))/6_final.def
+	  CHECK_FLOORPLAN_STAGE=6_final CHECK_FLOORPLAN_DEF=$(abspath $(E2))/6_final.def
 
 # TIMING BEFORE AND AFTER
 
@@ -56,6 +57,7 @@ eco-check-floorplan: $(E2)/6_final.def
 # revision 3; each corner and mode in a session of its own.
 ECO_TIMING_DIR = $(BUILD)/eco2_timing
 ECO_REROUTED   = $(BUILD)/eco2_rerouted.txt
+ECO_ENDPOINTS  = u_register_file.access_rdata[0] u_register_file.access_rdata[1] u_register_file.irq_request
 
 .PHONY: eco-timing
 eco-timing: $(E2)/6_final.def
@@ -71,7 +73,8 @@ eco-timing: $(E2)/6_final.def
 	    for corner in slow fast; do \
 	      $(ECO2_LAYOUT_MAKE) run NUM_CORES=2 RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/eco_timing.tcl \
 	        RUN_LOG_NAME_STEM=eco_timing_$${side}_$${mode}_$$corner ECO_CORNER=$$corner ECO_MODE_SDC=$$sdc \
-	        ECO_NETS=$(abspath $(ECO_TIMING_DIR))/nets.txt FINAL_LAYOUT=$$results/6_final.odb \
+	        ECO_NETS=$(abspath $(ECO_TIMING_DIR))/nets.txt ECO_ENDPOINTS='$(ECO_ENDPOINTS)' \
+	        FINAL_LAYOUT=$$results/6_final.odb \
 	        FINAL_SPEF=$$results/6_final.spef \
 	        ECO_TIMING_OUT=$(abspath $(ECO_TIMING_DIR))/$${side}_$${mode}_$$corner.txt \
 	        > $(ECO_TIMING_DIR)/$${side}_$${mode}_$$corner.log 2>&1 & \
@@ -79,7 +82,9 @@ eco-timing: $(E2)/6_final.def
 	  done; \
 	  wait; \
 	done
-	python3 $(LAYOUT_ROOT)/scripts/eco_timing_table.py $(ECO_TIMING_DIR) $(ECO_REROUTED) | tee $(BUILD)/eco2_timing.txt
+	python3 $(LAYOUT_ROOT)/scripts/eco_timing_table.py $(ECO_TIMING_DIR) $(ECO_REROUTED) > $(BUILD)/eco2_timing.txt \
+	  || { cat $(BUILD)/eco2_timing.txt; grep -h FAIL $(ECO_TIMING_DIR)/*.log; exit 1; }
+	cat $(BUILD)/eco2_timing.txt
 
 # VIEWS
 
@@ -124,3 +129,27 @@ eco-image: eco-timing
 	python3 $(LAYOUT_ROOT)/scripts/eco2_image.py $(E2)/6_final.def $(E2)/eco2_change.txt $(ECO_REROUTED) \
 	  1600 $(LAYOUT_WORK)/eco2_change.mvg $(ECO2_LEFS)
 	convert mvg:$(LAYOUT_WORK)/eco2_change.mvg $(ECO2_IMAGE)
+
+# BAD MAPS
+
+# The stage must stop on a map that ties both inputs of an OAI pair low, and
+# on one that names a net that run 57 lacks. Each runs in a flow variant of
+# its own and writes no database.
+.PHONY: eco-change-bad
+eco-change-bad:
+	status=0; \
+	for item in tie:"both low make the OAI pair force its output" name:"run 57 has no net _13095_x"; do \
+	  case=$${item%%:*}; message=$${item#*:}; \
+	  mkdir -p $(LAYOUT_WORK)/results/asap7/tone_engine/eco2_bad_$$case; \
+	  cp $(START_RESULTS)/6_final.odb $(LAYOUT_WORK)/results/asap7/tone_engine/eco2_bad_$$case/eco_start.odb; \
+	  cp $(START_RESULTS)/6_final.sdc $(LAYOUT_WORK)/results/asap7/tone_engine/eco2_bad_$$case/eco_start.sdc; \
+	  if $(LAYOUT_MAKE) FLOW_VARIANT=eco2_bad_$$case run RUN_SCRIPT=$(F)/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2_bad \
+	      ECO2_MAP=$(LAYOUT_ROOT)/tests/cases/eco2_map_$${case}_bad.tcl > $(LAYOUT_WORK)/eco2_bad_$$case.log 2>&1; then \
+	    echo "eco change passed its bad map $$case"; status=1; \
+	  elif grep -q "ECO stopped: .*$$message" $(LAYOUT_WORK)/eco2_bad_$$case.log; then \
+	    echo "eco change stopped on its bad map $$case: $$(grep -o "ECO stopped: .*" $(LAYOUT_WORK)/eco2_bad_$$case.log | head -1)"; \
+	  else \
+	    echo "eco change failed on its bad map $$case without '$$message'"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -3,7 +3,12 @@ load_design eco_start.odb eco_start.sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-source [file join [file dirname [info script]] eco2_map.tcl]
+# ECO2_MAP names another map, for the bad cases.
+if {[info exists ::env(ECO2_MAP)] && $::env(ECO2_MAP) ne ""} {
+  source $::env(ECO2_MAP)
+} else {
+  source [file join [file dirname [info script]] eco2_map.tcl]
+}
 
 set drc_file $::env(REPORTS_DIR)/5_5_eco2_drc.rpt
 set change_file $::env(RESULTS_DIR)/eco2_change.txt

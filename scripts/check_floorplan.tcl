@@ -1,7 +1,7 @@
 set stage [expr {[info exists ::env(CHECK_FLOORPLAN_STAGE)] ? $::env(CHECK_FLOORPLAN_STAGE) : "3_place"}]
 set kind [expr {[info exists ::env(FLOORPLAN_KIND)] && $::env(FLOORPLAN_KIND) ne "" ? $::env(FLOORPLAN_KIND) : "strip"}]
-if {$stage ni {3_place 2_floorplan} || $kind ni {strip 2to1}} {
-  puts "FAIL floorplan check: stage $stage and kind $kind, expected 3_place or 2_floorplan and strip or 2to1"
+if {$stage ni {3_place 2_floorplan 6_final} || $kind ni {strip 2to1}} {
+  puts "FAIL floorplan check: stage $stage and kind $kind, expected 3_place, 2_floorplan or 6_final and strip or 2to1"
   exit 1
 }
 
@@ -140,9 +140,14 @@ foreach inst [$block getInsts] {
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-report_item "utilization" [expr {abs($utilization - $target) <= $tolerance}] \
-  [format "%.1f%% of a %.3f x %.3f um core, target %.0f%%" $utilization \
-    [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $target]
+if {$stage eq "6_final"} {
+  puts [format "NOT JUDGED utilization: %.1f%% with fill on a routed layout, whose tree and hold buffers the %.0f%% target of placement leaves out" \
+    $utilization $target]
+} else {
+  report_item "utilization" [expr {abs($utilization - $target) <= $tolerance}] \
+    [format "%.1f%% of a %.3f x %.3f um core, target %.0f%%" $utilization \
+      [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $target]
+}
 
 set aspect [expr {double([$core dx]) / [$core dy]}]
 if {$kind eq "2to1"} {
@@ -932,6 +937,8 @@ if {$failures} {
 }
 if {$stage eq "2_floorplan"} {
   puts "Floorplan check: all items passed, the chain items left to the placed design"
+} elseif {$stage eq "6_final"} {
+  puts "Floorplan check: all items passed, utilization not judged on a routed layout"
 } else {
   puts "Floorplan check: all items passed"
 }

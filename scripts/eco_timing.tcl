@@ -75,6 +75,29 @@ foreach name $nets {
     [expr {$setup eq "" ? "untimed" : [format %.1f $setup]}] [expr {$hold eq "" ? "untimed" : [format %.1f $hold]}]]
 }
 
+# ENDPOINTS
+
+# Registers by the name that synthesis gave them, before its cell suffix
+foreach register [expr {[info exists ::env(ECO_ENDPOINTS)] ? $::env(ECO_ENDPOINTS) : {}}] {
+  set pin ""
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {$name eq $register || [string first "$register\$" $name] == 0} {
+      set pin [sta::db_to_sta_pin [$inst findITerm D]]
+      break
+    }
+  }
+  if {$pin eq ""} {
+    puts "FAIL eco timing: no register $register with a D pin"
+    exit 1
+  }
+  set name "$register/D"
+  set setup [pin_slack $pin max]
+  set hold [pin_slack $pin min]
+  puts $out [format "endpoint %s setup %s hold %s" $name \
+    [expr {$setup eq "" ? "untimed" : [format %.1f $setup]}] [expr {$hold eq "" ? "untimed" : [format %.1f $hold]}]]
+}
+
 # CLOCK ARRIVAL
 set sinks 0
 foreach inst [$block getInsts] {

@@ -32,8 +32,8 @@ def read(path):
             continue
         if words[0] == "net" and len(words) == 3 and words[2] == "absent":
             nets[words[1]] = None
-        elif words[0] == "net" and len(words) == 6:
-            nets[words[1]] = (value(words[3]), value(words[5]))
+        elif words[0] in ("net", "endpoint") and len(words) == 6:
+            nets[("endpoint " if words[0] == "endpoint" else "") + words[1]] = (value(words[3]), value(words[5]))
         elif words[0] == "clk" and len(words) == 3:
             clocks[words[1]] = float(words[2])
         else:
@@ -82,6 +82,18 @@ def main():
         if row[3] is not None:
             worst_hold = row[3] if worst_hold is None else min(worst_hold, row[3])
     print(f"worst after the change: setup {show(worst_setup)} ps at SS, hold {show(worst_hold)} ps at FF")
+
+    endpoints = sorted({name for key in data for name in data[key][0] if name.startswith("endpoint ")})
+    if endpoints:
+        print("\nEndpoints that the change touches: slack at SS and FF over both modes (ps)")
+        print(f"{'endpoint':45} {'setup SS before':>15} {'after':>8} {'hold FF before':>15} {'after':>8}")
+    for name in endpoints:
+        row = []
+        for corner, index in (("slow", 0), ("fast", 1)):
+            for side in SIDES:
+                row.append(worst([data[(side, mode, corner)][0][name][index] for mode in MODES
+                                  if data[(side, mode, corner)][0].get(name)]))
+        print(f"{name[9:]:45} {show(row[0]):>15} {show(row[1]):>8} {show(row[2]):>15} {show(row[3]):>8}")
 
     print("\nClock arrival at every sink, function mode (ps)")
     for corner in CORNERS:

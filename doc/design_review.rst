@@ -8,8 +8,11 @@ specification and the test or run that covers it. Findings S1 to S3 come from
 a second review of the plan, H1 to H3 from a review of release 1.0's
 hand-off, H4 from the first sign-off of the 833 ps grade, whose bench
 runs stopped, E1 to E5 from a review of the plan of revision 2, the
-histogram window ECO, before its RTL and bench were written, and D1 to D4
-from a review of the plan of the 2:1 derivative, ``tone_engine_2to1``.
+histogram window ECO, before its RTL and bench were written, D1 to D4
+from a review of the plan of the 2:1 derivative, ``tone_engine_2to1``, and
+M1 to M5 from a review of the plan of revision 3, the commit interrupt made
+as a metal-only change on the derivative's spare cells, before its RTL and
+layout work began.
 
 .. list-table::
    :header-rows: 1
@@ -320,3 +323,63 @@ from a review of the plan of the 2:1 derivative, ``tone_engine_2to1``.
      - the macro and floorplan checks (orientation, read pins on tracks);
        the read pin distance of the derivative beside release 1.0's in its
        record (``make lut-reads``)
+   * - M1
+     - The plan routed "only the changed nets". Those include every net that
+       the new cones tap (about 20), which lose their wires and are routed
+       again, and the router may move neighbouring wires and clock trunks
+       to make way. The frozen checks compare cells and clock drivers, not
+       wires, so they pass while hold moves. The register file holds run
+       57's worst hold path (+10.4 ps) and 2,120 curve-knot paths padded to
+       about 13.5 ps, and only 27 spare BUFs and 54 spare INVs are there to
+       repair them.
+     - high
+     - A new connection taps the signal's buffer tree at the net nearest
+       the spare cell and never a clock net. The record lists every net
+       routed again with its endpoints' slack before and after at SS and
+       FF, and every ``clk`` sink's arrival before and after. A sign-off
+       goal set from the derived change caps the nets routed again.
+     - the before-and-after table of run eco2-01; sign-off timing at SS
+       and FF in run signoff-10; the ``nets_rerouted`` goal
+   * - M2
+     - Derived as in revision 2, the new read terms would pass through a
+       spare OR2 up to 28 um away in front of the D pins of APB read data
+       bits 0 and 1. That costs about 75 to 85 ps at SS, and no cell may be
+       sized or buffered to win it back.
+     - medium
+     - Run 57's slack is read on every endpoint the change touches before
+       the change. Each new term joins the read-data OR tree at an input
+       with slack to spare, never in front of a critical flop's D.
+     - run 57's and revision 3's slack on those endpoints in run eco2-01
+   * - M3
+     - The spare cell report fails every used spare, which is off its tie
+       and no longer dont_touch, so ``make signoff`` fails on the first
+       change. Taking the single OR2 of a group in the west column leaves
+       edge sites about 37 um from the next OR2, over the 30 um rule.
+     - medium
+     - After a change the report lists the used spares with their
+       functions and excuses them from the tie and dont_touch items. A used
+       spare that the change does not list fails. The reach to free spares
+       is judged against a bound of its own.
+     - the spare cell report on revision 3, and its bad case with a used
+       spare that the change does not list
+   * - M4
+     - "An unused input stays on its group's tie" ties AND-side inputs low.
+       An OAI22 used as a NOR2 with its second pair tied low, or a NAND2
+       used as an inverter with one input low, puts out 1 whatever its
+       inputs, and equivalence fails behind it.
+     - low
+     - Each unused input is tied to its non-controlling value, low on an
+       OR-side input and high on an AND-side input through a spare INV. The
+       stage stops on a low that would force a gate's output.
+     - equivalence of the final netlist with revision 3's synthesis;
+       gate-level simulation of the final netlist; the stage's own tie
+       check
+   * - M5
+     - CI's early sign-off of revision 3's synthesized netlist fails the
+       two scan false paths as revision 2's and the derivative's do. Their
+       'tool:' rows name their own configurations, so CI would fail as soon
+       as revision 3 lands.
+     - low
+     - A 'tool:' row of its own names ``tone_engine_2to1_eco2``, with the
+       same reason.
+     - CI (``make ci-2to1-eco2``)

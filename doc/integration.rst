@@ -6,7 +6,8 @@ segments (``CURVE_SEGMENTS = 64``). It sits in the ISP back end between the
 demosaic partition to the north and the statistics block to the south, and
 each of the SoC's two ISP pipes holds one copy. Every figure below comes from
 the signed-off layout (layout run 50, signoff-05) unless another run is
-named. The 2:1 derivative, ``tone_engine_2to1``, has a section of its own.
+named. The 2:1 derivative, ``tone_engine_2to1``, has a section of its own,
+and so has its revision 3.
 
 Views
 -----
@@ -517,11 +518,122 @@ D pins are tied low and gate outputs are open, so the spare cells change no
 function. The specification (*The 2:1 derivative*) describes how a change
 uses them.
 
-Not checked on the derivative:
+The derivative's views were checked against its own timing on the same
+layout only, as release 1.0's were, and no ATPG was run on it.
 
-- no metal-only change has been made on its spare cells yet;
-- its views were checked against its own timing on the same layout only, as
-  release 1.0's were, and no ATPG was run.
+Revision 3 of the 2:1 derivative
+--------------------------------
+
+Revision 3 adds a commit interrupt to ``tone_engine_2to1``, so firmware can
+wait on ``apb_irq`` for a commit to complete in place of polling STATUS. It
+is a metal-only change of run 57 on the derivative's spare cells: every
+cell keeps its master, place and orientation, and the ports, pins, pin
+order, outline and clock tree are run 57's. Revision 3 exists only as the
+derivative. The strip's ``tone_engine`` and the 1.2 GHz grade have no
+revision 3.
+
+Views. ``make views DERIVATIVE=2to1 ECO=eco2`` writes the hand-off set into
+``build/2to1_eco2/views`` under the same macro name, ``tone_engine_2to1``,
+and the same file names as the derivative's. The LEF is run 57's, and
+``make views-check DERIVATIVE=2to1 ECO=eco2`` fails if it differs in any
+byte. The Liberty models, the netlist, the parasitics and the GDS are new,
+so a parent that takes revision 3 swaps those four and keeps its floorplan.
+
+Registers. Revision 3 changes the ID and adds bit 1 to two registers. The
+rest of the map is revision 2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Reset
+     - Fields
+   * - ``0x000``
+     - ID
+     - ``0x54520003``
+     - revision 3 (revision 2 reads ``0x54520002``)
+   * - ``0x010``
+     - IRQ_STATUS
+     - 0
+     - [0] swap flag, [1] commit flag, write 1 to clear
+   * - ``0x014``
+     - IRQ_ENABLE
+     - 0
+     - [0] swap interrupt enable, [1] commit interrupt enable
+
+Firmware use. ``apb_irq`` now also carries the commit interrupt, as one level
+with the swap interrupt. Firmware that reads ID 3 may set IRQ_ENABLE bit 1,
+write its shadows and COMMIT, and wait for the interrupt. The commit flag
+is set at the edge at which commit pending clears, so the next parameter
+set may be written as soon as the flag is seen. Firmware reads IRQ_STATUS
+to learn which flag is set and clears the commit flag by writing 1 to bit
+1. It writes 1 only to the bits it has handled, because a 1 in bit 0
+clears the swap flag too. A COMMIT refused while a commit is pending sets
+no flag of its own. On revision 2, bit 1 of both registers reads zero and
+is ignored, so firmware that reads ID 2 must poll STATUS as before.
+
+Spare cells after the change. Revision 3 uses 17 spare cells in 4 of the 27
+groups (16, 15, 17 and 01). Group 16, nearest the IRQ registers, keeps only
+its BUF and tie free. A used spare stays placed and fixed where it was. The
+spare cell report lists each used spare with the function it took and
+judges the reach to free spares against the bound in the specification
+(*Tone rendition engine specification*, section *Revision 3*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Placed
+     - Used
+     - Free
+   * - ``nand2``
+     - 54
+     - 2
+     - 52
+   * - ``nor2``
+     - 54
+     - 2
+     - 52
+   * - ``inv``
+     - 54
+     - 3
+     - 51
+   * - ``and2``
+     - 27
+     - 4
+     - 23
+   * - ``or2``
+     - 27
+     - 1
+     - 26
+   * - ``aoi22``
+     - 27
+     - 2
+     - 25
+   * - ``oai22``
+     - 27
+     - 1
+     - 26
+   * - ``buf``
+     - 27
+     - 0
+     - 27
+   * - ``flop``
+     - 54
+     - 2
+     - 52
+   * - ``tie``
+     - 27
+     - 0
+     - 27
+   * - All
+     - 378
+     - 17
+     - 361
+
+The ties of the four groups still drive their free spares, and one of them
+holds the unused input of the OAI22 that revision 3 uses.
 
 What was not checked
 --------------------

@@ -12,6 +12,11 @@ timing and pixel path, and differ only in the ID value, the two window
 registers and which pixels the histogram counts. Where a row or a rule below
 holds for revision 2 only, it says so.
 
+Revision 3 adds a commit interrupt and exists only as the 2:1 derivative
+(``tone_engine_2to1``). It is revision 2 with a new ID value and bit 1 of
+IRQ_STATUS and IRQ_ENABLE. A row or rule marked revision 2 holds for
+revision 3 as well, and one marked revision 3 holds for it alone.
+
 Ports
 -----
 
@@ -137,7 +142,8 @@ Ports
      - out
      - 1
      - ``pclk``
-     - histogram swap interrupt, level
+     - level interrupt of the swap flag, and in revision 3 also of the
+       commit flag
    * - ``scan_en``
      - in
      - 1
@@ -203,9 +209,9 @@ Registers
    * - ``0x000``
      - ID
      - RO
-     - ``0x54520002``
-     - [31:16] block identity ``0x5452``, [15:0] revision: 2 in revision 2,
-       1 (``0x54520001``) in revision 1
+     - by revision
+     - [31:16] block identity ``0x5452``, [15:0] block revision (see the
+       table below)
    * - ``0x004``
      - COMMIT
      - RW
@@ -225,12 +231,13 @@ Registers
      - IRQ_STATUS
      - RW1C
      - 0
-     - [0] swap flag
+     - [0] swap flag, and in revision 3 [1] commit flag
    * - ``0x014``
      - IRQ_ENABLE
      - RW
      - 0
-     - [0] swap interrupt enable
+     - [0] swap interrupt enable, and in revision 3 [1] commit interrupt
+       enable
    * - ``0x018``
      - ROUTE
      - RW, shadowed
@@ -283,6 +290,25 @@ Registers
        curves 0 to 2 are SDR R, G, B and 3 to 5 HDR R, G, B; ``k`` runs
        from 0 to ``CURVE_SEGMENTS``
 
+The ID gives the block revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Delivered as
+     - ID
+   * - 1
+     - ``tone_engine`` in releases 1.0 to 1.2, and ``tone_engine_1200``
+     - ``0x54520001``
+   * - 2
+     - ``tone_engine`` from release 1.3, and ``tone_engine_2to1`` as
+       released
+     - ``0x54520002``
+   * - 3
+     - ``tone_engine_2to1`` only
+     - ``0x54520003``
+
 Unused bits read as zero and are ignored on write. The knots have no reset,
 so firmware must write all of them and commit before the first frame.
 
@@ -298,7 +324,8 @@ LUT_INDEX with any field above 8 completes with PSLVERR and changes nothing.
 LUT_SDR and LUT_HDR read back the staging registers.
 
 In revision 1, ``0x0C0`` and ``0x0C4`` are unmapped: an access completes
-with PSLVERR and a read returns zero.
+with PSLVERR and a read returns zero. Before revision 3, bit 1 of IRQ_STATUS
+and IRQ_ENABLE is an unused bit.
 
 Histogram window
 ----------------
@@ -342,6 +369,24 @@ frame of up to 4096 x 4096 pixels is counted, which is revision 1's
 behaviour. Unused bits [15:12] and [31:28] read as zero and are ignored on
 write.
 
+Commit interrupt
+----------------
+
+In revision 3 the commit flag (IRQ_STATUS bit 1) is set at the edge at
+which commit pending clears, the edge after the token pixel leaves stage
+16. For a token pixel accepted at edge ``E`` that is edge ``E + 17``, one
+edge after the writers sample the pixel. From that edge the shadows accept
+writes again. Writing 1 to bit 1 clears the flag, and writing 0 leaves it.
+A COMMIT write refused because a commit is pending sets nothing, so the
+flag is set once for the pending commit. The core reset clears the flag,
+its enable and commit pending, and a token in flight at the reset sets
+nothing.
+
+``apb_irq`` is high when the swap flag and enable bit 0 are both set, or
+the commit flag and enable bit 1 are both set. The request is registered in
+``clk`` and passes the same synchronizer into ``pclk`` as the swap
+interrupt.
+
 Requests that meet
 ------------------
 
@@ -369,6 +414,12 @@ Requests that meet
      - The pixel does not carry the token. The next SOF pixel does.
    * - IRQ_STATUS clear and a swap on one edge
      - The flag stays set.
+   * - IRQ_STATUS clear of bit 1 and the commit flag's set on one edge
+       (revision 3)
+     - The flag stays set.
+   * - COMMIT write while commit is pending (revision 3)
+     - Refused with PSLVERR. The commit flag is set only by the pending
+       commit's token.
    * - Register write and a pixel that uses its shadow
      - No effect on the pixel. Pixels use active copies only.
    * - HIST_WINDOW_X or HIST_WINDOW_Y write and a pixel on one edge

@@ -903,9 +903,315 @@ any cell:
   own SI, and the chain then inverts once less after that point.
 
 The change clears dont_touch on the cells it uses and on their tie nets
-first, because the database refuses to reconnect a dont_touch cell. Its
-frozen table starts from the derivative's final layout, keeps the base
-layers, and names the spare cells that it uses among its exceptions.
+first, because the database refuses to reconnect a dont_touch cell, and
+sets it again on the tie nets once the spares are off them. Its frozen table
+starts from the derivative's final layout and keeps the base layers with no
+exception. A used spare keeps its master, place and orientation, and only
+its wires change, so there is nothing to except.
+
+Revision 3
+----------
+
+Revision 3 adds a commit interrupt, which tells firmware that a commit has
+completed and that the shadows may be written again. It is a metal-only
+change of the 2:1 derivative's routed database (layout run 57) made on its
+spare cells, so revision 3 exists only as the derivative, under the macro
+name ``tone_engine_2to1``. Release 1.0, the 833 ps grade, revision 2 on the
+strip and the derivative as released stay as they are.
+
+``make DERIVATIVE=2to1 ECO=eco2`` builds it in ``build/2to1_eco2``. The RTL,
+model and bench patches in ``eco/eco2`` are applied after those of
+``eco/eco1`` to a copy under ``build/2to1_eco2/source``, and a patch that
+does not apply without fuzz stops the build.
+
+Function
+~~~~~~~~
+
+Revision 3 is revision 2 with a second flag in IRQ_STATUS, its enable in
+IRQ_ENABLE and a new ID.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Bits
+     - Access
+     - Reset
+     - Function
+   * - ``0x000``
+     - ID
+     - [31:0]
+     - RO
+     - ``0x54520003``
+     - block identity ``0x5452``, revision 3
+   * - ``0x010``
+     - IRQ_STATUS
+     - [1]
+     - RW1C
+     - 0
+     - commit flag
+   * - ``0x014``
+     - IRQ_ENABLE
+     - [1]
+     - RW
+     - 0
+     - commit interrupt enable
+
+Bit 0 of both registers keeps the swap flag and its enable, and bits [31:2]
+read as zero.
+
+The commit flag is set at the edge at which commit pending clears, which is
+the edge after the token pixel leaves stage 16. A token pixel accepted at
+edge ``E`` therefore sets the flag at edge ``E + 17``. Writing 1 to bit 1 of
+IRQ_STATUS clears the flag, and a set on the same edge wins. A COMMIT write
+refused because a commit is pending sets nothing. The flag and its enable
+are ``clk`` registers cleared by the core reset.
+
+The registered interrupt request becomes (swap flag AND enable bit 0) OR
+(commit flag AND enable bit 1) and reaches ``apb_irq`` through the same
+synchronizer into ``pclk``. No port, pin, clock, mode, bank or datapath
+timing changes.
+
+Gate change
+~~~~~~~~~~~
+
+The change is derived in four steps.
+
+1. Revision 3 is synthesized whole with release 1.0's settings at 941 ps.
+   That netlist is the equivalence reference (``files.synth`` of the
+   sign-off configuration).
+2. ``scripts/eco_derive.py`` (``make eco-derive DERIVATIVE=2to1 ECO=eco2``)
+   compares it with run 57's final netlist. The new registers are
+   ``u_register_file.commit_flag`` and ``u_register_file.commit_enable``,
+   and their D cones are traced back to nets that both netlists have: the
+   command address and write data registers, the write strobe,
+   ``token[17]`` and the reset.
+3. The old registers whose next state differs are found by simulation in
+   function mode, 16 rounds of 16,384 patterns with the 14 command address
+   bits enumerated in each round. They are ``u_register_file.access_rdata[0]``
+   (bit 0 of the ID is now 1), ``u_register_file.access_rdata[1]`` (bit 1 of
+   IRQ_STATUS and IRQ_ENABLE) and ``u_register_file.irq_request``. No clock
+   gate's enable changes, because synthesis leaves both new registers
+   ungated.
+4. ``flow/eco2_map.tcl`` maps every new function onto a spare cell, and the
+   stage ``flow/eco2.tcl`` applies the map to run 57's database.
+
+Simulation can miss a difference. The equivalence check of the final netlist
+against revision 3's synthesis is the proof.
+
+Spare cell map
+~~~~~~~~~~~~~~
+
+The spare flops are SDFHx1 scan flops with no reset and only a QN output. The
+synchronous reset is therefore an AND in front of D, and the QN net, which
+also feeds the next flop's SI, carries the register inverted. A spare flop
+keeps its CLK, SI and SE connections, and only its D moves. Most functions
+go to group 16 (about x 64, y 63 um), the group nearest the IRQ registers.
+The rest go to the nearest group that still has the kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cell
+     - Group
+     - Kind
+   * - Commit flag register
+     - ``spare_g16_flop_0``
+     - 16
+     - ``flop``
+   * - Commit interrupt enable register
+     - ``spare_g16_flop_1``
+     - 16
+     - ``flop``
+   * - IRQ_STATUS write, inverted: NAND of the write strobe and the
+       IRQ_STATUS select
+     - ``spare_g16_nand2_0``
+     - 16
+     - ``nand2``
+   * - Flag clear: NOR of the IRQ_STATUS write inverted and
+       ``command_wdata[1]`` inverted
+     - ``spare_g16_nor2_0``
+     - 16
+     - ``nor2``
+   * - Flag next state, ``token[17]`` OR (flag AND NOT clear): A1 the flag
+       inverted, A2 the clear, B1 ``token[17]`` inverted, B2 tied low
+     - ``spare_g16_oai22_0``
+     - 16
+     - ``oai22``
+   * - Flag D, the reset AND the next state
+     - ``spare_g16_and2_0``
+     - 16
+     - ``and2``
+   * - Enable next state: A1 the IRQ_ENABLE write, A2 ``command_wdata[1]``
+       inverted, B1 the IRQ_ENABLE write inverted, B2 the enable inverted
+     - ``spare_g16_aoi22_0``
+     - 16
+     - ``aoi22``
+   * - Enable D inverted, NAND of the reset and the next state
+     - ``spare_g16_nand2_1``
+     - 16
+     - ``nand2``
+   * - Enable D
+     - ``spare_g16_inv_0``
+     - 16
+     - ``inv``
+   * - Flag AND enable: NOR of the flag inverted and the enable inverted
+     - ``spare_g16_nor2_1``
+     - 16
+     - ``nor2``
+   * - Flag AND enable AND the reset
+     - ``spare_g15_and2_0``
+     - 15
+     - ``and2``
+   * - Request next state: OR of the old next state and the term above
+     - ``spare_g16_or2_0``
+     - 16
+     - ``or2``
+   * - Flag, true polarity
+     - ``spare_g16_inv_1``
+     - 16
+     - ``inv``
+   * - Enable, true polarity
+     - ``spare_g17_inv_0``
+     - 17
+     - ``inv``
+   * - Read data bit 1 IRQ term, inverted: AOI22 of the IRQ_STATUS select
+       with the flag and the IRQ_ENABLE select with the enable
+     - ``spare_g17_aoi22_0``
+     - 17
+     - ``aoi22``
+   * - Read data bit 0 ID term: AND of bit 0's IRQ leaf and the ID select
+       inverted
+     - ``spare_g17_and2_0``
+     - 17
+     - ``and2``
+   * - Read data bit 1 join: AND of bit 1's ID and STATUS leaf and the new
+       IRQ term
+     - ``spare_g01_and2_0``
+     - 01
+     - ``and2``
+
+The request's old next state already holds the reset, so the new term takes
+the reset through its own AND2 before the OR2. The OR tree of each read data
+bit is built as an AND tree of inverted terms, which is why the new read
+terms join it through AND2 gates. Three pins of run 57's cells move:
+
+- the D pin of ``irq_request`` to the new OR2;
+- input C of the AND5 in the tree of read data bit 0, from the IRQ leaf to
+  the AND2 of group 17;
+- input C of the AND3 in the tree of read data bit 1, from the ID and
+  STATUS leaf to the AND2 of group 01.
+
+The change uses 17 spare cells in 4 of the 27 groups. Group 16 keeps only
+its BUF and tie free.
+
+Unused inputs
+~~~~~~~~~~~~~
+
+An unused input of a spare gate is tied to the value that does not control
+the gate:
+
+- low on an OR-side input, which is an input of an OR2 or NOR2, an OAI22
+  input whose partner in the pair is used, or both inputs of an AOI22 pair
+  that is left out;
+- high on an AND-side input, which is an input of a NAND2 or AND2, an AOI22
+  input whose partner is used, or one input of an OAI22 pair that is left
+  out whole.
+
+The group's tie gives only a low, so a high is taken from the tie through a
+spare INV of the same group. The stage checks every low it is given and
+stops on one that would force the gate's output. Revision 3 leaves one input
+unused, B2 of the OAI22, which stays low on its group's tie because its
+partner B1 is used.
+
+Join points
+~~~~~~~~~~~
+
+A spare gate can stand well away from the logic it joins, and no cell can
+be sized or buffered to win the delay back. The slack of every endpoint that
+the change touches was therefore read on run 57 before the change, worst
+over the corners and modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup (ps)
+     - Hold (ps)
+   * - ``u_register_file.access_rdata[0]``, D
+     - +117.7
+     - +37.0
+   * - ``u_register_file.access_rdata[1]``, D
+     - +108.9
+     - +40.4
+   * - ``u_register_file.irq_request``, D
+     - +446.2
+     - +33.5
+   * - Bit 0's IRQ leaf, input C of its AND5
+     - +175.0
+     -
+   * - Bit 1's ID and STATUS leaf, input C of its AND3
+     - +132.5
+     -
+
+The new read terms join the read-data OR tree at those two leaf inputs,
+never in front of the read data flops' D pins. ``irq_request``, with 446 ps
+of setup slack at D, takes its new term at D through the OR2.
+
+Routing
+~~~~~~~
+
+A new connection to an existing signal taps the signal's buffer tree at the
+net nearest the spare cell, which keeps the new wire short. The reset is
+taken this way from two nets of its buffer tree. A clock net is never tapped,
+and the stage stops on a clock net or on a net that drives a clock pin.
+
+The stage starts an incremental global route, removes the wires of every net
+whose pins changed (34 nets, 15 of them new) and routes those nets in detail
+on run 57's routed database. Every other net keeps its wires, and the fill
+stays. The router may still move neighbouring wires to make way, so the
+record of the change lists every net routed again with the slack of its
+endpoints before and after at SS and FF, and the arrival of every ``clk``
+sink before and after (``make eco-timing DERIVATIVE=2to1 ECO=eco2``).
+
+The stage finds every cell and net by name and stops if one is missing. It
+refuses a spare that is already in use, and it repeats exactly at 8 threads.
+
+Timing repair
+~~~~~~~~~~~~~
+
+Timing is repaired with spare cells only, by a spare BUF, a pair of spare
+INVs, or a function moved to a spare of another group. No cell is added,
+removed, moved, resized or swapped. A path that cannot be closed this way is
+listed as a miss in the record.
+
+Sign-off
+~~~~~~~~
+
+The sign-off configuration ``signoff/tone_engine_2to1_eco2.toml`` takes the
+derivative's locked limits. Its frozen table starts from run 57's final
+layout and keeps the base layers, ports, pins, pin order, outline and clock
+tree, with no exception. Its goals hold cells added, removed, moved and
+resized at 0 and cap the nets routed again at 40: the 34 nets whose pins
+the derived change alters, and up to six neighbours that the router moves
+to make way. A reroute of the block, or of a region, would pass the cap by
+hundreds of nets.
+
+After a change the spare cell report judges the spares as follows:
+
+- every used spare is listed with the function it took;
+- a used spare is excused from the tie and dont_touch items, but must still
+  be placed and fixed;
+- a spare that the layout uses and the change does not list fails;
+- every site must lie within 55 um (Manhattan) of a free spare of each
+  kind.
+
+The 55 um bound is the 30 um limit of the derivative plus one group pitch of
+25 um. Once a spare is used, the nearest free one of its kind may be in the
+next group, and a west-column group whose single OR2 is taken already leaves
+edge sites about 37 um from the next OR2.
 
 Verification
 ------------
@@ -950,6 +1256,18 @@ windowed flat-field and gradient frames sent gapless (the review table,
 findings E1, E2 and E5, lists its cases), and the register checks of the
 two window registers and the ID. In its white-box build H0 to H3 must pass
 exactly the edges of counted pixels, from the model's window decision.
+
+Revision 3's bench, the bench patch of ``eco/eco2``, adds a twelfth run,
+``commit_irq``. It sweeps the token pixel against an APB access. The commit
+flag must read set exactly where pending reads clear, and a clear on the
+edge that sets the flag must leave it set. The run also checks ``apb_irq`` for
+every combination of flags and enables, a refused COMMIT and a core reset
+with the token in flight. CI applies ``eco/eco2``, runs the bench at its
+short length and runs the early sign-off on revision 3's synthesis (``make
+ci-2to1-eco2``). That early run fails the two scan false paths for the same
+reason as revision 2's and the derivative's, because the synthesized netlist
+has no chains yet, and it has a 'tool:' row of its own in
+``signoff/pending`` that names ``tone_engine_2to1_eco2``.
 
 A run with ``+force_gate_open`` holds the output crossbar's gate open and
 must fail. The enables of the histogram read-data gate, the register-file

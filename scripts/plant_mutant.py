@@ -5,7 +5,7 @@ only the white-box bench catches.
 usage: plant_mutant.py [--no-op] REVISION RTL_DIR OUT_DIR NUMBER
        plant_mutant.py --list REVISION
 
-REVISION is 1.0 or 2. The copy goes to OUT_DIR/rtl, and OUT_DIR/expected.txt
+REVISION is 1.0, 2 or 3. The copy goes to OUT_DIR/rtl, and OUT_DIR/expected.txt
 receives the bench message that catches the mutant. With --no-op the copy is
 left as it is, for the bad case of the check.
 """
@@ -16,8 +16,9 @@ from pathlib import Path
 # MUTANT TABLE
 
 # Numbers are those of the sign-off's mutant list. Revision 2's added logic
-# moves the draw, so two of the three are numbered one higher there.
-REVISIONS = ("1.0", "2")
+# moves the draw, so two of the three are numbered one higher there, and
+# revision 3's commit interrupt moves the last one once more.
+REVISIONS = ("1.0", "2", "3")
 
 GATE_ENABLE = ".enable    (valid | ~reset_n),"
 CURVE_ENABLE = ".enable    (valid[stage-1] | ~reset_n),"
@@ -26,13 +27,13 @@ CURVE_INSTANCE = "        .CURVE_SEGMENTS (CURVE_SEGMENTS)\n      ) u_tone_curve
 
 MUTANTS = [
     {
-        "numbers": {"1.0": 7, "2": 7},
+        "numbers": {"1.0": 7, "2": 7, "3": 7},
         "place": "luma_weight.sv:15, reset_n inverted in '~reset_n' of u_luma_weight.u_clock_gate.enable",
         "edits": [("luma_weight.sv", GATE_ENABLE, ".enable    (valid | ~(~reset_n)),")],
         "message": "stage 5 clock gate u_luma_weight.u_clock_gate blocked an edge that loads the stage",
     },
     {
-        "numbers": {"1.0": 13, "2": 14},
+        "numbers": {"1.0": 13, "2": 14, "3": 14},
         "place": "output_crossbar.sv:18, '~reset_n' stuck at 1 in u_output_crossbar.u_clock_gate.enable",
         "edits": [("output_crossbar.sv", GATE_ENABLE, ".enable    (valid | 1'b1),")],
         "message": "stage 16 clock gate u_output_crossbar.u_clock_gate passed an edge with the stage idle",
@@ -42,7 +43,7 @@ MUTANTS = [
     # tone_curve the top's generate indices as parameters, and ties reset_n to 0
     # inside '~reset_n' only where rendition 1, curve 1 and stage 15 meet.
     {
-        "numbers": {"1.0": 96, "2": 97},
+        "numbers": {"1.0": 96, "2": 97, "3": 98},
         "place": "tone_curve.sv:25, reset_n stuck at 0 in '~reset_n' of "
                  "g_rendition[1].g_curve[1].u_tone_curve.g_gate[15].u_clock_gate.enable",
         "edits": [
@@ -63,8 +64,20 @@ MUTANTS = [
     },
 ]
 
-# Only revision 2 has the histogram window, which tells the two RTL folders apart.
+# Revisions 2 and 3 have the histogram window, and only revision 3 has the
+# commit flag, which tells the RTL folders apart.
 REVISION_MARK = "histogram_window.sv"
+COMMIT_MARK = ("register_file.sv", "commit_flag")
+
+
+def revision_of(rtl_dir):
+    if not (rtl_dir / REVISION_MARK).exists():
+        return "1.0"
+    name, text = COMMIT_MARK
+    path = rtl_dir / name
+    if not path.is_file():
+        fail(f"{path} does not exist")
+    return "3" if text in path.read_text() else "2"
 
 
 def fail(message):
@@ -83,9 +96,10 @@ def plant(revision, rtl_dir, out_dir, number, no_op):
     mutant = find_mutant(revision, number)
     if not rtl_dir.is_dir():
         fail(f"{rtl_dir} is not a folder")
-    if (rtl_dir / REVISION_MARK).exists() != (revision == "2"):
-        fail(f"{rtl_dir} is not revision {revision}'s RTL ({REVISION_MARK} "
-             f"{'missing' if revision == '2' else 'present'})")
+    found = revision_of(rtl_dir)
+    if found != revision:
+        fail(f"{rtl_dir} holds revision {found}'s RTL, not revision {revision}'s "
+             f"({REVISION_MARK} and {COMMIT_MARK[1]} in {COMMIT_MARK[0]} tell them apart)")
 
     copy = out_dir / "rtl"
     if copy.exists():

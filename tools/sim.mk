@@ -73,7 +73,7 @@ white-box:
 # table's three take three simulations at once, each on one thread. The bad
 # case plants nothing under a mutant's number (WHITE_BOX_NO_OP), which must end
 # in "not caught".
-WHITE_BOX_REVISION  = $(if $(filter .,$(SOURCE_DIR)),1.0,2)
+WHITE_BOX_REVISION  = $(if $(filter .,$(SOURCE_DIR)),1.0,$(if $(filter build/2to1_eco2/source,$(SOURCE_DIR)),3,2))
 WHITE_BOX_RTL_DIR   = $(patsubst ./%,%,$(SOURCE_DIR)/rtl)
 WHITE_BOX_MUTANTS  ?= $(shell python3 scripts/plant_mutant.py --list $(WHITE_BOX_REVISION))
 WHITE_BOX_NO_OP    ?=
@@ -132,7 +132,7 @@ white-box-mutants:
 	done; \
 	exit $$status
 
-# Mutant 13 (release 1.0), or 14 (revision 2), left out of its copy.
+# Mutant 13 (release 1.0), or 14 (revisions 2 and 3), left out of its copy.
 white-box-mutants-bad:
 	mkdir -p $(BUILD)
 	number=$$(python3 scripts/plant_mutant.py --list $(WHITE_BOX_REVISION) | cut -d ' ' -f 2); \

@@ -67,3 +67,20 @@ tone_engine_eco1,setup_slack_ns,0.036125
 tone_engine_eco1,synth_cells,41954
 tone_engine_eco1,timed_endpoints,49620
 tone_engine_eco1,wire_length_um,541300
+tone_engine_2to1_eco2,bench_latency_cycles,16
+tone_engine_2to1_eco2,bench_pixels_per_kilocycle,1000
+tone_engine_2to1_eco2,bench_traffic_end_ns,107362
+tone_engine_2to1_eco2,bench_traffic_start_ns,65205
+tone_engine_2to1_eco2,cell_area_um2,8588.09
+tone_engine_2to1_eco2,core_area_um2,19916.5
+tone_engine_2to1_eco2,die_area_um2,21230.3
+tone_engine_2to1_eco2,excepted_endpoints,366
+tone_engine_2to1_eco2,exceptions,16
+tone_engine_2to1_eco2,hold_slack_ns,0.01053
+tone_engine_2to1_eco2,max_delays_ns,5.941
+tone_engine_2to1_eco2,period_ns,0.941
+tone_engine_2to1_eco2,power_mw,91.5238
+tone_engine_2to1_eco2,setup_slack_ns,0.055235
+tone_engine_2to1_eco2,synth_cells,41972
+tone_engine_2to1_eco2,timed_endpoints,49732
+tone_engine_2to1_eco2,wire_length_um,407666

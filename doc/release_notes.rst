@@ -1,6 +1,51 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 is block revision 3, on the 2:1 derivative only: IRQ_STATUS[1]
+is a commit flag, set at the edge at which commit pending clears and
+cleared by writing 1, IRQ_ENABLE[1] enables it onto ``apb_irq``, and the ID
+reads ``0x54520003``. Firmware can wait on the interrupt instead of polling
+STATUS before it writes the next frame's shadows. Ports, pins, clocks,
+latency and datapath timing are revision 2's. Release 1.0, the 833 ps
+grade, revision 2 on the strip and the derivative as released in 1.4 stay
+as released, and their layouts rebuild byte for byte.
+
+- The change is metal only: layout run 58 is run 57's routed database with
+  the two new registers and 15 gates on 17 spare cells of groups 01, 15,
+  16 and 17, three pins of run 57 moved, and the 34 nets whose pins changed
+  routed again (the router moved two neighbours). No cell, fill included,
+  was added, removed, moved or resized, and the clock tree is unchanged.
+- The new read terms join the read-data OR tree at inputs with 132 to 175
+  ps of slack, not in front of the read data flops; every touched net keeps
+  at least +85.4 ps of setup at SS and +34.8 ps of hold at FF, and no clock
+  sink moved by more than 0.41 ps, so no spare was spent on repair.
+- Signed off: SIGNOFF PASS in signoff-10 on run 58, with the derivative's
+  locked limits, revision 3's bench (twelve runs, ``commit_irq`` added),
+  equivalence with revision 3's synthesis, the frozen table keeping the
+  base layers with no exception, and goals of no cell change and at most
+  40 nets routed again (36). Setup +55.2 ps at SS, hold +10.5 ps at FF,
+  91.5 mW, IR drop 0.77%.
+- Views under ``tone_engine_2to1``: the LEF equals run 57's; Liberty,
+  netlist, SPEF and GDS are new, with the models within 0.6 ps of the
+  block.
+- The spare-cell report lists used spares with their functions and holds
+  the free ones within 55 um of every site (50.6 um, AND2); 334 of 351
+  spare gates and flops stay free. Review findings M1 to M5 are fixed and
+  covered (the review table). CI applies revision 3's patches, runs its
+  bench and synthesizes it, and its early run has its own 'tool:' row for
+  the scan false paths on the unstitched netlist.
+
+The runs from a clean clone of the release commit are in
+``runs/release-1.5.rst``.
+
+Known limits: the router moved two nets that the change did not touch,
+which the nets cap allows; the reach to a free AND2 is 50.6 um near groups
+15 to 17, whose AND2s the change took; the derivative's own known limits of
+release 1.4 stand.
+
 Release 1.4
 -----------
 

@@ -312,3 +312,23 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - 11,397
      - +73.8
+   * - eco2-01, run 58 (revision 3, metal-only change of run 57 on 17
+       spares)
+     - GDS (flow report)
+     - +49.7
+     - 0
+     - +12.3
+     - none of its own
+     - 0
+     - 11,397
+     - +73.8
+   * - signoff-10, run 58 (revision 3)
+     - GDS, SIGNOFF PASS (``make signoff DERIVATIVE=2to1 ECO=eco2``, record
+       against the rows of its first runs)
+     - +55.2
+     - 0
+     - +10.5
+     - none of its own
+     - 0
+     - 11,397
+     - +73.8

@@ -81,6 +81,6 @@ tone_engine_2to1_eco2,max_delays_ns,5.941
 tone_engine_2to1_eco2,period_ns,0.941
 tone_engine_2to1_eco2,power_mw,91.5238
 tone_engine_2to1_eco2,setup_slack_ns,0.055235
-tone_engine_2to1_eco2,synth_cells,41972
+tone_engine_2to1_eco2,synth_cells,41962
 tone_engine_2to1_eco2,timed_endpoints,49732
 tone_engine_2to1_eco2,wire_length_um,407666

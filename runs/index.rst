@@ -332,3 +332,24 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - 11,397
      - +73.8
+   * - release-1.5, runs 50, 55 and 57 rebuilt from a clean clone
+     - GDS, SIGNOFF PASS (``make signoff`` and ``make signoff
+       DERIVATIVE=2to1``, records against signoff-05, signoff-08 and
+       signoff-09)
+     - +56.4, +36.1, +55.2
+     - 0
+     - +10.6, +7.7, +10.4
+     - as before
+     - 0
+     - as before
+     - +102.3, +101.3, +73.8
+   * - release-1.5, run 58 (revision 3) rebuilt from a clean clone
+     - GDS, SIGNOFF PASS (``make signoff DERIVATIVE=2to1 ECO=eco2``, record
+       against signoff-10), and SIGNOFF PASS with ``--release``
+     - +55.2
+     - 0
+     - +10.5
+     - none of its own
+     - 0
+     - 11,397
+     - +73.8

@@ -163,7 +163,32 @@ help:
 # CI
 
 ci: ci-bench white-box grade-files-check synth floorplan place check-floorplan check-place placed-equiv \
-  early ci-grade ci-eco ci-2to1 ci-2to1-eco2
+  early ci-eco ci-side-by-side
+
+# The grade, the derivative and revision 3 share no build folder, so their
+# steps run side by side once revision 2's synthesis, which the derivative
+# reads, is built. They run as separate calls rather than under -j, which
+# would reach the layout flow and run its stages out of order. Each logs to
+# a file of its own, printed when all three have ended.
+CI_SIDE_BY_SIDE := ci-grade ci-2to1 ci-2to1-eco2
+
+.PHONY: ci-side-by-side
+ci-side-by-side: ci-eco
+	mkdir -p $(BUILD)/ci_logs
+	for step in $(CI_SIDE_BY_SIDE); do \
+	  rm -f $(BUILD)/ci_logs/$$step.status; \
+	  ( $(MAKE) --no-print-directory $$step > $(BUILD)/ci_logs/$$step.log 2>&1; \
+	    echo $$? > $(BUILD)/ci_logs/$$step.status ) & \
+	done; \
+	wait; \
+	status=0; \
+	for step in $(CI_SIDE_BY_SIDE); do \
+	  cat $(BUILD)/ci_logs/$$step.log; \
+	  result=$$(cat $(BUILD)/ci_logs/$$step.status 2>/dev/null || echo "no status"); \
+	  echo "$$step: exit $$result"; \
+	  test "$$result" = 0 || status=1; \
+	done; \
+	exit $$status
 
 # Revision 2's patches applied, its bench, its synthesis and the early
 # sign-off of that netlist, in its own folder.

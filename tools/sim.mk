@@ -67,17 +67,20 @@ white-box:
 
 # The sign-off mutants that outlive the port-only bench are clock-gate enables
 # held open, and scripts/plant_mutant.py holds them by their sign-off numbers.
-# Each is planted in a copy of the RTL of the design built, and every run of
-# the design file on that copy must fail with the message on the mutant's gate.
-# A mutant's runs follow one another and the mutants run side by side, so the
-# table's three take three simulations at once, each on one thread. The bad
-# case plants nothing under a mutant's number (WHITE_BOX_NO_OP), which must end
-# in "not caught".
-WHITE_BOX_REVISION  = $(if $(filter .,$(SOURCE_DIR)),1.0,$(if $(filter build/2to1_eco2/source,$(SOURCE_DIR)),3,2))
+# For tone_engine_lp it also holds three power-only mutants of the project's
+# own, numbered from 901. Each is planted in a copy of the RTL of the design
+# built, and every run of the design file on that copy must fail with the
+# message on the mutant's gate. A mutant's runs follow one another, and up to
+# MUTANT_JOBS mutants run side by side, each on one thread. The bad case plants
+# nothing under a mutant's number (WHITE_BOX_NO_OP), which must end in "not
+# caught".
+WHITE_BOX_REVISION  = $(strip $(if $(filter .,$(SOURCE_DIR)),1.0,$(if $(filter build/2to1_eco2/source,$(SOURCE_DIR)),3,\
+                      $(if $(filter build/lp/source,$(SOURCE_DIR)),lp,2))))
 WHITE_BOX_RTL_DIR   = $(patsubst ./%,%,$(SOURCE_DIR)/rtl)
 WHITE_BOX_MUTANTS  ?= $(shell python3 scripts/plant_mutant.py --list $(WHITE_BOX_REVISION))
 WHITE_BOX_NO_OP    ?=
 MUTANTS_DIR        ?= $(BUILD)/white_box_mutants
+MUTANT_JOBS        ?= 3
 MUTANT_SIM          = timeout 600 poppy sim --threads 1 --build-threads 1 --timescale 1ns/1ps -D WHITE_BOX \
                       --top tone_engine_tb
 
@@ -108,6 +111,7 @@ white-box-mutants:
 	done
 
 	# run the bench on each copy
+	running=0; \
 	for number in $(WHITE_BOX_MUTANTS); do \
 	  dir=$(MUTANTS_DIR)/$$number; \
 	  ( caught=0; total=0; missed=; \
@@ -123,6 +127,8 @@ white-box-mutants:
 	    else \
 	      echo "mutant $$number: not caught by $$((total - caught)) of $$total runs ($${missed# }), see $$dir"; \
 	    fi > $$dir.result.txt ) & \
+	  running=$$((running + 1)); \
+	  if [ $$running -ge $(MUTANT_JOBS) ]; then wait; running=0; fi; \
 	done; \
 	wait; \
 	status=0; \
@@ -132,7 +138,8 @@ white-box-mutants:
 	done; \
 	exit $$status
 
-# Mutant 13 (release 1.0), or 14 (revisions 2 and 3), left out of its copy.
+# Mutant 13 (release 1.0), or 14 (revisions 2 and 3 and tone_engine_lp), left
+# out of its copy.
 white-box-mutants-bad:
 	mkdir -p $(BUILD)
 	number=$$(python3 scripts/plant_mutant.py --list $(WHITE_BOX_REVISION) | cut -d ' ' -f 2); \

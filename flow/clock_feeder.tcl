@@ -22,6 +22,39 @@ foreach entry $::clock_macro_pins {
 }
 puts "Clock feeder: [llength $::clock_macro_pins] macro clock pins taken off clk"
 
+# Where a macro's clock pin is behind a gate of its own, the gate comes off
+# clk instead, and is placed and fed after the tree in the same way. Such a
+# gate must drive the macro pin alone.
+set ::clock_macro_gates {}
+foreach iterm [$core_net getITerms] {
+  set gate [$iterm getInst]
+  if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^ICG} [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set macro_loads [lmap load [$gated_net getITerms] {
+    if {![[[$load getInst] getMaster] isBlock]} continue
+    set load
+  }]
+  if {$macro_loads eq {}} {
+    continue
+  }
+  if {[llength [$gated_net getITerms]] != 2} {
+    utl::error FLW 942 "Clock gate [$gate getName] drives a macro clock pin and other loads."
+  }
+  set load [lindex $macro_loads 0]
+  lappend ::clock_macro_gates [list [$gate getName] [[$load getInst] getName] [[$load getMTerm] getName]]
+}
+if {$::clock_macro_gates ne {}} {
+  foreach entry $::clock_macro_gates {
+    [[$block findInst [lindex $entry 0]] findITerm CLK] disconnect
+  }
+  puts "Clock feeder: [llength $::clock_macro_gates] macro clock gates taken off clk"
+}
+
 # FEEDER
 
 # clk enters at the middle of the west edge. A chain of buffers with no

@@ -117,6 +117,68 @@ dict for {inst_name pin_names} $macros {
 estimate_parasitics -placement
 clock_arrival_stats "the SRAM clock buffers added" $::clock_report
 
+# MACRO CLOCK GATES
+
+# A gated macro clock pin gets its gate where the buffer would stand, the
+# macro's two gates side by side under the pin end, fed from one branch in the
+# same way. The gate is resized for the pin and its wire, because the
+# netlist's ICGx1 would give about 360 ps of transition there.
+if {$::clock_macro_gates ne {}} {
+  set gate_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE_CELL)]
+  if {$gate_master eq "NULL"} {
+    utl::error FLW 943 "MACRO_CLOCK_GATE_CELL $::env(MACRO_CLOCK_GATE_CELL) is not a cell of the library."
+  }
+  set gated_macros {}
+  foreach entry [lsort -index 2 $::clock_macro_gates] {
+    lassign $entry gate_name inst_name pin_name
+    dict lappend gated_macros $inst_name $gate_name $pin_name
+  }
+  dict for {inst_name gates} $gated_macros {
+    set inst [$block findInst $inst_name]
+    set pin_box [[$inst findITerm [lindex $gates 1]] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+    set nearest NULL
+    set nearest_distance 0
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "NULL" || $distance < $nearest_distance} {
+        set nearest $leaf
+        set nearest_distance $distance
+      }
+    }
+    set branch [[$nearest findITerm A] getNet]
+    set parent [clock_driver $branch]
+    if {$parent ne "NULL" && [regexp {^BUF} [[$parent getMaster] getName]]} {
+      set branch [[$parent findITerm A] getNet]
+    }
+
+    set macro_box [$inst getBBox]
+    set core [$block getCoreArea]
+    if {([$macro_box yMin] + [$macro_box yMax]) / 2 > ([$core yMin] + [$core yMax]) / 2} {
+      set gate_y [expr {[$macro_box yMin] - round(3.0 * $dbu)}]
+    } else {
+      set gate_y [expr {[$macro_box yMax] + round(3.0 * $dbu)}]
+    }
+    set gate_x $pin_x
+    foreach {gate_name pin_name} $gates {
+      set gate [$block findInst $gate_name]
+      $gate swapMaster $gate_master
+      [$gate findITerm CLK] connect $branch
+      [[$gate findITerm GCLK] getNet] setSigType CLOCK
+      $gate setLocation $gate_x $gate_y
+      $gate setPlacementStatus PLACED
+      set gate_x [expr {$gate_x + [$gate_master getWidth]}]
+      puts "Clock repair: $inst_name/$pin_name on $gate_name ([$gate_master getName]), branch [$branch getName]"
+    }
+    dict set branches [$branch getName] $branch
+  }
+  estimate_parasitics -placement
+  clock_arrival_stats "the SRAM clock gates placed" $::clock_report
+}
+
 # BRANCH DRIVERS
 
 # The SRAM buffers and their wires load the branch that they hang on, which

@@ -51,6 +51,34 @@ signoff-clocks:
 	done; \
 	exit $$status
 
+# MACRO CLOCKS
+
+# Where the SRAM clock pins are behind gates, each pin's transition against
+# the macro's 227 ps, its arrival against the registers on its port and each
+# histogram bank's rclk to wclk skew, one corner a session.
+MACRO_CLOCK_CORNERS ?= slow fast
+
+.PHONY: signoff-macro-clocks
+signoff-macro-clocks:
+	status=0; \
+	for corner in $(MACRO_CLOCK_CORNERS); do \
+	  $(call final_check,report_macro_clocks) RUN_LOG_NAME_STEM=final_macro_clocks_$$corner \
+	    CLOCK_CORNER=$$corner CLOCK_SDC=$(LAYOUT_SDC) FINAL_SPEF=$(abspath $(FINAL_SPEF)) || status=1; \
+	done; \
+	exit $$status
+
+# HISTOGRAM LOOP
+
+# The loop's setup slack at the slow corner on any stage's database, with the
+# extracted wires once routed (LOOP_SPEF), else the global route's.
+LOOP_LAYOUT ?= $(FINAL_LAYOUT)
+LOOP_SPEF   ?= $(FINAL_SPEF)
+
+.PHONY: loop-slack
+loop-slack:
+	$(call final_check,report_loop_slack) RUN_LOG_NAME_STEM=final_loop_$(basename $(notdir $(LOOP_LAYOUT))) \
+	  FINAL_LAYOUT=$(abspath $(LOOP_LAYOUT)) CLOCK_SDC=$(LAYOUT_SDC) $(if $(LOOP_SPEF),FINAL_SPEF=$(abspath $(LOOP_SPEF)))
+
 # SCAN SHIFT
 
 # The chain table comes from the netlist under test. The kit ships its cell
@@ -102,7 +130,7 @@ spare-report:
 # ALL CHECKS
 
 SIGNOFF_CHECKS = signoff-vt signoff-utilization signoff-clocks signoff-pins signoff-scan-chains \
-  signoff-scan-shift $(if $(filter 2to1,$(DERIVATIVE)),spare-report)
+  signoff-scan-shift $(if $(filter 2to1,$(DERIVATIVE)),spare-report) $(if $(filter 1,$(LP)),signoff-macro-clocks loop-slack)
 
 signoff-scripts:
 	status=0; \
@@ -166,6 +194,10 @@ signoff-scripts-bad:
 	  $(BAD_FLOORPLAN_DEF) > $(SIGNOFF_WORK)/bad/floorplan_overlap.def; \
 	  must_fail floorplan_overlap "FAIL macro legality: .*overlaps" check-floorplan $(BAD_FLOORPLAN_ARGS) \
 	  CHECK_FLOORPLAN_STAGE=2_floorplan CHECK_FLOORPLAN_DEF=$(SIGNOFF_WORK)/bad/floorplan_overlap.def;) \
+	$(if $(filter 1,$(LP)),sed -e '/u_lut_bank3.u_read_gate.u_icg ICG/s/ ICG[0-9A-Za-z]*_ASAP7_75t_[A-Z]* / ICGx1_ASAP7_75t_L /' \
+	  $(LAYOUT_RESULTS)/6_final.def > $(SIGNOFF_WORK)/bad/macro_gate_small.def; \
+	  must_fail macro_clocks "FAIL macro clocks: u_lut_banks.u_lut_bank3.u_macro/rclk transition" signoff-macro-clocks \
+	  MACRO_CLOCK_CORNERS=slow FINAL_LAYOUT=$(SIGNOFF_WORK)/bad/macro_gate_small.def;) \
 	$(if $(filter eco2,$(ECO)),grep -v '^map spare_g15_and2_0 ' $(SPARE_CHANGE) \
 	  > $(SIGNOFF_WORK)/bad/spare_change_unlisted.txt; \
 	  must_fail spare_unlisted "spare spare_g15_and2_0 is used but the change does not list it" spare-report \

@@ -94,6 +94,14 @@ unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose {*}$::env(HOLD_REPAIR_ARGS)
 set_dont_use $::env(HOLD_DELAY_CELLS)
+
+# The hold repair can put a delay cell in front of a long net to several
+# macro pins, over the slew limit, after the design repair has run. The
+# design repair then runs again, only where that left a violation.
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  puts "ECO: slew or capacitance violations after the hold repair"
+  repair_design
+}
 detailed_placement
 check_placement -verbose
 

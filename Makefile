@@ -38,8 +38,8 @@ ECOS       := eco1 eco2
 ECO        ?=
 SOURCE_DIR := .
 ifeq ($(ECO),eco1)
-ifneq ($(GRADE)$(DERIVATIVE),)
-$(error ECO=eco1 is a revision of release 1.0, and no speed grade or derivative has it)
+ifneq ($(GRADE)$(DERIVATIVE)$(LP),)
+$(error ECO=eco1 is a revision of release 1.0, and no speed grade, derivative or power layout has it)
 endif
 BUILD       := build/eco1
 CONFIG      := signoff/tone_engine_eco1.toml
@@ -95,6 +95,55 @@ else ifneq ($(DERIVATIVE),)
 $(error DERIVATIVE=$(DERIVATIVE) is not a derivative of this block; derivatives: $(DERIVATIVES))
 endif
 
+# POWER RECOVERY
+
+# LP=1 builds tone_engine_lp, revision 2 in function with each SRAM clock pin
+# behind a gate opened by its access, four LUT banks read for each pixel and
+# the read registers clocked only for the banks read, in build/lp. The patches
+# in eco/lp1 are applied after those in eco/eco1 (its bench patch changes the
+# white-box part only), the RTL is synthesized whole with release 1.0's
+# settings, and it is laid out anew with release 1.0's flow in release 1.0's
+# outline and pins (flow/config_lp.mk).
+#
+# LP=base lays revision 2's synthesis out the same way, as the reference for
+# the margins, in build/lp_base. LP=gates and LP=reads lay out the first steps
+# of the change (eco/lp1/steps: the wrapper's gates, then the four-bank read)
+# in build/lp_gates and build/lp_reads, for the power study.
+LPS := 1 base gates reads
+LP  ?=
+ifneq ($(LP),)
+ifneq ($(filter $(LP),$(LPS)),$(LP))
+$(error LP=$(LP) is not a layout of the power recovery; LP takes: $(LPS))
+endif
+ifneq ($(GRADE)$(ECO)$(DERIVATIVE),)
+$(error LP=$(LP) is revision 2 laid out anew in release 1.0's outline, and takes no GRADE, ECO or DERIVATIVE)
+endif
+FLOW_CONFIG := flow/config_lp.mk
+LP_PATCHES  := eco/eco1/model.patch eco/eco1/rtl.patch eco/eco1/bench.patch
+ifeq ($(LP),1)
+BUILD       := build/lp
+CONFIG      := signoff/tone_engine_lp.toml
+DESIGN_FILE := design_lp.json
+SOURCE_DIR  := build/lp/source
+ECO_PATCHES := $(LP_PATCHES) eco/lp1/rtl.patch eco/lp1/bench.patch
+else ifeq ($(LP),base)
+BUILD       := build/lp_base
+SYNTH_BUILD := build/eco1
+CONFIG      := signoff/study/tone_engine_lp_base.toml
+DESIGN_FILE := design_eco1.json
+SOURCE_DIR  := build/eco1/source
+ECO_PATCHES := $(LP_PATCHES)
+else
+BUILD       := build/lp_$(LP)
+CONFIG      := signoff/study/tone_engine_lp_$(LP).toml
+DESIGN_FILE := design_eco1.json
+SOURCE_DIR  := build/lp_$(LP)/source
+ECO_PATCHES := $(LP_PATCHES) eco/lp1/steps/$(LP).patch
+endif
+export LP_NETLIST := $(abspath $(or $(SYNTH_BUILD),$(BUILD)))/synth/tone_engine.v
+include $(SOURCE_DIR)/files.mk
+endif
+
 # A patch that does not apply exactly, with no fuzz, stops the build.
 $(SOURCE_DIR)/files.mk: $(ECO_PATCHES) $(wildcard rtl/* model/* tb/* tb/cells/*)
 	rm -rf $(SOURCE_DIR)
@@ -147,7 +196,7 @@ include flow/eco2.mk
 LAYOUT_RESULTS = $(ECO2_RESULTS)
 endif
 
-.PHONY: help ci ci-bench ci-grade ci-eco bench-run early placed-equiv signoff signoff-run views views-check views-compare
+.PHONY: help ci ci-bench ci-grade ci-eco ci-lp bench-run early placed-equiv signoff signoff-run views views-check views-compare
 
 help:
 	@echo "make ci        bench, mutants and coverage, white-box bench, synthesis, placement, checks,"
@@ -159,6 +208,8 @@ help:
 	@echo "DERIVATIVE=2to1  any target for tone_engine_2to1, revision 2 in the 2:1 slot, in build/2to1"
 	@echo "DERIVATIVE=2to1 ECO=eco2  any target for revision 3 of tone_engine_2to1, the commit interrupt"
 	@echo "               as a metal-only change on its spare cells, in build/2to1_eco2"
+	@echo "LP=1           any target for tone_engine_lp, revision 2 with its SRAM clocks gated by their"
+	@echo "               accesses, laid out anew in release 1.0's outline, in build/lp"
 
 # CI
 
@@ -170,7 +221,7 @@ ci: ci-bench white-box grade-files-check synth floorplan place check-floorplan c
 # reads, is built. They run as separate calls rather than under -j, which
 # would reach the layout flow and run its stages out of order. Each logs to
 # a file of its own, printed when all three have ended.
-CI_SIDE_BY_SIDE := ci-grade ci-2to1 ci-2to1-eco2
+CI_SIDE_BY_SIDE := ci-grade ci-2to1 ci-2to1-eco2 ci-lp
 
 .PHONY: ci-side-by-side
 ci-side-by-side: ci-eco
@@ -207,6 +258,13 @@ ci-2to1:
 ci-2to1-eco2:
 	$(MAKE) --no-print-directory bench-run synth early DERIVATIVE=2to1 ECO=eco2
 
+# The power recovery's patches applied after revision 2's, its bench, its
+# synthesis, placement and clock tree, which places and feeds the macro
+# clock gates, and the early sign-off on that placement. Its routing and the
+# rest run in its sign-off.
+ci-lp:
+	$(MAKE) --no-print-directory bench-run synth floorplan place cts early LP=1
+
 # The 1200 grade's bench at 833 ps, then its synthesis, placement and early
 # sign-off, in its own folder.
 ci-grade:
@@ -232,9 +290,13 @@ placed-equiv:
 # Revision 2 is placed only by its ECO, so CI holds its synthesized netlist
 # to the constraints, and the derivative's floorplan stands in for its
 # placement.
-EARLY_INPUT = $(if $(ECO),$(SYNTH_DIR)/tone_engine.v,$(if $(DERIVATIVE),$(LAYOUT_RESULTS)/2_floorplan.odb.def,$(PLACED_DEF)))
+# The power recovery's early run takes the placement after the clock tree,
+# with its macro clock gates in place.
+EARLY_INPUT = $(if $(ECO),$(SYNTH_DIR)/tone_engine.v,$(if $(DERIVATIVE),$(LAYOUT_RESULTS)/2_floorplan.odb.def,$(if \
+  $(filter 1,$(LP)),$(LAYOUT_RESULTS)/4_cts.odb.def,$(PLACED_DEF))))
 
 early:
+	$(if $(filter 1,$(LP)),$(LAYOUT_MAKE) 4_cts.odb.def)
 	$(SIGNOFF) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
 
 # SIGN-OFF
@@ -249,6 +311,8 @@ else ifeq ($(ECO),eco2)
 signoff: start-final synth eco-derive eco-change-bad eco-final eco-timing eco-check-floorplan signoff-scripts \
   four-state white-box white-box-mutants signoff-run
 else ifeq ($(DERIVATIVE),2to1)
+signoff: synth final check-floorplan signoff-scripts four-state white-box white-box-mutants signoff-run
+else ifeq ($(LP),1)
 signoff: synth final check-floorplan signoff-scripts four-state white-box white-box-mutants signoff-run
 else
 signoff: synth floorplan place cts route final signoff-scripts four-state white-box-mutants signoff-run
@@ -269,6 +333,55 @@ signoff-run: release-layout
 release-layout:
 	$(MAKE) --no-print-directory synth final GRADE=
 endif
+
+# POWER STUDY
+
+# Run 55's power by kind over the whole run (its released configuration) and
+# in the streaming window (a study configuration with the power recovery's
+# limits), each from the sign-off's power check alone. The released
+# configurations are not changed.
+POWER_STUDY_DIR := build/eco1/signoff
+
+.PHONY: power-study power-split power-split-bad
+power-study:
+	signoff run signoff/tone_engine_eco1.toml --only power --out $(POWER_STUDY_DIR)/power_whole
+	signoff run signoff/study/tone_engine_eco1_window.toml --only power --out $(POWER_STUDY_DIR)/power_window
+	python3 scripts/power_split.py $(POWER_STUDY_DIR)/power_whole $(POWER_STUDY_DIR)/power_window
+
+# The split of the power runs named in POWER_RUNS. Its bad case is the first
+# run with one macro clock pin's activity line cut short.
+POWER_RUNS ?= $(BUILD)/signoff/full
+POWER_SPLIT_BAD := $(BUILD)/power_split_bad
+
+power-split:
+	python3 scripts/power_split.py $(POWER_RUNS)
+
+power-split-bad:
+	rm -rf $(POWER_SPLIT_BAD)
+	mkdir -p $(POWER_SPLIT_BAD)/power $(POWER_SPLIT_BAD)/activity
+	run=$(firstword $(POWER_RUNS)); \
+	cp $$run/report.json $(POWER_SPLIT_BAD)/ && cp $$run/power/instances.tsv $$run/power/macro0.lib $(POWER_SPLIT_BAD)/power/ \
+	  && sed -e '0,/\.rclk)" {/s/\(\.rclk)" {[^ ]*\) .*/\1/' $$run/activity/activity.tcl > $(POWER_SPLIT_BAD)/activity/activity.tcl \
+	  || { echo "power split bad case: $$run is not a power run"; exit 1; }
+	if python3 scripts/power_split.py $(POWER_SPLIT_BAD) > $(POWER_SPLIT_BAD).log 2>&1; then \
+	  echo "power split passed its bad input"; exit 1; fi
+	grep "FAIL power split: .*line not understood" $(POWER_SPLIT_BAD).log \
+	  || { cat $(POWER_SPLIT_BAD).log; echo "power split failed without naming the line"; exit 1; }
+	echo "power split failed as it should"
+
+# The variant's power over the whole run, from its final layout, for the
+# comparison with run 55.
+.PHONY: power-study-lp lp-image
+power-study-lp:
+	signoff run signoff/study/tone_engine_lp_whole.toml --only power --out build/lp/signoff/power_whole
+
+# The strip with its SRAM clock gates marked, from the variant's final DEF.
+LP_IMAGE ?= $(BUILD)/layout/layout_lp.png
+
+lp-image:
+	python3 scripts/lp_image.py $(LAYOUT_RESULTS)/6_final.def 1600 $(BUILD)/layout/layout_lp.mvg \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+	convert mvg:$(BUILD)/layout/layout_lp.mvg $(LP_IMAGE)
 
 # HAND-OFF VIEWS
 

@@ -119,10 +119,12 @@ clock_arrival_stats "the SRAM clock buffers added" $::clock_report
 
 # MACRO CLOCK GATES
 
-# A gated macro clock pin gets its gate where the buffer would stand, the
-# macro's two gates side by side under the pin end, fed from one branch in the
-# same way. The gate is resized for the pin and its wire, because the
-# netlist's ICGx1 would give about 360 ps of transition there.
+# A gated macro gets release 1.0's buffer, fed and placed in the same way,
+# and its two gates side by side beside it, behind the buffer. Hung on the
+# branch itself, each macro's two ICGx8DC inputs (11.5 fF against the
+# buffer's 2.3) slowed the branches enough to spread the registers' clock
+# arrivals from 19 to 60 ps. Each gate is resized for its pin and wire,
+# because the netlist's ICGx1 would give about 360 ps of transition there.
 if {$::clock_macro_gates ne {}} {
   set gate_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE_CELL)]
   if {$gate_master eq "NULL"} {
@@ -155,23 +157,32 @@ if {$::clock_macro_gates ne {}} {
       set branch [[$parent findITerm A] getNet]
     }
 
+    set name "[string map {. _} $inst_name]_clock"
+    set buffer [odb::dbInst_create $block $macro_buffer ${name}_buffer]
+    set gate_net [odb::dbNet_create $block $name]
+    $gate_net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $gate_net
+
     set macro_box [$inst getBBox]
     set core [$block getCoreArea]
     if {([$macro_box yMin] + [$macro_box yMax]) / 2 > ([$core yMin] + [$core yMax]) / 2} {
-      set gate_y [expr {[$macro_box yMin] - round(3.0 * $dbu)}]
+      set row_y [expr {[$macro_box yMin] - round(3.0 * $dbu)}]
     } else {
-      set gate_y [expr {[$macro_box yMax] + round(3.0 * $dbu)}]
+      set row_y [expr {[$macro_box yMax] + round(3.0 * $dbu)}]
     }
-    set gate_x $pin_x
+    $buffer setLocation $pin_x $row_y
+    $buffer setPlacementStatus PLACED
+    set gate_x [expr {$pin_x + [$macro_buffer getWidth]}]
     foreach {gate_name pin_name} $gates {
       set gate [$block findInst $gate_name]
       $gate swapMaster $gate_master
-      [$gate findITerm CLK] connect $branch
+      [$gate findITerm CLK] connect $gate_net
       [[$gate findITerm GCLK] getNet] setSigType CLOCK
-      $gate setLocation $gate_x $gate_y
+      $gate setLocation $gate_x $row_y
       $gate setPlacementStatus PLACED
       set gate_x [expr {$gate_x + [$gate_master getWidth]}]
-      puts "Clock repair: $inst_name/$pin_name on $gate_name ([$gate_master getName]), branch [$branch getName]"
+      puts "Clock repair: $inst_name/$pin_name on $gate_name ([$gate_master getName]) behind $name, branch [$branch getName]"
     }
     dict set branches [$branch getName] $branch
   }

@@ -21,8 +21,8 @@ export CORE_AREA = 2.16 2.16 287.712 71.280
 
 # MACRO CLOCK GATES
 
-# Each SRAM clock pin is behind a gate of its own. The gate takes the place
-# of release 1.0's BUFx12f under the macro's pin end and drives that wire and
-# the pin, so it gets a cell of about that drive (33 ps and 48 ps of rise
-# transition into 31 fF at SS, against the buffer's 29 and 38 ps).
+# Each SRAM clock pin is behind a gate of its own, which stands beside
+# release 1.0's BUFx12f under the macro's pin end, behind it, and drives the
+# wire to the pin. It gets a cell of about the buffer's drive (33 ps and 48 ps
+# of rise transition into 31 fF at SS, against the buffer's 29 and 38 ps).
 export MACRO_CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_L

@@ -494,11 +494,38 @@ views-name-bad:
 	  || { cat $(VIEW_NAME_BAD_DIR)/check.log; echo "views names failed without naming the slow model's cell"; exit 1; }
 	echo "views names failed as it should"
 
+# The power recovery takes revision 2's slot, so its abstract must equal run
+# 55's, which make views ECO=eco1 writes first where it is missing.
+VIEWS_SLOT_LEF ?= build/eco1/views/tone_engine.lef
+
+.PHONY: views-lef-slot views-lef-slot-bad
+views-lef-slot:
+	test -f $(VIEWS_SLOT_LEF) || $(MAKE) --no-print-directory views ECO=eco1 LP=
+	test -f $(VIEWS_DIR)/$(VIEW_NAME).lef || { echo "FAIL views lef: no $(VIEWS_DIR)/$(VIEW_NAME).lef"; exit 1; }
+	if cmp -s $(VIEWS_SLOT_LEF) $(VIEWS_DIR)/$(VIEW_NAME).lef; then \
+	  echo "views lef: the variant's abstract equals run 55's"; \
+	else \
+	  diff $(VIEWS_SLOT_LEF) $(VIEWS_DIR)/$(VIEW_NAME).lef | head -10; \
+	  echo "FAIL views lef: the variant's abstract differs from $(VIEWS_SLOT_LEF)"; exit 1; \
+	fi
+
+# Run 55's abstract with one pin moved by a track must fail.
+views-lef-slot-bad:
+	mkdir -p $(VIEWS_DIR)/lef_bad
+	awk '/PIN apb_irq/ {pin = 1} pin && /RECT/ && !done {$$3 = $$3 + 0.144; $$5 = $$5 + 0.144; done = 1} {print}' \
+	  $(VIEWS_SLOT_LEF) > $(VIEWS_DIR)/lef_bad/$(VIEW_NAME).lef
+	if $(MAKE) --no-print-directory views-lef-slot VIEWS_SLOT_LEF=$(VIEWS_DIR)/lef_bad/$(VIEW_NAME).lef \
+	    > $(VIEWS_DIR)/lef_bad/check.log 2>&1; then \
+	  echo "views lef passed its bad input"; exit 1; \
+	fi
+	grep "FAIL views lef: the variant's abstract differs" $(VIEWS_DIR)/lef_bad/check.log && echo "views lef failed as it should"
+
 # The parent's view of the models against the block's own timing on the same
 # layout, port by port at both corners. This is a run, not a CI test.
 VIEW_CHECK_DIR := $(VIEWS_DIR)/check
 
-views-check: views-name $(if $(filter eco2,$(ECO)),views-lef-frozen views-lef-frozen-bad)
+views-check: views-name $(if $(filter eco2,$(ECO)),views-lef-frozen views-lef-frozen-bad) \
+  $(if $(filter 1,$(LP)),views-lef-slot views-lef-slot-bad)
 	mkdir -p $(VIEW_CHECK_DIR)
 	for corner in slow fast; do \
 	  for side in model block; do \

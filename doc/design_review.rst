@@ -12,7 +12,8 @@ histogram window ECO, before its RTL and bench were written, D1 to D4
 from a review of the plan of the 2:1 derivative, ``tone_engine_2to1``, and
 M1 to M5 from a review of the plan of revision 3, the commit interrupt made
 as a metal-only change on the derivative's spare cells, before its RTL and
-layout work began.
+layout work began, and P1 to P5 from a review of the plan of the power
+recovery, ``tone_engine_lp``, which gates the SRAM clocks by their accesses.
 
 .. list-table::
    :header-rows: 1
@@ -383,3 +384,69 @@ layout work began.
      - A 'tool:' row of its own names ``tone_engine_2to1_eco2``, with the
        same reason.
      - CI (``make ci-2to1-eco2``)
+   * - P1
+     - Each macro clock pin behind the project's ``clock_gate`` (ICGx1),
+       placed where release 1.0's BUFx12f stood about 35 um from the pins
+       and fed from the leaf itself: about 31 fF of load gives about 360 ps
+       of transition and 174 ps of delay at SS, over the macro's 227 ps and
+       the library's slew limits, and every macro clock arrives about 125 ps
+       late at SS and 55 ps at FF. The histogram loop launched on ``rclk``
+       goes negative and every macro input needs about 55 ps more hold at
+       FF.
+     - high
+     - The clock scripts take each macro clock gate off ``clk`` before the
+       tree, like an ungated macro pin, and afterwards resize it to
+       ICGx8DC (33 ps and 48 ps of transition into 31 fF at SS) and place
+       the macro's two gates side by side under the pin end, behind
+       release 1.0's buffer, which is fed one level above the nearest
+       ungated leaf as before. The buffer keeps the gates' 11.5 fF off the
+       branch, which hung there spread the registers' arrivals from 19 to
+       60 ps (run 63). The transition and arrival of every macro clock pin
+       against the registers on its port are reported at SS and FF, with
+       the loop's slack at global route.
+     - ``make signoff-macro-clocks LP=1`` and its bad case (one gate left
+       at ICGx1); sign-off slew and timing at SS and FF in run signoff-11;
+       the loop's slack at global route and after routing in run lp-01;
+       hold cells against the baseline in run power-01
+   * - P2
+     - The white-box bench expects every stage-8 read-register gate
+       (``g_read[k]``) to open for each pixel entering stage 9, and fails
+       with "blocked an edge that loads the stage" when four of the eight
+       stay shut. The macro-gate assertions are a bench change too.
+     - high
+     - The bench patch of ``eco/lp1`` changes only the white-box part:
+       ``g_read[k]`` expects an edge only for a corner bank, the twenty
+       macro gates are probed, and the variant's white-box mutants are
+       listed. Every port-level check stays as it is.
+     - ``make white-box LP=1``; ``make white-box-mutants LP=1`` with the
+       power-only mutants
+   * - P3
+     - A 60 mW total-power goal rested on up to 14 mW of logic while
+       streaming, but the window is 39% of the run, so the logic's
+       streaming share is about 15.8 to 18.9 mW, and a window figure was
+       compared with a whole-run one.
+     - high
+     - The goal bounds the SRAMs' power in the window (``macro_power_mw``
+       at most 48 mW). The total is measured before (run 55 in the window)
+       and after, and reported without a bound.
+     - sign-off power in the window in run signoff-11; run 55's split in
+       the window in run power-01
+   * - P4
+     - The clock scripts are shared with release 1.0, the grade, the
+       derivative and revision 3, so a change in their macro-pin path moves
+       runs 50, 52, 55, 57 and 58.
+     - medium
+     - The new path runs only where a macro clock pin is behind a gate, and
+       leaves every other database as it was.
+     - runs 50, 52 and 57 rebuilt byte for byte with the new scripts in run
+       lp-01, and in the release clone
+   * - P5
+     - The margins were held to release 1.0's figures, which are not those
+       of the same layout, and CI would run no placement of the variant,
+       so the gate scripts would first run in ``make signoff``.
+     - low
+     - The reference is the baseline layout, revision 2 laid out anew with
+       release 1.0's flow, and never below revision 2's +36.1 ps of setup.
+       CI places the variant with its macro gates and runs the early
+       sign-off on the placement.
+     - the baseline column of run power-01; CI (``make ci-lp``)

@@ -635,6 +635,56 @@ judges the reach to free spares against the bound in the specification
 The ties of the four groups still drive their free spares, and one of them
 holds the unused input of the OAI22 that revision 3 uses.
 
+The power recovery
+------------------
+
+``tone_engine_lp`` (release 1.6) is a drop-in replacement for revision 2 on
+the strip. Its function, registers, ID (``0x54520002``), ports, pin order,
+latency and port budgets are revision 2's, and firmware sees no
+difference. ``make views LP=1`` writes its views into ``build/lp/views``
+under the macro name ``tone_engine``, with the same file names. The LEF is
+run 55's, byte for byte (``make views-check LP=1`` compares it), so the
+parent's floorplan stays as it is. The timing models match the block's own
+port timing within 1.0 ps on 170 ports at SS and FF.
+
+Inside, each SRAM clock pin is gated by its accesses, four LUT banks are
+read for each pixel, and the read registers are clocked only for the banks
+read. The parent supplies nothing new: ``scan_en`` opens the macro gates in
+shift as it opens every gate of the block.
+
+Figures that changed against revision 2 (signoff-11, power-01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tone_engine_lp (run 66)
+     - Revision 2 (run 55)
+   * - Power at TT in the streaming window: total, SRAMs
+     - 58.2 mW, 43.6 mW
+     - 99.5 mW, 83.8 mW
+   * - Power at TT over the whole workload
+     - see power-01
+     - 92.2 mW
+   * - Static IR drop per rail (window power)
+     - 0.45%
+     - 0.68% (whole run)
+   * - Setup slack at SS, hold slack at FF
+     - +55.3 ps, +7.3 ps
+     - +36.1 ps, +7.7 ps
+   * - ``clk`` at registers, SS and FF mean
+     - 334.0 ps, 199.2 ps
+     - 315.9 ps, 192.7 ps
+   * - Placed cells, SLVT share
+     - 48,857, 3.10%
+     - 48,558, 8.31%
+
+The parent's tree should deliver ``clk`` to the variant's pin about 334 ps
+(SS) and 199 ps (FF) ahead of its own registers that face the block, 18 ps
+and 6 ps earlier than for revision 2. Both figures include the 2.5 mW for
+each SRAM that the limits add, and the window is the workload's streaming
+part, the block's operating point.
+
 What was not checked
 --------------------
 
@@ -647,3 +697,6 @@ What was not checked
   estimate.
 - Revision 2's views were checked against the block's own timing on run 55
   only, as release 1.0's were, and no ATPG was run on its new flops either.
+- The power recovery's power is that of the bench's workload with the
+  macros' Liberty energies and the 2.5 mW a macro that the limits add; no
+  other workload was run, and the macros' own power model is not checked.

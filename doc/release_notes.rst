@@ -1,6 +1,52 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 adds ``tone_engine_lp``, a power recovery of the strip with
+revision 2's function: the same registers, ID ``0x54520002``, ports, pins,
+pin order, outline, latency and port-level bench, under the macro name
+``tone_engine``, so it drops into revision 2's slot. Release 1.0, the
+833 ps grade, revision 2 (run 55), the derivative (run 57) and revision 3
+(run 58) stay as released, and their layouts rebuild byte for byte.
+
+- Each SRAM clock pin is behind its own gate in ``sram_128x64``, opened by
+  the port's access (``rclk`` on ``read_enable``, ``wclk`` on
+  ``write_enable``) and held open by ``scan_en``. A pixel reads only the
+  four LUT banks that hold its tetrahedron's corners, which are exactly the
+  banks the corner crossbar selects, and each stage-8 read register is
+  clocked only after its bank was read. Every bank is read while the core
+  reset holds, as revision 2 effectively did.
+- The SRAMs draw 43.6 mW in the workload's streaming window at TT (the
+  locked goal is at most 48 mW), against 83.8 mW for revision 2, and the
+  block 58.2 mW against 99.5 mW. The reason and each step's figures are in
+  ``runs/power-01.rst``.
+- Laid out anew with release 1.0's flow and floorplan (layout run 66). Each
+  macro keeps release 1.0's clock buffer, and its two gates, resized to
+  ICGx8DC, stand behind it under the pin end; every macro clock pin has 50
+  to 59 ps of transition at SS and arrives within -9 to +20 ps of the
+  registers on its port.
+- Signed off: SIGNOFF PASS in signoff-11 with the variant's locked limits,
+  its frozen table keeping run 55's ports, pins, pin order and outline,
+  setup +55.3 ps at SS, hold +7.3 ps at FF, IR drop 0.45%, coverage 100%,
+  mutants 93.3% and 95.0%; the white-box bench catches the three sign-off
+  survivors and the three power-only mutants.
+- Views under ``tone_engine``, the LEF equal to run 55's, the models within
+  1.0 ps of the block.
+- The routed ECO now repairs design rules again where its hold repair left
+  a violation. CI places the variant through its clock tree and runs the
+  early sign-off on it, beside the other variants.
+
+The runs from a clean clone of the release commit are in
+``runs/release-1.6.rst``.
+
+Known limits: against the baseline layout (revision 2 laid out anew with
+the same flow), the variant's setup is 1.1 ps lower, its hold 1.4 ps lower,
+its histogram loop slack +56.7 ps against +141.1 ps and its hold cells
+2,492 against 2,167 (power-01); the flow's own power recovery stopped at
+global route, so no logic recovery was made.
+
 Release 1.5
 -----------
 

@@ -356,7 +356,7 @@ LUT macros
 ----------
 
 Each of the eight LUT banks is one macro. The pixel path reads all eight in
-stage 8. APB writes a node through the write port, all 64 bits at once, at
+stage 8 (four in ``tone_engine_lp``, see Power recovery). APB writes a node through the write port, all 64 bits at once, at
 the address of the node given by the LUT index register. A pixel read and a
 write of the same word on one edge return the old word to the pixel, so a
 pixel gets either the old or the new node, never a mix. The LUT is not
@@ -367,7 +367,8 @@ Macro model
 ~~~~~~~~~~~
 
 All ten macros are ``fakeregfile_128x64`` (1R1W, 128 words of 64 bits),
-instantiated through ``sram_128x64``. ``rclk`` and ``wclk`` are both ``clk``.
+instantiated through ``sram_128x64``. ``rclk`` and ``wclk`` are both ``clk``
+(each behind its own gate in ``tone_engine_lp``).
 A read with ``ren_in`` high returns ``mem[raddr_in]`` after the edge, and
 ``rdata_out`` holds otherwise. A write with ``wen_in`` high replaces the bits
 of ``mem[waddr_in]`` whose ``wmask_in`` bit is one. A read of a word that is
@@ -1212,6 +1213,153 @@ The 55 um bound is the 30 um limit of the derivative plus one group pitch of
 25 um. Once a spare is used, the nearest free one of its kind may be in the
 next group, and a west-column group whose single OR2 is taken already leaves
 edge sites about 37 um from the next OR2.
+
+Power recovery
+--------------
+
+``tone_engine_lp`` is revision 2 in function with each SRAM clock pin gated
+by its accesses. Its registers, ID (``0x54520002``), ports, pins, pipeline,
+latency of 16 and port-level bench are revision 2's, and it is laid out anew
+in release 1.0's outline and pins under the macro name ``tone_engine``, so
+it drops into revision 2's slot. ``make LP=1`` builds it in ``build/lp``.
+The RTL and bench patches in ``eco/lp1`` are applied after those of
+``eco/eco1`` to a copy under ``build/lp/source``, and a patch that does not
+apply without fuzz stops the build. There is no model patch. Release 1.0,
+the 833 ps grade, revision 2, the derivative and revision 3 stay as
+released.
+
+Reason
+~~~~~~
+
+The macro's Liberty view charges 1.345 pJ on every rising and every falling
+edge of ``rclk`` and ``wclk``, enabled or not. With every pin on ``clk``
+that is 2.86 mW a pin at 941 ps and 57.2 mW for the twenty pins. The
+sign-off power check of revision 2's layout (run 55), split by kind with
+``scripts/power_split.py``, gives at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - whole run
+     - streaming window
+   * - total
+     - 92.2
+     - 99.5
+   * - SRAM clock pins
+     - 57.2
+     - 57.2
+   * - other SRAM pins
+     - 1.4
+     - 1.6
+   * - added for each macro (2.5 mW x 10)
+     - 25.0
+     - 25.0
+   * - clock tree
+     - 3.6
+     - 4.8
+   * - registers
+     - 3.0
+     - 6.1
+   * - combinational
+     - 2.0
+     - 4.9
+   * - leakage (inside the rows above)
+     - 1.4
+     - 1.4
+
+Most of those edges do nothing. The eight LUT write ports are written only
+by firmware, a pixel needs four of the eight LUT words, and the idle
+histogram bank is read only over APB.
+
+Power window
+~~~~~~~~~~~~
+
+The block's operating point is the workload's streaming part, from its
+``traffic_start_ns`` to its ``traffic_end_ns`` figure (65,205 to 107,362 ns,
+44,800 pixels in 44,800 cycles), with a pixel every clock and the firmware
+working. The rest of the run is the LUT load with the pipe idle, which
+flatters any gating. The limits bound the SRAMs' power in that window
+(``macro_power_mw``, which includes the 2.5 mW added for each macro) at
+48 mW at TT. The total in the window is reported and not bounded.
+
+The estimate: with each pin gated, four LUT read clocks and the active
+histogram bank's read and write clocks toggle for each streaming pixel,
+which is 6 x 2.86 = 17.1 mW, and with the data pins and the 25 mW added
+the SRAMs draw about 44 mW. The gates alone, with all eight banks read,
+leave about 55 mW, so the goal needs the four-bank read.
+
+Clock gates in the SRAM wrapper
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sram_128x64`` puts each clock pin behind a ``clock_gate`` of its own:
+``rclk`` opens on ``read_enable`` and ``wclk`` on ``write_enable``, and the
+new input ``scan_en`` holds both open, as it does every gate of the block.
+``ren_in`` and ``wen_in`` keep their signals, so the macro sees the same
+accesses. Every enable comes from reset flops, and the four-state run sees
+no unknown at a macro clock.
+
+Four-bank read
+~~~~~~~~~~~~~~
+
+Bank ``k`` is read at stage 7 only if it holds a corner of the pixel's
+tetrahedron, that is if ``k`` is one of ``parity``, ``parity ^ axis_a``,
+``parity ^ axis_a ^ axis_b`` and ``~parity``, and ``valid[7]`` is set. The
+four come from the stage-7 registers of ``lut_address``, so each enable is a
+short decode. The four banks are always distinct, and they are exactly the
+banks that the corner crossbar selects at stage 9 from the same parity and
+axes, so an unread bank, which keeps its last word on ``rdata_out``, is never
+selected, after a bubble or a reset or from a random start.
+
+While the core reset holds, every stage loads and every bank is read, so
+the pixel held at the input leaves the pipe with its own eight words, as
+in revision 2.
+
+Each bank's stage-8 read register has its own gate, which opens only after
+that bank was read (the bank's read enable, registered). A pixel then
+clocks 240 of the 480 read-register flops.
+
+The histogram's per-bank enables already follow its accesses (the active
+bank reads at H0 and writes at H2, the idle bank reads on an APB read), so
+the wrapper's gates stop the idle bank between firmware reads. Nothing else
+changes there, and the forward-select loop stays in one cycle.
+
+Macro clock gates in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gated macro keeps release 1.0's BUFx12f in the band under its pin end,
+3 um clear of the macro, fed one level above the nearest ungated leaf as
+before, and its two gates stand side by side beside the buffer and behind
+it. ``rclk`` and ``wclk`` stand 0.14 um apart at one end of the pin edge,
+about 35 um away, so each gate drives that wire and a 25 fF pin. The
+netlist's ICGx1 would give about 360 ps of transition and 174 ps of delay at
+SS there, over the macro's 227 ps, so the clock scripts resize each macro
+gate to ICGx8DC (33 ps of delay and 48 ps of transition into 31 fF at SS).
+The buffer drives only the two gates next to it, and the branch sees the
+same 2.3 fF for each macro as in release 1.0.
+
+The gates were first hung on the branch itself, without the buffer. Their
+inputs (5.75 fF each, 11.5 fF a macro against the buffer's 2.3) slowed the
+branches that carry them so much that the registers' clock arrivals spread
+from 19 to 60 ps at the tree (run 63), and the buffer in front of them
+brings that back to 36 ps (run 66). The macros are then clocked with the
+registers around them, as release 1.0's were.
+
+The clock scripts take the gates off ``clk`` before the tree, as they take
+an ungated macro pin, and place and feed them after it. That path runs
+only where a macro clock pin is behind a gate, and every other layout comes
+out as before. ``make signoff-macro-clocks`` reports each macro clock pin's
+transition against 227 ps and its arrival against the registers on its
+port, and each histogram bank's ``rclk`` to ``wclk`` skew, at SS and FF.
+
+Margins
+~~~~~~~
+
+Margins are not given away for power. The reference is revision 2 laid out
+anew with release 1.0's flow (``make LP=base``, the baseline layout), and the
+variant's setup at SS, hold at FF in both modes, loop slack, hold cells and
+SLVT share are compared with it. Setup never goes below revision 2's
+signed-off +36.1 ps.
 
 Verification
 ------------

@@ -353,3 +353,34 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - 11,397
      - +73.8
+   * - power-01, runs 59 (baseline), 60 (gates), 61 and 64 (four-bank
+       read, before and after the reset fix) and 65 (recovery, stopped)
+     - GDS for 59, 60, 61 and 64; 65 stopped at global route (study
+       configurations, ``--only power,slack``)
+     - +56.4, +57.6, +56.4, +56.5
+     - 0
+     - +8.7, +9.2, -1.6, +8.4
+     - 
+     - 0
+     - 11,404 (run 59)
+     - +141.1, +99.0, +141.8, +107.4
+   * - lp-01, runs 63 (gates on the branch) and 66 (behind the buffer)
+     - GDS (flow's final report)
+     - +49.0, +49.4
+     - 0
+     - +13.1, +11.3
+     - 
+     - 0
+     - 11,434 (run 66)
+     - +61.0, +56.7
+   * - signoff-11, run 66 (``tone_engine_lp``)
+     - GDS, SIGNOFF PASS (``signoff run --record``; the project's checks
+       beside it)
+     - +55.3
+     - 0
+     - +7.3
+     - none
+     - 0
+     - 11,434
+     - +56.7
+

@@ -50,23 +50,6 @@ tone_engine_2to1,setup_slack_ns,0.055236
 tone_engine_2to1,synth_cells,41954
 tone_engine_2to1,timed_endpoints,49728
 tone_engine_2to1,wire_length_um,407278
-tone_engine_eco1,bench_latency_cycles,16
-tone_engine_eco1,bench_pixels_per_kilocycle,1000
-tone_engine_eco1,bench_traffic_end_ns,107362
-tone_engine_eco1,bench_traffic_start_ns,65205
-tone_engine_eco1,cell_area_um2,8619.89
-tone_engine_eco1,core_area_um2,19737.4
-tone_engine_eco1,die_area_um2,21288.2
-tone_engine_eco1,excepted_endpoints,366
-tone_engine_eco1,exceptions,16
-tone_engine_eco1,hold_slack_ns,0.007684
-tone_engine_eco1,max_delays_ns,5.941
-tone_engine_eco1,period_ns,0.941
-tone_engine_eco1,power_mw,92.2487
-tone_engine_eco1,setup_slack_ns,0.036125
-tone_engine_eco1,synth_cells,41954
-tone_engine_eco1,timed_endpoints,49620
-tone_engine_eco1,wire_length_um,541300
 tone_engine_2to1_eco2,bench_latency_cycles,16
 tone_engine_2to1_eco2,bench_pixels_per_kilocycle,1000
 tone_engine_2to1_eco2,bench_traffic_end_ns,107362
@@ -84,3 +67,37 @@ tone_engine_2to1_eco2,setup_slack_ns,0.055235
 tone_engine_2to1_eco2,synth_cells,41962
 tone_engine_2to1_eco2,timed_endpoints,49732
 tone_engine_2to1_eco2,wire_length_um,407666
+tone_engine_eco1,bench_latency_cycles,16
+tone_engine_eco1,bench_pixels_per_kilocycle,1000
+tone_engine_eco1,bench_traffic_end_ns,107362
+tone_engine_eco1,bench_traffic_start_ns,65205
+tone_engine_eco1,cell_area_um2,8619.89
+tone_engine_eco1,core_area_um2,19737.4
+tone_engine_eco1,die_area_um2,21288.2
+tone_engine_eco1,excepted_endpoints,366
+tone_engine_eco1,exceptions,16
+tone_engine_eco1,hold_slack_ns,0.007684
+tone_engine_eco1,max_delays_ns,5.941
+tone_engine_eco1,period_ns,0.941
+tone_engine_eco1,power_mw,92.2487
+tone_engine_eco1,setup_slack_ns,0.036125
+tone_engine_eco1,synth_cells,41954
+tone_engine_eco1,timed_endpoints,49620
+tone_engine_eco1,wire_length_um,541300
+tone_engine_lp,bench_latency_cycles,16
+tone_engine_lp,bench_pixels_per_kilocycle,1000
+tone_engine_lp,bench_traffic_end_ns,107362
+tone_engine_lp,bench_traffic_start_ns,65205
+tone_engine_lp,cell_area_um2,8625.27
+tone_engine_lp,core_area_um2,19737.4
+tone_engine_lp,die_area_um2,21288.2
+tone_engine_lp,excepted_endpoints,366
+tone_engine_lp,exceptions,16
+tone_engine_lp,hold_slack_ns,0.007256
+tone_engine_lp,max_delays_ns,5.941
+tone_engine_lp,period_ns,0.941
+tone_engine_lp,power_mw,58.1974
+tone_engine_lp,setup_slack_ns,0.055268
+tone_engine_lp,synth_cells,42375
+tone_engine_lp,timed_endpoints,49692
+tone_engine_lp,wire_length_um,454330

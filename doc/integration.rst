@@ -663,9 +663,9 @@ Figures that changed against revision 2 (signoff-11, power-01):
    * - Power at TT in the streaming window: total, SRAMs
      - 58.2 mW, 43.6 mW
      - 99.5 mW, 83.8 mW
-   * - Power at TT over the whole workload
-     - see power-01
-     - 92.2 mW
+   * - Power at TT over the whole workload: total, SRAMs
+     - 41.1 mW, 33.1 mW
+     - 92.2 mW, 83.6 mW
    * - Static IR drop per rail (window power)
      - 0.45%
      - 0.68% (whole run)

@@ -20,8 +20,9 @@ pin order, outline, latency and port-level bench, under the macro name
   reset holds, as revision 2 effectively did.
 - The SRAMs draw 43.6 mW in the workload's streaming window at TT (the
   locked goal is at most 48 mW), against 83.8 mW for revision 2, and the
-  block 58.2 mW against 99.5 mW. The reason and each step's figures are in
-  ``runs/power-01.rst``.
+  block 58.2 mW against 99.5 mW. Over the whole workload, LUT load
+  included, the block draws 41.1 mW against 92.2 mW. The reason and each
+  step's figures are in ``runs/power-01.rst``.
 - Laid out anew with release 1.0's flow and floorplan (layout run 66). Each
   macro keeps release 1.0's clock buffer, and its two gates, resized to
   ICGx8DC, stand behind it under the pin end; every macro clock pin has 50

@@ -155,6 +155,31 @@ all the variant draws 58.2 mW in the window against revision 2's 99.5 mW,
 41% less, and the logic's share (tree, registers and combinational cells)
 went from 15.8 to 14.6 mW.
 
+Over the whole run
+------------------
+
+``make power-study-lp`` runs the power check alone on run 66 with the
+strip's limits, which count the whole workload, for the comparison with
+run 55's released figure:
+
+::
+
+    mW                       power_whole     power_whole
+                              (run 55)        (run 66)
+    total                          92.25           41.10
+    macro                          83.58           33.10
+    macro clock pins               57.17            6.77
+    macro other pins                1.41            1.33
+    macro added                    25.00           25.00
+    clock tree                      3.64            3.23
+    registers                       3.00            2.83
+    combinational                   2.03            1.95
+    leakage                         1.42            1.39
+
+Over the whole run the clock pins fall further (6.8 mW), because during the
+LUT load only one bank's write clock runs at a time and no read clock runs.
+That is the flattering figure that the window leaves out.
+
 What failed
 -----------
 

@@ -78,7 +78,7 @@ gate enables that outlive it on revision 2 (6, 14 and 97 in this draw).
    * - Power at TT over the whole run
      - 92.2 mW
      - not run
-     - see power-01
+     - 41.1 mW (power-01)
    * - IR drop per rail
      - 0.68%
      - not run

@@ -261,9 +261,19 @@ ci-2to1-eco2:
 # The power recovery's patches applied after revision 2's, its bench, its
 # synthesis, placement and clock tree, which places and feeds the macro
 # clock gates, and the early sign-off on that placement. Its routing and the
-# rest run in its sign-off.
+# rest run in its sign-off. Once synthesis has written the patched sources,
+# the bench runs beside the layout steps, which read none of its output.
 ci-lp:
-	$(MAKE) --no-print-directory bench-run synth floorplan place cts early LP=1
+	$(MAKE) --no-print-directory synth LP=1
+	mkdir -p $(BUILD)/ci_logs
+	( $(MAKE) --no-print-directory bench-run LP=1 > $(BUILD)/ci_logs/ci-lp-bench.log 2>&1; \
+	  echo $$? > $(BUILD)/ci_logs/ci-lp-bench.status ) & \
+	$(MAKE) --no-print-directory floorplan place cts early LP=1; status=$$?; \
+	wait; \
+	cat $(BUILD)/ci_logs/ci-lp-bench.log; \
+	bench=$$(cat $(BUILD)/ci_logs/ci-lp-bench.status 2>/dev/null || echo "no status"); \
+	echo "ci-lp bench: exit $$bench"; \
+	test $$status = 0 && test "$$bench" = 0
 
 # The 1200 grade's bench at 833 ps, then its synthesis, placement and early
 # sign-off, in its own folder.

@@ -383,4 +383,15 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - 11,434
      - +56.7
-
+   * - release-1.6, runs 50, 52, 55, 57, 58 and 66 rebuilt from a clean
+       clone
+     - GDS, SIGNOFF PASS (``make signoff`` and ``make signoff LP=1``,
+       records against signoff-05, signoff-08 and signoff-11), and SIGNOFF
+       PASS with ``--release`` on ``tone_engine_lp``
+     - +56.4, +36.1, +55.3
+     - 0
+     - +10.6, +7.7, +7.3
+     - as before
+     - 0
+     - as before
+     - +102.3, +101.3, +56.7

@@ -144,6 +144,33 @@ export LP_NETLIST := $(abspath $(or $(SYNTH_BUILD),$(BUILD)))/synth/tone_engine.
 include $(SOURCE_DIR)/files.mk
 endif
 
+# THE COMPACT STRIP
+
+# COMPACT=1 lays tone_engine_lp's synthesis (build/lp) out anew in the
+# parent's shorter slot, 266.544 x 73.440 um, with the same ports, pin edges
+# and height, in build/compact (flow/config_compact.mk). Its sources, bench
+# and netlist are the power recovery's, so it has no patch of its own.
+# COMPACT_TRIAL=N rebuilds an earlier floorplan trial in build/compact_trialN.
+COMPACT ?=
+ifneq ($(COMPACT),)
+ifneq ($(COMPACT),1)
+$(error COMPACT=$(COMPACT): the compact strip is COMPACT=1)
+endif
+ifneq ($(GRADE)$(ECO)$(DERIVATIVE)$(LP),)
+$(error COMPACT=1 is tone_engine_lp in a slot of its own, and takes no GRADE, ECO, DERIVATIVE or LP)
+endif
+BUILD       := build/compact$(if $(COMPACT_TRIAL),_trial$(COMPACT_TRIAL))
+SYNTH_BUILD := build/lp
+CONFIG      := signoff/tone_engine_compact.toml
+DESIGN_FILE := design_lp.json
+FLOW_CONFIG := flow/config_compact.mk
+LAYOUT_FLOORPLAN_HOOKS := $(addprefix $(CURDIR)/flow/,shared_ties.tcl crossbar_region.tcl)
+SOURCE_DIR  := build/lp/source
+ECO_PATCHES := eco/eco1/model.patch eco/eco1/rtl.patch eco/eco1/bench.patch eco/lp1/rtl.patch eco/lp1/bench.patch
+export LP_NETLIST := $(abspath build/lp)/synth/tone_engine.v
+include $(SOURCE_DIR)/files.mk
+endif
+
 # A patch that does not apply exactly, with no fuzz, stops the build.
 $(SOURCE_DIR)/files.mk: $(ECO_PATCHES) $(wildcard rtl/* model/* tb/* tb/cells/*)
 	rm -rf $(SOURCE_DIR)
@@ -210,6 +237,8 @@ help:
 	@echo "               as a metal-only change on its spare cells, in build/2to1_eco2"
 	@echo "LP=1           any target for tone_engine_lp, revision 2 with its SRAM clocks gated by their"
 	@echo "               accesses, laid out anew in release 1.0's outline, in build/lp"
+	@echo "COMPACT=1      any target for tone_engine_compact, tone_engine_lp's netlist in the shorter"
+	@echo "               266.544 x 73.440 um slot, in build/compact"
 
 # CI
 
@@ -263,17 +292,25 @@ ci-2to1-eco2:
 # clock gates, and the early sign-off on that placement. Its routing and the
 # rest run in its sign-off. Once synthesis has written the patched sources,
 # the bench runs beside the layout steps, which read none of its output.
+# The compact strip lays out the same netlist, so its floorplan, placement,
+# floorplan check and early sign-off run beside them too, with no synthesis
+# or bench of its own.
 ci-lp:
 	$(MAKE) --no-print-directory synth LP=1
 	mkdir -p $(BUILD)/ci_logs
 	( $(MAKE) --no-print-directory bench-run LP=1 > $(BUILD)/ci_logs/ci-lp-bench.log 2>&1; \
 	  echo $$? > $(BUILD)/ci_logs/ci-lp-bench.status ) & \
+	( $(MAKE) --no-print-directory floorplan place check-floorplan early COMPACT=1 \
+	    > $(BUILD)/ci_logs/ci-compact.log 2>&1; \
+	  echo $$? > $(BUILD)/ci_logs/ci-compact.status ) & \
 	$(MAKE) --no-print-directory floorplan place cts early LP=1; status=$$?; \
 	wait; \
-	cat $(BUILD)/ci_logs/ci-lp-bench.log; \
+	cat $(BUILD)/ci_logs/ci-lp-bench.log $(BUILD)/ci_logs/ci-compact.log; \
 	bench=$$(cat $(BUILD)/ci_logs/ci-lp-bench.status 2>/dev/null || echo "no status"); \
+	compact=$$(cat $(BUILD)/ci_logs/ci-compact.status 2>/dev/null || echo "no status"); \
 	echo "ci-lp bench: exit $$bench"; \
-	test $$status = 0 && test "$$bench" = 0
+	echo "ci-lp compact strip: exit $$compact"; \
+	test $$status = 0 && test "$$bench" = 0 && test "$$compact" = 0
 
 # The 1200 grade's bench at 833 ps, then its synthesis, placement and early
 # sign-off, in its own folder.
@@ -324,6 +361,9 @@ else ifeq ($(DERIVATIVE),2to1)
 signoff: synth final check-floorplan signoff-scripts four-state white-box white-box-mutants signoff-run
 else ifeq ($(LP),1)
 signoff: synth final check-floorplan signoff-scripts four-state white-box white-box-mutants signoff-run
+else ifeq ($(COMPACT),1)
+signoff: synth final check-floorplan pin-table-check signoff-scripts four-state white-box white-box-mutants \
+  signoff-run
 else
 signoff: synth floorplan place cts route final signoff-scripts four-state white-box-mutants signoff-run
 ifeq ($(GRADE),)
@@ -386,12 +426,64 @@ power-study-lp:
 	signoff run signoff/study/tone_engine_lp_whole.toml --only power --out build/lp/signoff/power_whole
 
 # The strip with its SRAM clock gates marked, from the variant's final DEF.
+# The compact strip is drawn at the same scale, 1600 pixels for release
+# 1.0's 289.872 um.
 LP_IMAGE ?= $(BUILD)/layout/layout_lp.png
+LP_IMAGE_WIDTH = $(if $(filter 1,$(COMPACT)),1471,1600)
 
 lp-image:
-	python3 scripts/lp_image.py $(LAYOUT_RESULTS)/6_final.def 1600 $(BUILD)/layout/layout_lp.mvg \
+	python3 scripts/lp_image.py $(LAYOUT_RESULTS)/6_final.def $(LP_IMAGE_WIDTH) $(BUILD)/layout/layout_lp.mvg \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 	convert mvg:$(BUILD)/layout/layout_lp.mvg $(LP_IMAGE)
+
+# PIN REFERENCE
+
+# The compact strip's floorplan check holds its pins to run 66's, from a
+# table of run 66's final DEF that is committed with the compact settings.
+# The check writes it again from the power recovery's layout and compares.
+PIN_REFERENCE        := flow/pins_run66.txt
+PIN_REFERENCE_LAYOUT := build/lp/layout/results/asap7/tone_engine/base/6_final.def
+
+.PHONY: pin-table pin-table-check
+pin-table:
+	test -f $(PIN_REFERENCE_LAYOUT) || $(MAKE) --no-print-directory final LP=1 COMPACT=
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath scripts/pin_table.tcl) RUN_LOG_NAME_STEM=pin_table \
+	  FINAL_LAYOUT=$(abspath $(PIN_REFERENCE_LAYOUT)) PIN_TABLE=$(abspath $(or $(PIN_TABLE),$(PIN_REFERENCE)))
+
+pin-table-check:
+	mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory pin-table PIN_TABLE=$(BUILD)/pins_run66.txt
+	if cmp -s $(BUILD)/pins_run66.txt $(PIN_REFERENCE); then \
+	  echo "pin table: $(PIN_REFERENCE) equals run 66's pins"; \
+	else \
+	  diff $(PIN_REFERENCE) $(BUILD)/pins_run66.txt | head -5; \
+	  echo "FAIL pin table: $(PIN_REFERENCE) differs from $(PIN_REFERENCE_LAYOUT)"; exit 1; \
+	fi
+
+# COMPACT STRIP PICTURES
+
+# The congestion maps of run 66's global route and of the compact strip's
+# five floorplans, each trial rebuilt to global route in its own folder,
+# stacked at one scale, and the routed strip under run 66's at the same
+# scale. Both go to doc/.
+COMPACT_TRIALS      := 1 2 3 5
+COMPACT_PICTURES    := $(BUILD)/pictures
+
+.PHONY: compact-pictures
+compact-pictures:
+	mkdir -p $(COMPACT_PICTURES)
+	$(MAKE) --no-print-directory congestion-image LP=1 COMPACT= CONGESTION_IMAGE=$(abspath $(COMPACT_PICTURES))/run66.png
+	for trial in $(COMPACT_TRIALS); do \
+	  $(MAKE) --no-print-directory global-route congestion-image COMPACT=1 COMPACT_TRIAL=$$trial \
+	    CONGESTION_IMAGE=$(abspath $(COMPACT_PICTURES))/trial$$trial.png || exit 1; \
+	done
+	$(MAKE) --no-print-directory global-route congestion-image COMPACT=1 CONGESTION_IMAGE=$(abspath $(COMPACT_PICTURES))/trial4.png
+	montage -label '%t' -font DejaVu-Sans -pointsize 28 -tile 1x -geometry +0+8 -background white \
+	  $(foreach name,run66 trial1 trial2 trial3 trial4 trial5,$(COMPACT_PICTURES)/$(name).png) doc/congestion_compact.png
+	$(MAKE) --no-print-directory lp-image LP=1 COMPACT= LP_IMAGE=$(abspath $(COMPACT_PICTURES))/layout_run66.png
+	$(MAKE) --no-print-directory lp-image COMPACT=1 LP_IMAGE=$(abspath $(COMPACT_PICTURES))/layout_compact.png
+	convert $(COMPACT_PICTURES)/layout_run66.png $(COMPACT_PICTURES)/layout_compact.png -background white \
+	  -gravity west -splice 0x12 -append doc/layout_compact.png
 
 # HAND-OFF VIEWS
 
@@ -530,12 +622,31 @@ views-lef-slot-bad:
 	fi
 	grep "FAIL views lef: the variant's abstract differs" $(VIEWS_DIR)/lef_bad/check.log && echo "views lef failed as it should"
 
+# The compact strip's abstract must have the slot's size, with run 66's west
+# pins and its east pins' y on the new east edge. Run 66's abstract, which
+# make views LP=1 writes first where it is missing, is the reference, and as
+# the candidate it must fail.
+COMPACT_SLOT     := 266.544 73.44
+RUN66_VIEWS_LEF  := build/lp/views/tone_engine.lef
+
+.PHONY: views-lef-compact views-lef-compact-bad
+views-lef-compact:
+	test -f $(RUN66_VIEWS_LEF) || $(MAKE) --no-print-directory views LP=1 COMPACT=
+	python3 scripts/check_lef_slot.py $(or $(VIEWS_COMPACT_LEF),$(VIEWS_DIR)/$(VIEW_NAME).lef) $(RUN66_VIEWS_LEF) $(COMPACT_SLOT)
+
+views-lef-compact-bad:
+	if $(MAKE) --no-print-directory views-lef-compact VIEWS_COMPACT_LEF=$(RUN66_VIEWS_LEF) \
+	    > $(VIEWS_DIR)/lef_compact_bad.log 2>&1; then \
+	  echo "views lef passed run 66's abstract"; exit 1; \
+	fi
+	grep "FAIL views lef: size 289.872 x 73.440 um" $(VIEWS_DIR)/lef_compact_bad.log && echo "views lef failed as it should"
+
 # The parent's view of the models against the block's own timing on the same
 # layout, port by port at both corners. This is a run, not a CI test.
 VIEW_CHECK_DIR := $(VIEWS_DIR)/check
 
 views-check: views-name $(if $(filter eco2,$(ECO)),views-lef-frozen views-lef-frozen-bad) \
-  $(if $(filter 1,$(LP)),views-lef-slot views-lef-slot-bad)
+  $(if $(filter 1,$(LP)),views-lef-slot views-lef-slot-bad) $(if $(filter 1,$(COMPACT)),views-lef-compact views-lef-compact-bad)
 	mkdir -p $(VIEW_CHECK_DIR)
 	for corner in slow fast; do \
 	  for side in model block; do \

@@ -249,9 +249,16 @@ foreach port {test_mode scan_en} {
 
 # TIMING REPAIR
 
+if {[info exists ::env(MACRO_INPUT_BRANCHES)] && $::env(MACRO_INPUT_BRANCHES) ne ""} {
+  source [file join $hook_dir macro_inputs.tcl]
+}
+source [file join $hook_dir loop_target.tcl]
+
 # The setup repair pads hold as well, so the delay cells are freed for both.
 unset_dont_use $::env(HOLD_DELAY_CELLS)
+loop_target on
 repair_timing_helper -setup
+loop_target off
 repair_timing_helper -hold {*}$::env(HOLD_REPAIR_ARGS)
 set_dont_use $::env(HOLD_DELAY_CELLS)
 detailed_placement

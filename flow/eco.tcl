@@ -68,6 +68,12 @@ proc eco_snapshot {block} {
 # that.
 set setup_margin 50
 set hold_margin 13.5
+if {[info exists ::env(ECO_SETUP_MARGIN)] && $::env(ECO_SETUP_MARGIN) ne ""} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 foreach scene [sta::scenes] {
   read_spef -corner [$scene name] $spef_file
 }
@@ -97,10 +103,12 @@ set_dont_use $::env(HOLD_DELAY_CELLS)
 
 # The hold repair can put a delay cell in front of a long net to several
 # macro pins, over the slew limit, after the design repair has run. The
-# design repair then runs again, only where that left a violation.
+# design repair then runs again, only where that left a violation, with a
+# margin, because the routed wire reads slower than this estimate (322 ps
+# against the 320 ps limit on one delay cell of the compact strip).
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
   puts "ECO: slew or capacitance violations after the hold repair"
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
 }
 detailed_placement
 check_placement -verbose

@@ -73,13 +73,13 @@ $(R)/3_place.odb: $(S)/3_place.md5
 
 $(eval $(call layout_stamp,4_cts,$(R)/3_place.odb $(R)/3_place.sdc $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
   $(F)/clock_feeder.tcl $(F)/clock_repair.tcl $(F)/modes.tcl $(F)/clock_stats.tcl $(F)/hold_causes.tcl \
-  $(F)/scan_common.tcl $(F)/scan_restitch.tcl))
+  $(F)/scan_common.tcl $(F)/scan_restitch.tcl $(F)/macro_inputs.tcl $(F)/loop_target.tcl))
 $(R)/4_cts.odb: $(S)/4_cts.md5
 	$(call layout_run,do-cts)
 
 $(eval $(call layout_stamp,5_1_grt,$(R)/4_cts.odb $(R)/4_cts.sdc $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
   $(F)/global_route.tcl $(F)/pin_keepout.tcl $(F)/modes.tcl $(F)/route_repair.tcl $(F)/clock_stats.tcl \
-  $(F)/hold_causes.tcl $(LAYOUT_CLOCK_TREE_HOOK)))
+  $(F)/hold_causes.tcl $(F)/loop_target.tcl $(LAYOUT_CLOCK_TREE_HOOK)))
 $(R)/5_1_grt.odb: $(S)/5_1_grt.md5
 	$(call layout_run,do-5_1_grt)
 
@@ -157,6 +157,16 @@ congestion-report: $(R)/5_1_grt.odb
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/congestion_nets.tcl RUN_LOG_NAME_STEM=congestion_nets \
 	  FINAL_LAYOUT=$(abspath $(R))/5_1_grt.odb CONGESTION_REPORT=$(abspath $(CONGESTION_REPORT))
 
+# The same edges drawn over the macros, with the corner crossbar in blue.
+CONGESTION_IMAGE ?= $(LAYOUT_WORK)/congestion.png
+
+.PHONY: congestion-image
+congestion-image:
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/congestion_image.tcl RUN_LOG_NAME_STEM=congestion_image \
+	  FINAL_LAYOUT=$(abspath $(R))/5_1_grt.odb CONGESTION_REPORT=$(abspath $(CONGESTION_REPORT)) \
+	  IMAGE_SVG=$(LAYOUT_WORK)/congestion.svg
+	convert $(LAYOUT_WORK)/congestion.svg $(CONGESTION_IMAGE)
+
 # LUT READS
 
 # How far the LUT banks' read pins lie from the corner crossbar, and the
@@ -167,6 +177,49 @@ LUT_LAYOUT ?= $(R)/5_1_grt.odb
 lut-reads:
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/lut_reads.tcl RUN_LOG_NAME_STEM=lut_reads \
 	  FINAL_LAYOUT=$(abspath $(LUT_LAYOUT))
+
+# AREA SPLIT
+
+# The area split of a strip and the nets of each macro channel against its
+# tracks. The nets are counted on the floorplan, because placement buffers the
+# shared write nets once per macro. The bad case is a DEF without macros.
+AREA_LAYOUT ?= $(R)/2_floorplan.odb
+AREA_PLACED ?= $(R)/3_place.odb
+AREA_FINAL  ?= $(R)/6_final.odb
+AREA_SPLIT_BAD := $(LAYOUT_WORK)/area_split_bad.log
+
+.PHONY: area-split area-split-bad
+area-split:
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/area_split.tcl RUN_LOG_NAME_STEM=area_split \
+	  FINAL_LAYOUT=$(abspath $(AREA_LAYOUT)) AREA_PLACED=$(abspath $(AREA_PLACED)) AREA_FINAL=$(abspath $(AREA_FINAL))
+
+area-split-bad:
+	if $(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/area_split.tcl RUN_LOG_NAME_STEM=area_split_bad \
+	    FINAL_LAYOUT=$(LAYOUT_ROOT)/tests/cases/pin_sides_bad.def > $(AREA_SPLIT_BAD) 2>&1; then \
+	  echo "area split passed its bad input"; exit 1; fi
+	grep "FAIL area split: no macros" $(AREA_SPLIT_BAD) \
+	  || { cat $(AREA_SPLIT_BAD); echo "area split failed without naming the missing macros"; exit 1; }
+	echo "area split failed as it should"
+
+# HOLD CELLS
+
+# The hold cells of a layout by what they pad: SRAM inputs, register D
+# inputs by unit, scan inputs, or logic in front of them. The bad case is a
+# DEF with no hold cell.
+HOLD_LAYOUT ?= $(R)/6_final.odb
+
+.PHONY: hold-classes hold-classes-bad
+hold-classes:
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes \
+	  FINAL_LAYOUT=$(abspath $(HOLD_LAYOUT))
+
+hold-classes-bad:
+	if $(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes_bad \
+	    FINAL_LAYOUT=$(LAYOUT_ROOT)/tests/cases/pin_sides_bad.def > $(LAYOUT_WORK)/hold_classes_bad.log 2>&1; then \
+	  echo "hold classes passed a layout without hold cells"; exit 1; fi
+	grep "FAIL hold classes: no hold cell" $(LAYOUT_WORK)/hold_classes_bad.log \
+	  || { cat $(LAYOUT_WORK)/hold_classes_bad.log; echo "hold classes failed without naming the cause"; exit 1; }
+	echo "hold classes failed as it should"
 
 # PATHS BY GROUP
 

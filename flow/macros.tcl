@@ -47,6 +47,9 @@ set master [[lindex $row 0] getMaster]
 set macro_width [$master getWidth]
 set macro_height [$master getHeight]
 set channel [expr {round(10.0 * $dbu)}]
+if {[info exists ::env(MACRO_CHANNEL)]} {
+  set channel [expr {round($::env(MACRO_CHANNEL) * $dbu)}]
+}
 
 set east_offset [expr {(($macro_width + $channel + $grid_x - 1) / $grid_x) * $grid_x}]
 set pair_width [expr {$east_offset + (($macro_width + $grid_x - 1) / $grid_x) * $grid_x}]
@@ -56,6 +59,9 @@ set core_width [expr {[$core xMax] - [$core xMin]}]
 # The row sits west of the middle, because the tone curves and interpolators
 # east of it hold more logic than the matrix and shapers west of it.
 set row_start [expr {[$core xMin] + ($core_width - $row_width) * 2 / 5}]
+if {[info exists ::env(MACRO_ROW_WEST)]} {
+  set row_start [expr {[$core xMin] + round(($core_width - $row_width) * $::env(MACRO_ROW_WEST))}]
+}
 set row_start [expr {[$core xMin] + (($row_start - [$core xMin]) / $grid_x) * $grid_x}]
 set row_y [expr {(([$core yMax] - $macro_height) / $grid_y) * $grid_y}]
 
@@ -142,4 +148,16 @@ foreach row_object [$block getRows] {
   if {$east_sites > 0} {
     odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL $east_sites $spacing
   }
+}
+
+# SHARED TIES
+
+# A tied macro pin otherwise gets a tie cell and a net of its own, which
+# runs up the channel beside the signals.
+if {[info exists ::env(MACRO_SHARED_TIES)] && $::env(MACRO_SHARED_TIES)} {
+  source [file join [file dirname [info script]] shared_ties.tcl]
+}
+
+if {[info exists ::env(CROSSBAR_REGION)] && $::env(CROSSBAR_REGION) ne ""} {
+  source [file join [file dirname [info script]] crossbar_region.tcl]
 }

@@ -32,7 +32,10 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 unset_dont_use $::env(HOLD_DELAY_CELLS)
+source [file join $hook_dir loop_target.tcl]
+loop_target on
 repair_timing_helper -setup
+loop_target off
 repair_timing_helper -hold {*}$::env(HOLD_REPAIR_ARGS)
 set_dont_use $::env(HOLD_DELAY_CELLS)
 global_route -start_incremental

@@ -130,7 +130,7 @@ spare-report:
 # ALL CHECKS
 
 SIGNOFF_CHECKS = signoff-vt signoff-utilization signoff-clocks signoff-pins signoff-scan-chains \
-  signoff-scan-shift $(if $(filter 2to1,$(DERIVATIVE)),spare-report) $(if $(filter 1,$(LP)),signoff-macro-clocks loop-slack)
+  signoff-scan-shift $(if $(filter 2to1,$(DERIVATIVE)),spare-report) $(if $(filter 1,$(LP) $(COMPACT)),signoff-macro-clocks loop-slack)
 
 signoff-scripts:
 	status=0; \
@@ -151,6 +151,25 @@ else
 BAD_FLOORPLAN_DEF = $(LAYOUT_RESULTS)/2_floorplan.odb.def
 BAD_FLOORPLAN_ARGS =
 endif
+
+# The compact strip's floorplan check must fail judged against release 1.0's
+# 54%, on run 66's placement in release 1.0's outline, and with a west pin or
+# an east pin moved by one M4 track.
+COMPACT_PLACED_DEF = $(LAYOUT_RESULTS)/3_place.odb.def
+RUN66_PLACED_DEF   = build/lp/layout/results/asap7/tone_engine/base/3_place.odb.def
+pin_moved = awk -v pin="$(1)" '/^PINS/ {inside = 1} inside && $$1 == "-" {found = ($$2 == pin)} \
+  found && /(PLACED|FIXED)/ && !done {sub(/\( [-0-9]+ [-0-9]+ \)/, "( " $$4 " " $$5 + 48 " )"); done = 1} {print}'
+COMPACT_FLOORPLAN_BAD = \
+	must_fail floorplan_54 "FAIL utilization: .*target 54%" check-floorplan CORE_TARGET_UTILIZATION=54; \
+	test -f $(RUN66_PLACED_DEF) || $(MAKE) --no-print-directory check-floorplan LP=1 COMPACT= > /dev/null; \
+	must_fail floorplan_run66 "FAIL outline: die 289.872 x 73.440 um" check-floorplan \
+	  CHECK_FLOORPLAN_DEF=$(abspath $(RUN66_PLACED_DEF)); \
+	$(call pin_moved,apb_irq) $(COMPACT_PLACED_DEF) > $(SIGNOFF_WORK)/bad/west_pin_moved.def; \
+	must_fail floorplan_west_pin "FAIL pin positions: apb_irq at" check-floorplan \
+	  CHECK_FLOORPLAN_DEF=$(SIGNOFF_WORK)/bad/west_pin_moved.def; \
+	$(call pin_moved,m_axis_out0_tvalid) $(COMPACT_PLACED_DEF) > $(SIGNOFF_WORK)/bad/east_pin_moved.def; \
+	must_fail floorplan_east_pin "FAIL pin positions: m_axis_out0_tvalid at" check-floorplan \
+	  CHECK_FLOORPLAN_DEF=$(SIGNOFF_WORK)/bad/east_pin_moved.def;
 
 signoff-scripts-bad:
 	mkdir -p $(SIGNOFF_WORK)/bad
@@ -194,7 +213,8 @@ signoff-scripts-bad:
 	  $(BAD_FLOORPLAN_DEF) > $(SIGNOFF_WORK)/bad/floorplan_overlap.def; \
 	  must_fail floorplan_overlap "FAIL macro legality: .*overlaps" check-floorplan $(BAD_FLOORPLAN_ARGS) \
 	  CHECK_FLOORPLAN_STAGE=2_floorplan CHECK_FLOORPLAN_DEF=$(SIGNOFF_WORK)/bad/floorplan_overlap.def;) \
-	$(if $(filter 1,$(LP)),sed -e '/u_lut_bank3.u_read_gate.u_icg ICG/s/ ICG[0-9A-Za-z]*_ASAP7_75t_[A-Z]* / ICGx1_ASAP7_75t_L /' \
+	$(if $(filter 1,$(COMPACT)),$(COMPACT_FLOORPLAN_BAD)) \
+	$(if $(filter 1,$(LP) $(COMPACT)),sed -e '/u_lut_bank3.u_read_gate.u_icg ICG/s/ ICG[0-9A-Za-z]*_ASAP7_75t_[A-Z]* / ICGx1_ASAP7_75t_L /' \
 	  $(LAYOUT_RESULTS)/6_final.def > $(SIGNOFF_WORK)/bad/macro_gate_small.def; \
 	  must_fail macro_clocks "FAIL macro clocks: u_lut_banks.u_lut_bank3.u_macro/rclk transition" signoff-macro-clocks \
 	  MACRO_CLOCK_CORNERS=slow FINAL_LAYOUT=$(SIGNOFF_WORK)/bad/macro_gate_small.def;) \

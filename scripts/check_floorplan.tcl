@@ -102,8 +102,9 @@ proc port_loads {net} {
 
 # OUTLINE
 
-# The derivative's die and core must match its slot to the dbu.
-if {$kind eq "2to1"} {
+# A slot's die and core must match it to the dbu: the derivative's always,
+# a strip's where its settings give one.
+if {$kind eq "2to1" || [info exists ::env(FLOORPLAN_DIE)]} {
   set die [$block getDieArea]
   set core [$block getCoreArea]
   set outline_faults {}
@@ -125,10 +126,17 @@ if {$kind eq "2to1"} {
 
 # UTILIZATION
 
-# Cells other than taps, plus macros, over the core. The floorplan is sized for
-# 54%, and placement buffers may add a little.
-set target 54.0
+# Cells other than taps, plus macros, over the core, against the start that
+# the variant's settings give, and placement buffers may add a little.
+if {![info exists ::env(CORE_TARGET_UTILIZATION)]} {
+  puts "FAIL floorplan check: CORE_TARGET_UTILIZATION is unset"
+  exit 1
+}
+set target [lindex $::env(CORE_TARGET_UTILIZATION) 0]
 set tolerance 3.0
+if {[info exists ::env(FLOORPLAN_UTILIZATION_TOLERANCE)]} {
+  set tolerance $::env(FLOORPLAN_UTILIZATION_TOLERANCE)
+}
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set used 0.0
@@ -153,7 +161,9 @@ set aspect [expr {double([$core dx]) / [$core dy]}]
 if {$kind eq "2to1"} {
   report_item "aspect" [expr {$aspect >= 1.75 && $aspect <= 2.25}] [format "core %.2f:1 east-west, target 2:1" $aspect]
 } else {
-  report_item "aspect" [expr {$aspect >= 3.5 && $aspect <= 4.5}] [format "core %.2f:1 east-west, target 4:1" $aspect]
+  set aspect_target [expr {[info exists ::env(FLOORPLAN_DIE)] ? [lindex $::env(CORE_TARGET_ASPECT) 0] : 4}]
+  report_item "aspect" [expr {$aspect >= 3.5 && $aspect <= 4.5}] \
+    [format "core %.2f:1 east-west, target %s:1" $aspect $aspect_target]
 }
 
 # Mean x of the signal pin shapes
@@ -213,17 +223,22 @@ if {$kind eq "strip"} {
     incr position
   }
 
+  set channel_range {9 12}
+  if {[info exists ::env(FLOORPLAN_CHANNEL_RANGE)]} {
+    set channel_range $::env(FLOORPLAN_CHANNEL_RANGE)
+  }
+  lassign $channel_range narrowest widest
   set narrow {}
   for {set pair 0} {$pair + 1 < [llength $macros]} {incr pair 2} {
     set west [[lindex $macros $pair] getBBox]
     set east [[lindex $macros [expr {$pair + 1}]] getBBox]
     set width [expr {double([$east xMin] - [$west xMax]) / $dbu}]
-    if {$width < 9.0 || $width > 12.0} {
+    if {$width < $narrowest || $width > $widest} {
       lappend narrow [format "pair %d %.2f um" [expr {$pair / 2}] $width]
     }
   }
   report_item "channel width" [expr {$narrow eq {} && [llength $macros] > 0}] \
-    [expr {$narrow eq {} ? "every pair 9 to 12 um apart" : [join $narrow ", "]}]
+    [expr {$narrow eq {} ? "every pair $narrowest to $widest um apart" : [join $narrow ", "]}]
 
   # KEEP-OUTS
 
@@ -671,6 +686,89 @@ foreach bterm [$block getBTerms] {
 }
 report_item "pins" [expr {$misplaced eq {} && $placed > 0}] \
   [expr {$misplaced eq {} ? "$placed pins on their edges" : [join [lrange $misplaced 0 9] ", "]}]
+
+# Where the variant moves an edge of a reference layout, west pins keep the
+# reference's shapes exactly and east pins its layer, y and width on the new
+# east edge.
+if {[info exists ::env(FLOORPLAN_PIN_REFERENCE)]} {
+  set reference_file $::env(FLOORPLAN_PIN_REFERENCE)
+  if {![file exists $reference_file]} {
+    puts "FAIL floorplan check: no pin reference at $reference_file"
+    exit 1
+  }
+  set reference {}
+  set reference_die {}
+  set channel [open $reference_file]
+  while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp {^die (\d+) (\d+)$} $line -> width height]} {
+      set reference_die [list $width $height]
+    } elseif {[regexp {^(\S+) (M\d) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> name layer x1 y1 x2 y2]} {
+      dict lappend reference $name [list $layer $x1 $y1 $x2 $y2]
+    } else {
+      puts "FAIL floorplan check: line of $reference_file not understood: $line"
+      exit 1
+    }
+  }
+  close $channel
+  if {$reference_die eq {} || [dict size $reference] == 0} {
+    puts "FAIL floorplan check: $reference_file gives no die or no pins"
+    exit 1
+  }
+  set pin_faults {}
+  set west_pins 0
+  set east_pins 0
+  set seen {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    dict set seen $name 1
+    if {![dict exists $reference $name]} {
+      lappend pin_faults "$name not in the reference"
+      continue
+    }
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set wanted {}
+    set east [regexp {^(m_axis_|scan_out)} $name]
+    set shift [expr {[$die xMax] - [lindex $reference_die 0]}]
+    foreach shape [dict get $reference $name] {
+      lassign $shape layer x1 y1 x2 y2
+      if {$east} {
+        lappend wanted [list $layer [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2]
+      } else {
+        lappend wanted $shape
+      }
+    }
+    if {[lsort $shapes] ne [lsort $wanted]} {
+      lappend pin_faults "$name at [lsort $shapes], the reference gives [lsort $wanted]"
+    } elseif {$east} {
+      incr east_pins
+    } else {
+      incr west_pins
+    }
+  }
+  foreach name [dict keys $reference] {
+    if {![dict exists $seen $name]} {
+      lappend pin_faults "$name of the reference missing"
+    }
+  }
+  if {[$die dy] != [lindex $reference_die 1]} {
+    lappend pin_faults [format "die %.3f um high, the reference %.3f um" [expr {double([$die dy]) / $dbu}] \
+      [expr {double([lindex $reference_die 1]) / $dbu}]]
+  }
+  report_item "pin positions" [expr {$pin_faults eq {}}] [expr {$pin_faults eq {} ? \
+    "$west_pins west pins at the positions of [file tail $reference_file], $east_pins east pins at its y on the east edge" : \
+    [join [lrange $pin_faults 0 4] ", "]}]
+}
 
 # The slot takes pins on its west and east edges only.
 if {$kind eq "2to1"} {

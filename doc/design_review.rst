@@ -9,11 +9,14 @@ a second review of the plan, H1 to H3 from a review of release 1.0's
 hand-off, H4 from the first sign-off of the 833 ps grade, whose bench
 runs stopped, E1 to E5 from a review of the plan of revision 2, the
 histogram window ECO, before its RTL and bench were written, D1 to D4
-from a review of the plan of the 2:1 derivative, ``tone_engine_2to1``, and
+from a review of the plan of the 2:1 derivative, ``tone_engine_2to1``,
 M1 to M5 from a review of the plan of revision 3, the commit interrupt made
 as a metal-only change on the derivative's spare cells, before its RTL and
-layout work began, and P1 to P5 from a review of the plan of the power
-recovery, ``tone_engine_lp``, which gates the SRAM clocks by their accesses.
+layout work began, P1 to P5 from a review of the plan of the power
+recovery, ``tone_engine_lp``, which gates the SRAM clocks by their accesses,
+and A1 to A7 from a review of the plan of the compact strip,
+``tone_engine_compact``, which lays the power recovery out again in a
+shorter slot.
 
 .. list-table::
    :header-rows: 1
@@ -450,3 +453,108 @@ recovery, ``tone_engine_lp``, which gates the SRAM clocks by their accesses.
        CI places the variant with its macro gates and runs the early
        sign-off on the placement.
      - the baseline column of run power-01; CI (``make ci-lp``)
+   * - A1
+     - The channel's escape count left out the tied pins. The flow's tie
+       repair gives each tied pin a tie cell and a net of its own, and no
+       cell may stand in a channel, so a LUT pair's channel carries 345
+       nets, 136 of them tie nets running up the pin edge, not 276. A 6.3 um
+       channel leaves about 70 tracks fewer than that after derating, and
+       those nets climb onto M6 over the row, where run 50's first global
+       route already had 286 of its 425 edges over capacity.
+     - high
+     - Each channel is derived from every net with a pin in it, tied ones
+       included, against the vertical tracks left after the straps, the
+       pin-edge keep-out and the router's derating: 10.216 um as the flow
+       stands, 8.056 um at the least for 345 nets. A narrower channel needs
+       one tie cell a macro for each tied value, shown at global route
+       first. The trials with shared ties and 8.056 um channels gave more
+       edges and hold cells, so the kept floorplan keeps 10.216 um channels
+       and a tie cell for each pin.
+     - the channel derivation in the specification (*Compact strip*); the
+       congestion report of each trial in run area-01
+   * - A2
+     - The area goal (18,730 um2) was a round 12% and not derived. With the
+       row block at its measured 4,982.5 um2, cells may take about
+       12,340 um2 of that core, which run 66's cells would fill to about 70%
+       at sign-off. The strip has never routed above 58.5%, and the density's
+       lower bound would stand over release 1.0's fixed 0.62, so global
+       placement stops on the first trial.
+     - high
+     - The slot is derived from the logic's density at sign-off: die
+       266.544 x 73.440 um (19,575 um2, 8.0% less than release 1.0), where
+       run 66's cells fill about 65.6% of the core less the row block at
+       sign-off. The placement density is set from the computed start
+       (``PLACE_DENSITY_LB_ADDON`` 0.12, 0.684 over a lower bound of 0.630),
+       and the first floorplan in the slot went to global route before
+       anything else.
+     - the first trial's global route (run 67) in run area-01; the
+       ``die_area_um2`` goal in run signoff-12
+   * - A3
+     - The outline was a ceiling (at most 255.0 um, on neither the 0.054 um
+       site grid nor the 0.432 um step), but the parent moves the writers'
+       neighbour to the new east edge and needs one exact width. A layout
+       longer than the slot could have been released into it, and nothing
+       checked the new LEF's size.
+     - high
+     - A fixed slot in the compact settings, held to the database unit by
+       the floorplan check. views-check holds the LEF's size and pins to the
+       slot, with run 66's LEF as its bad case. A layout that does not
+       close in the slot is not released into it.
+     - ``make check-floorplan COMPACT=1``; ``make signoff-scripts-bad
+       COMPACT=1``, case ``floorplan_run66``; ``make views-check
+       COMPACT=1`` with ``views-lef-compact-bad``
+   * - A4
+     - The 54% start and 4:1 aspect are release 1.0's, and the floorplan
+       check held utilization to 54% plus or minus 3% and channels to 9 to
+       12 um, so every compact floorplan would fail it, or the check would
+       be relaxed without a record.
+     - medium
+     - The compact strip's start (59.29%) and aspect (3.63:1 die, 3.79:1
+       core) are derived in the specification as its own, and release 1.0
+       keeps 54% and 4:1. The check reads the target, tolerance and channel
+       range from the variant's settings (59%, 3%, 8 to 11 um) and must fail
+       the compact floorplan judged against 54%.
+     - ``make check-floorplan COMPACT=1``; ``make signoff-scripts-bad
+       COMPACT=1``, case ``floorplan_54``
+   * - A5
+     - Setup was held to revision 2's +36.1 ps and the loop to +50 ps,
+       while the same netlist gave +55.3 and +56.7 ps in run 66. A layout at
+       +38 and +51 ps would meet every row and still have given margin away
+       for area.
+     - medium
+     - Setup, hold, the loop, standard-cell area, hold cells and power in
+       the window are held to run 66's figures. A shortfall is recorded as
+       margin given for area, with its path report, and listed as open. The
+       count registers take a setup target of their own in the clock-tree
+       and global-route repairs.
+     - the record's table against run 66 in run signoff-12; the loop's slack
+       at global route of each trial in run area-01
+   * - A6
+     - "Overflow 0 before detailed routing" named no capacity. Against the
+       derated capacity it stops every trial or invites a lower derating,
+       and against the physical capacity even run 50 reads 0. Sign-off's
+       frozen table keeps only ports and pin order, so a west pin moved by
+       one 48 nm track passes it, and the planned bad case moved only an
+       east pin.
+     - medium
+     - Each trial's edges over the derated capacity, with the derating
+       unchanged (25% on M2 to M7, the platform's), are held to run 66's
+       figure, 18 edges in the congestion report of its global route. 0
+       edges over the physical capacity and 0 DRC are separate items. The
+       floorplan check holds every pin to a table of run 66's pins and has
+       a bad case of a west pin moved by one track.
+     - the congestion report of each trial in run area-01; ``make
+       signoff-scripts-bad COMPACT=1``, cases ``floorplan_west_pin`` and
+       ``floorplan_east_pin``; DRC in run signoff-12
+   * - A7
+     - The compact layout reads the power recovery's synthesized netlist,
+       which CI builds in a step of its own beside the others. A separate
+       compact step would build that folder twice at once, or read it
+       before it exists, and it was given 30 minutes against CI's aim of
+       20.
+     - low
+     - CI's ``ci-lp`` step runs ``floorplan place check-floorplan early
+       COMPACT=1`` beside the power recovery's layout steps, after its
+       synthesis, with no synthesis or bench of its own. CI keeps its aim
+       of about 20 minutes.
+     - CI (``make ci-lp``)

@@ -7,7 +7,8 @@ demosaic partition to the north and the statistics block to the south, and
 each of the SoC's two ISP pipes holds one copy. Every figure below comes from
 the signed-off layout (layout run 50, signoff-05) unless another run is
 named. The 2:1 derivative, ``tone_engine_2to1``, has a section of its own,
-and so has its revision 3.
+and so have its revision 3, the power recovery (``tone_engine_lp``) and the
+compact strip (``tone_engine_compact``).
 
 Views
 -----
@@ -684,6 +685,40 @@ The parent's tree should deliver ``clk`` to the variant's pin about 334 ps
 and 6 ps earlier than for revision 2. Both figures include the 2.5 mW for
 each SRAM that the limits add, and the window is the workload's streaming
 part, the block's operating point.
+
+The compact strip
+-----------------
+
+``tone_engine_compact`` (release 1.7) is ``tone_engine_lp`` in a shorter
+slot on the strip. Its RTL, bench and netlist are those of
+``tone_engine_lp``, so its function, registers, ID (``0x54520002``), ports,
+pin order, pin layer (M4), height, latency and port budgets are the same,
+and firmware sees no difference. ``make views COMPACT=1`` writes its views
+into ``build/compact/views`` under the macro name ``tone_engine``, with the
+same file names, and the netlist's module is ``tone_engine`` too, so it
+takes the place of ``tone_engine_lp`` in the parent's library.
+
+Outline and pins. The die is 266.544 x 73.440 um (19,575 um2) and the core
+262.224 x 69.120 um, with 2.16 um margins. The west edge and the height are
+those of run 66, and the east edge stands 23.328 um further west, so the
+writers' neighbour moves west by that much and the demosaic partition and
+the statistics block keep their rows. The pins follow run 66:
+
+- west pins at exactly their positions in run 66, so the upstream stage
+  abuts as before;
+- east pins at their y and order in run 66, on the new east edge;
+- no pins on the north and south edges.
+
+``make views-check COMPACT=1`` holds the LEF's size and pins to the slot,
+and fails on run 66's LEF.
+
+Inside, the macro row with its 10.216 um channels, the power grid and the
+clock are built as in ``tone_engine_lp``, and the parent supplies nothing
+new. Power is reported as for the power recovery, at TT in the workload's
+streaming window, with the 2.5 mW for each SRAM that the limits add: the
+block draws 58.07 mW there, the SRAMs 43.6 mW of it, against run 66's
+58.20 mW (signoff-12). The timing models match the block's own port timing
+within 1.0 ps at SS and FF on 170 ports.
 
 What was not checked
 --------------------

@@ -1,6 +1,37 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 adds ``tone_engine_compact``, ``tone_engine_lp``'s netlist laid
+out again in a slot 8% smaller, 266.544 x 73.440 um (19,575 um2), for the
+parent to take the area back. Its function, ID ``0x54520002``, ports, pin
+order, pin layer, height and latency are ``tone_engine_lp``'s, and its
+views carry the macro name ``tone_engine``. The west pins stand where run
+66 put them, and the east pins keep run 66's y and order on the new east
+edge, 23.328 um further west. Release 1.0, the 833 ps grade, revision 2,
+the derivative, revision 3 and ``tone_engine_lp`` stay as released.
+
+- Laid out with release 1.0's floorplan rules in the slot (layout run 74):
+  10.216 um macro channels, a start of 59% of the core, and a placement
+  density set from its computed lower bound. Five floorplans went to
+  global route and only the one within run 66's edges over the derated
+  capacity was kept (``runs/area-01.rst``).
+- Signed off in signoff-12 with the compact strip's locked limits:
+  setup +60.3 ps at SS, hold +8.8 ps at FF, the histogram loop +64.0 ps,
+  1,661 hold cells and 8,544 um2 of standard cells, 58.07 mW in the window
+  with the SRAMs at 43.6 mW, IR drop 0.45%, coverage 100%, mutants 93.3%
+  and 95.0%. Each figure is at least as good as run 66's.
+- The count loop has its own setup target in the repairs before routing,
+  and the compact strip's routed ECO pads hold to 11.5 ps and setup to
+  55 ps. The ECO's second design repair keeps a 10% margin.
+- The floorplan check holds the slot, the start, the channel range and
+  every pin to the compact strip's settings and run 66's pin table, and
+  views-check holds the LEF to the slot, each with its bad cases.
+- CI builds the compact strip's placement, checks it and runs the early
+  sign-off on it inside the power recovery's step.
+
 Release 1.6
 -----------
 

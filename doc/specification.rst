@@ -501,7 +501,8 @@ The block is a 4:1 east-west strip between the demosaic partition to the
 north and the statistics block to the south. Pixel input, APB, clocks,
 resets and scan inputs have their pins on the west edge, and the writer
 ports and scan outputs on the east edge. The long edges have no pins. The
-2:1 derivative has a floorplan of its own (*The 2:1 derivative*).
+2:1 derivative has a floorplan of its own (*The 2:1 derivative*), and the
+compact strip a shorter one (*Compact strip*).
 
 Data flow west to east. The input registers, the APB bridge and the reset
 logic sit at the west edge, then the matrix and the shapers in the full strip
@@ -1360,6 +1361,275 @@ anew with release 1.0's flow (``make LP=base``, the baseline layout), and the
 variant's setup at SS, hold at FF in both modes, loop slack, hold cells and
 SLVT share are compared with it. Setup never goes below revision 2's
 signed-off +36.1 ps.
+
+Compact strip
+-------------
+
+``tone_engine_compact`` (release 1.7) is ``tone_engine_lp`` laid out again
+in a shorter slot, to give area back to the parent. Its RTL, bench,
+netlist, registers, ID (``0x54520002``), ports, latency, height and pin
+edges are those of ``tone_engine_lp``. Its settings
+(``flow/config_compact.mk``) take the power recovery's and change the
+outline, the placement density and the loop's setup target. ``make
+COMPACT=1`` builds it in ``build/compact`` from the power recovery's
+synthesis, and every earlier release stays as released.
+
+Area split
+~~~~~~~~~~
+
+``make area-split LP=1`` (``scripts/area_split.tcl``) splits the core of
+run 66 (285.552 x 69.120 um, 19,737.4 um2) along the strip. The macro row
+with its halos runs from x 59.776 to 199.576 um (139.800 um) and blocks
+4,982.5 um2 for macros, channels and halos, from the north core edge down
+to the band. The band under it has 124 rows (33.480 um, 4,680.5 um2). The
+logic columns west and east of the row are 57.616 um (3,982.4 um2) and
+88.136 um (6,092.0 um2) long.
+
+The core less the row block is 14,754.9 um2. The placeable area (row sites
+less hard blockages) is 14,550.4 um2, because the tapcell step cuts the
+rows 5 um clear of the outer macros, which takes 204 um2. Standard cells
+(all but macros, taps, decap and filler) take 8,306.1 um2 at placement, 57.1%
+of the placeable area. At sign-off they take 8,625.3 um2, 59.3% of the
+placeable area and 58.5% of the core less the row block. Two things set the
+strip's length: the macro channels, and the density at which the logic
+still routes.
+
+Channels
+~~~~~~~~
+
+A channel carries every net with a pin in it, tied ones included. The
+flow's tie repair gives each tied pin a tie cell and a net of its own, and
+no cell may stand in a channel, so each tie net runs up the pin edge.
+Counted on the floorplan of run 66 after tie repair, each shared net once:
+
+- the histogram pair's channel carries 193 nets: 128 read data, 14 read
+  address, 32 write data, 7 write address, 4 write mask, 4 enables and
+  4 clocks;
+- each LUT pair's carries 345: 120 read data, 14 read address, 60 write
+  data, 7 write address, 4 enables, 4 clocks and 136 tie nets (128 mask bits
+  tied high, 8 spare data bits tied low). Both banks of a pair share the 67
+  write nets.
+
+A 10.216 um channel has 656 to 657 vertical tracks, 284 on M3, 213 on M5
+and 159 to 160 on M7. The straps take 14 on M5 and 30 to 39 on M7, which
+differs from pair to pair because the 5.4 um strap pitch does not divide the
+27.216 um pair pitch, and the pin-edge keep-out takes 9 on M5. That leaves
+595 to 604 tracks, or 445 to 452 at the router's derating of 25% on each
+layer (the platform's global-route setting). A LUT pair's 345 nets leave a
+margin of 100 to 107 tracks.
+
+The flow as it stands gives release 1.0's 10.216 um. The derated tracks
+scale with the width, and 8.056 um keeps about 350, the narrowest channel
+that carries 345 nets. A narrower channel needs fewer nets, which one tie
+cell a macro for each tied value would give (the mask bits high, the four
+spare data bits low), and such a channel must be shown at global route
+before it is relied on.
+
+Slot and start
+~~~~~~~~~~~~~~
+
+The parent moves the writers' neighbour to the new east edge, so the slot
+is one exact size, not a ceiling. We derive it from the logic's density at
+sign-off, because the cells grow through the flow while the macro row does
+not. The die is
+exactly 266.544 x 73.440 um (617 steps of 0.432 um) and the core 262.224 x
+69.120 um, with 2.16 um margins. The die area is 19,575 um2, 8.0% less than
+release 1.0's 21,288 um2. The west edge, the height and the rows stay, and
+the east edge moves west by 23.328 um.
+
+With 10.216 um channels the row block does not change, and the core less the
+row block is about 13,143 um2 (14,754.9 um2 less 23.328 x 69.120 um). Run
+66's standard cells fill that to about 63% at placement and 65.6% at
+sign-off. A 10% cut (a die 260.928 um long) would need about 67.6% at
+sign-off with today's channels, over anything this strip has routed (58.5%).
+
+The floorplan script of the compact run reports a start of 59.29% of the
+core (7,936.6 um2 of cells with their scan flops and 2,809.0 um2 of macros
+over 18,125 um2). The aspect is 3.63:1 for the die and 3.79:1 for the core.
+These are the compact strip's own, and release 1.0 keeps its 54% and 4:1.
+The floorplan check reads the target, tolerance and channel range from the
+variant's settings (``CORE_TARGET_UTILIZATION`` 59,
+``FLOORPLAN_UTILIZATION_TOLERANCE`` 3, ``FLOORPLAN_CHANNEL_RANGE`` 8 to
+11 um).
+
+The placement density is set from that start. The density's lower bound in
+the slot is 0.630, and release 1.0's fixed 0.62 lies below it, where global
+placement would stop. ``PLACE_DENSITY_LB_ADDON`` of 0.12 gives 0.684 at the
+first placement. 0.12 is the headroom of release 1.0, whose 0.62 stands that
+far over its lower bound of 0.557.
+
+Pins
+~~~~
+
+West pins stand exactly at the positions of run 66, because the upstream
+stage abuts them. East pins keep the y and order of run 66 on the new east
+edge. The long edges have no pins.
+
+Sign-off's frozen table keeps run 66's ports and pin order. The floorplan
+check holds the west pins' shapes, and the east pins' y and x, to a table
+of run 66's pins (``flow/pins_run66.txt``, written by
+``scripts/pin_table.tcl`` and checked again by ``make pin-table-check``).
+``make views-check COMPACT=1`` holds the LEF's size and pins to the slot
+(``scripts/check_lef_slot.py``), with run 66's LEF as its bad case.
+
+Floorplan
+~~~~~~~~~
+
+- One macro row flush with the north core edge in release 1.0's order (the
+  histogram pair, then LUT banks 0 to 7, in MY and R0 pairs), with 10.216 um
+  channels and a tie cell for each tied pin.
+- The row at 2/5 of the free width from the west (release 1.0's rule),
+  which ends it at x 188.7 um.
+- The power grid at release 1.0's pitches, and the clock as in
+  ``tone_engine_lp`` (the feeder to the middle of the strip, the macro gates
+  behind release 1.0's SRAM buffer).
+- Sixteen scan chains, stitched on the new placement.
+
+Five floorplans went to global route in the slot (runs 67 to 71, run
+area-01). Run 66 had 18 edges over the derated capacity after the route's
+repair and 498 hold cells there.
+
+- Trial 1, 10.216 um channels and a tie cell for each pin, gave 28 edges
+  and 656 hold cells, with the corner crossbar at x 197.1 um, east of the
+  row's end.
+- Trial 2 had 8.056 um channels, one tie cell a macro for each value, and a
+  buffer of its own for each SRAM input that shares a net with logic. It
+  gave 267 edges at the east end of the row, where the LUT read data crossed
+  over the macros to the crossbar at x 198.5 um, 16 um east of the row's
+  end, and 1,009 hold cells.
+- Trial 3 added to trial 2 a 24 x 8.1 um region for the crossbar's
+  registers, under the middle of the LUT banks below the row's halo. The
+  crossbar moved to x 131.0 um and the LUT read words fell from 25,817 to
+  12,127 um, but 39 of the 48 edges lay in the logic area (scan chain and
+  logic nets), and the hold cells rose to 1,234.
+- Trial 4 is trial 1 with the loop target below: 18 edges, 630 hold cells.
+- Trial 5 had 10.216 um channels, shared ties, the crossbar region and the
+  loop target, without the input buffers. It gave the fewest hold cells
+  (375) but 45 edges.
+
+No trial had an edge over the physical capacity. Shared ties with 8.056 um
+channels (trials 2 and 3) gave more edges and more hold cells than a tie
+cell for each pin. Only trial 4 stays within run 66's 18 edges, so we kept
+it (run 70) with 10.216 um channels and a tie cell for each pin, and the
+channel is release 1.0's.
+
+Histogram loop
+~~~~~~~~~~~~~~
+
+The setup repairs of the clock-tree and global-route stages stop at zero
+slack, so nothing holds the count loop above that, and run 66 left it at
++22.8 ps at global route. In trial
+1 it read +48.2 ps there. The path report shows two delay cells (HB4 and
+HB3, about 151 ps together) on the Q of the launch register
+``h2_count[0]``, which the hold repair put there for the SRAM write data
+that the register also feeds.
+
+The count registers (``u_histogram.h2_count*``) therefore take 70 ps of
+setup uncertainty, the clock's 30 ps plus 40, during those two setup repairs
+only (``LOOP_SETUP_UNCERTAINTY``, applied by ``flow/loop_target.tcl``). It
+is removed before each hold repair and never reaches the constraints, so
+sign-off judges the loop with the clock's 30 ps. In trial 4 the loop reads
++63.5 ps at global route.
+
+Targets
+~~~~~~~
+
+Margins are not given away for area. The targets are set against run 66,
+the same netlist in release 1.0's outline (signoff-11, lp-01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Run 66
+   * - Setup at SS, hold at FF (both modes)
+     - no worse than run 66, hold met with the 10 ps uncertainty
+     - +55.3 ps, +7.3 ps
+   * - Histogram loop at sign-off, read at global route too
+     - no worse than run 66
+     - +56.7 ps (+22.8 ps at global route)
+   * - Standard-cell area at sign-off, hold cells
+     - at most run 66's
+     - 8,625.3 um2, 2,492
+   * - SLVT share
+     - at most 25%
+     - 3.10%
+   * - Power at TT in the streaming window, total
+     - no more than run 66
+     - 58.2 mW
+   * - Static IR drop per rail
+     - at most 3%
+     - 0.45%
+   * - Global-route edges over the derated capacity
+     - no more than run 66
+     - 18
+   * - Global-route edges over the physical capacity, DRC after detailed
+       routing
+     - 0, 0
+     - 0, passed (signoff-11)
+
+A shortfall against run 66 is recorded as margin given for area, with its
+path report, and listed as open. A layout that does not close in the slot is
+not released into it, and ``tone_engine_lp`` stays the strip's product.
+
+Routed ECO
+~~~~~~~~~~
+
+Most hold cells pad the register file's copy from a knot's shadow register
+to its curve's active register. The shadow gates drive their flops from a
+leaf, while the curve's active gate drives hundreds of flops through two
+more tree levels, so the short copy path needs padding where a shadow leaf
+comes early and an active flop late. Release 1.0's ECO pads every end to
+13.5 ps on extracted wires, for +10 ps at sign-off, which put 2,211 cells
+on 2,179 ends of the compact layout and 2,845 hold cells in all.
+
+The compact strip's hold target is run 66's +7.3 ps, and run 66's own ECO
+ended at 11.3 ps. Its ECO therefore pads hold to 11.5 ps
+(``ECO_HOLD_MARGIN``), which gives 1,661 hold cells and +8.8 ps at
+sign-off, and takes setup to 55 ps (``ECO_SETUP_MARGIN``) rather than 50,
+because at 50 the layout signed off 0.1 ps under run 66's setup. Where
+the hold repair leaves a slew or capacitance violation, the design repair
+that runs again keeps a 10% margin, since the routed wire reads slower than
+its estimate.
+
+Results
+~~~~~~~
+
+Layout run 74 signs off in signoff-12 against the compact strip's locked
+limits, with ``die_area_um2`` exactly 19,575 um2 and the SRAMs at 43.6 mW
+in the window. Every target of the table above is met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 66
+     - Run 74
+   * - Setup at SS, hold at FF
+     - +55.3 ps, +7.3 ps
+     - +60.3 ps, +8.8 ps
+   * - Histogram loop, global route and sign-off
+     - +22.8 ps, +56.7 ps
+     - +63.5 ps, +64.0 ps
+   * - Standard-cell area, hold cells
+     - 8,625.3 um2, 2,492
+     - 8,544.1 um2, 1,661
+   * - SLVT share
+     - 3.10%
+     - 3.42%
+   * - Power in the window, total
+     - 58.20 mW
+     - 58.07 mW
+   * - IR drop (VDD)
+     - 0.45%
+     - 0.45%
+   * - Edges over the derated capacity, over the physical
+     - 18, 0
+     - 18, 0
+   * - DRC
+     - 0
+     - 0
 
 Verification
 ------------

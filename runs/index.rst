@@ -395,3 +395,33 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - as before
      - +102.3, +101.3, +56.7
+   * - area-01, runs 67 to 71 (the compact strip's five floorplans)
+     - global route (``COMPACT_TRIAL`` 1 to 5; run 70 is trial 4, kept)
+     - +25.8, +11.6, +19.1, +20.7, +27.6
+     - 0
+     - 
+     - 28, 267, 48, 18, 45 edges over the derated capacity (run 66: 18);
+       0 over the physical
+     - 
+     - 
+     - +48.2, +56.6, +93.0, +63.5, +79.6
+   * - area-01, runs 70, 72, 73 and 74 (the kept floorplan routed)
+     - GDS (sign-off; run 70 failed ``electrical``, run 72 the record, run
+       73 signed off 0.1 ps under run 66's setup)
+     - +55.3, +55.2, +60.3 (runs 72 to 74)
+     - 0
+     - +9.8, +8.8, +8.8
+     - 
+     - 0
+     - 11,353 (run 74)
+     - +64.0 (run 74)
+   * - signoff-12, run 74 (``tone_engine_compact``)
+     - GDS, SIGNOFF PASS (``signoff run --record``; the project's checks
+       beside it)
+     - +60.3
+     - 0
+     - +8.8
+     - none
+     - 0
+     - 11,353
+     - +64.0

@@ -67,6 +67,23 @@ tone_engine_2to1_eco2,setup_slack_ns,0.055235
 tone_engine_2to1_eco2,synth_cells,41962
 tone_engine_2to1_eco2,timed_endpoints,49732
 tone_engine_2to1_eco2,wire_length_um,407666
+tone_engine_compact,bench_latency_cycles,16
+tone_engine_compact,bench_pixels_per_kilocycle,1000
+tone_engine_compact,bench_traffic_end_ns,107362
+tone_engine_compact,bench_traffic_start_ns,65205
+tone_engine_compact,cell_area_um2,8544.14
+tone_engine_compact,core_area_um2,18124.9
+tone_engine_compact,die_area_um2,19575
+tone_engine_compact,excepted_endpoints,366
+tone_engine_compact,exceptions,16
+tone_engine_compact,hold_slack_ns,0.008785
+tone_engine_compact,max_delays_ns,5.941
+tone_engine_compact,period_ns,0.941
+tone_engine_compact,power_mw,58.0694
+tone_engine_compact,setup_slack_ns,0.060284
+tone_engine_compact,synth_cells,42375
+tone_engine_compact,timed_endpoints,49692
+tone_engine_compact,wire_length_um,433922
 tone_engine_eco1,bench_latency_cycles,16
 tone_engine_eco1,bench_pixels_per_kilocycle,1000
 tone_engine_eco1,bench_traffic_end_ns,107362

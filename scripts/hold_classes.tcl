@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] read_layout.tcl]
 
 # Each hold cell (a kit delay cell, or a buffer that the hold repair named
 # hold*) is classed by what its output reaches through further buffers and
-# delay cells: an SRAM input, a register's D by unit, a scan input, or logic.
+# delay cells: an SRAM input, a register's D by unit, a scan input, an
+# output port, or logic.
 # Behind logic, the first registers or SRAM pins within twenty levels name
 # the class.
 proc reached_from {net depth} {
@@ -18,6 +19,9 @@ proc reached_from {net depth} {
         continue
       }
       dict set seen $net 1
+      if {[llength [$net getBTerms]] > 0} {
+        dict set classes "output port" 1
+      }
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
           continue

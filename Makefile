@@ -479,11 +479,11 @@ compact-pictures:
 	done
 	$(MAKE) --no-print-directory global-route congestion-image COMPACT=1 CONGESTION_IMAGE=$(abspath $(COMPACT_PICTURES))/trial4.png
 	montage -label '%t' -font DejaVu-Sans -pointsize 28 -tile 1x -geometry +0+8 -background white \
-	  $(foreach name,run66 trial1 trial2 trial3 trial4 trial5,$(COMPACT_PICTURES)/$(name).png) doc/congestion_compact.png
+	  $(foreach name,run66 trial1 trial2 trial3 trial4 trial5,$(COMPACT_PICTURES)/$(name).png) -depth 8 doc/congestion_compact.png
 	$(MAKE) --no-print-directory lp-image LP=1 COMPACT= LP_IMAGE=$(abspath $(COMPACT_PICTURES))/layout_run66.png
 	$(MAKE) --no-print-directory lp-image COMPACT=1 LP_IMAGE=$(abspath $(COMPACT_PICTURES))/layout_compact.png
 	convert $(COMPACT_PICTURES)/layout_run66.png $(COMPACT_PICTURES)/layout_compact.png -background white \
-	  -gravity west -splice 0x12 -append doc/layout_compact.png
+	  -gravity west -splice 0x12 -append -depth 8 doc/layout_compact.png
 
 # HAND-OFF VIEWS
 

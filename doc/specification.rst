@@ -1479,7 +1479,7 @@ Floorplan
   histogram pair, then LUT banks 0 to 7, in MY and R0 pairs), with 10.216 um
   channels and a tie cell for each tied pin.
 - The row at 2/5 of the free width from the west (release 1.0's rule),
-  which ends it at x 188.7 um.
+  which ends it at x 188.1 um (the last macro's east edge).
 - The power grid at release 1.0's pitches, and the clock as in
   ``tone_engine_lp`` (the feeder to the middle of the strip, the macro gates
   behind release 1.0's SRAM buffer).

@@ -425,3 +425,16 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - 11,353
      - +64.0
+   * - release-1.7, runs 50, 52, 55, 57, 58, 66 and 74 rebuilt from a
+       clean clone
+     - GDS, SIGNOFF PASS (``make signoff``, ``make signoff LP=1`` and
+       ``make signoff COMPACT=1``, records against signoff-05, signoff-08,
+       signoff-11 and signoff-12), and SIGNOFF PASS with ``--release`` on
+       ``tone_engine_compact``
+     - +56.4, +36.1, +55.3, +60.3
+     - 0
+     - +10.6, +7.7, +7.3, +8.8
+     - as before
+     - 0
+     - as before
+     - +102.3, +101.3, +56.7, +64.0

@@ -81,3 +81,10 @@ endif
 ifeq ($(COMPACT_TRIAL),5)
 export MACRO_SHARED_TIES = 1
 endif
+
+# Run 72 is the kept floorplan with release 1.0's routed ECO margins, hold
+# 13.5 ps and setup 50 ps, which the hold recovery takes as its baseline.
+ifeq ($(COMPACT_TRIAL),72)
+export ECO_HOLD_MARGIN  =
+export ECO_SETUP_MARGIN =
+endif

@@ -73,7 +73,8 @@ $(R)/3_place.odb: $(S)/3_place.md5
 
 $(eval $(call layout_stamp,4_cts,$(R)/3_place.odb $(R)/3_place.sdc $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
   $(F)/clock_feeder.tcl $(F)/clock_repair.tcl $(F)/modes.tcl $(F)/clock_stats.tcl $(F)/hold_causes.tcl \
-  $(F)/scan_common.tcl $(F)/scan_restitch.tcl $(F)/macro_inputs.tcl $(F)/loop_target.tcl))
+  $(F)/scan_common.tcl $(F)/scan_restitch.tcl $(F)/macro_inputs.tcl $(F)/loop_target.tcl \
+  $(F)/register_file_branches.tcl))
 $(R)/4_cts.odb: $(S)/4_cts.md5
 	$(call layout_run,do-cts)
 
@@ -90,7 +91,7 @@ $(R)/5_3_fillcell.odb: $(S)/5_3_fillcell.md5
 # The ECO repairs what extraction shows on the routed design and writes the
 # database that the final stage reads.
 $(eval $(call layout_stamp,5_4_eco,$(R)/5_3_fillcell.odb $(R)/5_1_grt.sdc $(LAYOUT_SDC) \
-  $(LAYOUT_SHIFT_SDC) $(F)/eco.tcl $(F)/modes.tcl))
+  $(LAYOUT_SHIFT_SDC) $(F)/eco.tcl $(F)/modes.tcl $(F)/loop_target.tcl))
 $(R)/5_route.odb: $(S)/5_4_eco.md5
 	$(call layout_run,run RUN_SCRIPT=$(F)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
@@ -261,3 +262,39 @@ $(LAYOUT_IMAGE): $(R)/6_final.def
 	  RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/placement_image.tcl RUN_LOG_NAME_STEM=layout_image \
 	  IMAGE_DEF=$(R)/6_final.def IMAGE_FILE=$(LAYOUT_WORK)/layout_full.png
 	convert $(LAYOUT_WORK)/layout_full.png -filter Box -resize $(IMAGE_WIDTH)x $@
+
+# COPY PATHS
+
+# The register file's copy paths at one corner, with the ends that set the
+# worst hold beside them (scripts/copy_paths.tcl). COPY_LAYOUT is the routed
+# database before the ECO, extracted as the ECO extracts it, unless
+# COPY_SPEF names its wires or COPY_EXTRACT is cleared for an earlier stage.
+# SIGNOFF_TSV adds sign-off's slacks at the same mode and corner.
+COPY_LAYOUT  ?= $(R)/5_3_fillcell.odb
+COPY_SPEF    ?=
+COPY_EXTRACT ?= 1
+COPY_CORNER  ?= fast
+COPY_TABLE   ?= $(LAYOUT_WORK)/copy_paths_$(COPY_CORNER).txt
+COPY_LOG     ?= copy_paths_$(COPY_CORNER)
+
+.PHONY: copy-paths
+copy-paths:
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/copy_paths.tcl RUN_LOG_NAME_STEM=$(COPY_LOG) \
+	  FINAL_LAYOUT=$(abspath $(COPY_LAYOUT)) $(if $(COPY_SPEF),FINAL_SPEF=$(abspath $(COPY_SPEF))) \
+	  COPY_EXTRACT=$(COPY_EXTRACT) COPY_CORNER=$(COPY_CORNER) COPY_TABLE=$(abspath $(COPY_TABLE)) \
+	  CLOCK_SDC=$(LAYOUT_SDC) COPY_SKEW_LIMIT=$(COPY_SKEW_LIMIT) COPY_OVER_MAX=$(COPY_OVER_MAX) \
+	  SIGNOFF_TSV=$(SIGNOFF_TSV)
+
+# HOLD ENDS
+
+# Every end under the routed ECO's hold margin on a stage's database, by
+# class, in each mode at the fast corner (scripts/hold_ends.tcl).
+HOLD_ENDS_STAGE  ?= 5_1_grt
+HOLD_ENDS_MARGIN ?= 13.5
+HOLD_ENDS_SPEF   ?=
+
+.PHONY: hold-ends
+hold-ends:
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/hold_ends.tcl RUN_LOG_NAME_STEM=hold_ends_$(HOLD_ENDS_STAGE) \
+	  HOLD_ENDS_STAGE=$(HOLD_ENDS_STAGE) HOLD_ENDS_MARGIN=$(HOLD_ENDS_MARGIN) HOLD_ENDS_FLOW_DIR=$(LAYOUT_FLOW_DIR) \
+	  $(if $(HOLD_ENDS_SPEF),HOLD_ENDS_SPEF=$(abspath $(HOLD_ENDS_SPEF)))

@@ -150,20 +150,35 @@ endif
 # parent's shorter slot, 266.544 x 73.440 um, with the same ports, pin edges
 # and height, in build/compact (flow/config_compact.mk). Its sources, bench
 # and netlist are the power recovery's, so it has no patch of its own.
-# COMPACT_TRIAL=N rebuilds an earlier floorplan trial in build/compact_trialN.
+# COMPACT_TRIAL=N rebuilds an earlier floorplan trial in build/compact_trialN,
+# and COMPACT_TRIAL=72 the kept floorplan with release 1.0's routed ECO
+# margins (run 72), the baseline of the hold recovery.
+#
+# COMPACT=b lays the same netlist out once more in the same slot and
+# floorplan, with the register file's copies under one branch of the clock
+# tree per group and release 1.0's routed ECO hold margin, as
+# tone_engine_compact_b, in build/compact_b (flow/config_compact_b.mk).
+# COMPACT_TRIAL=N with it rebuilds an earlier tree trial in
+# build/compact_b_trialN.
 COMPACT ?=
 ifneq ($(COMPACT),)
-ifneq ($(COMPACT),1)
-$(error COMPACT=$(COMPACT): the compact strip is COMPACT=1)
+ifeq ($(filter $(COMPACT),1 b),)
+$(error COMPACT=$(COMPACT): the compact strip is COMPACT=1, its second layout COMPACT=b)
 endif
 ifneq ($(GRADE)$(ECO)$(DERIVATIVE)$(LP),)
-$(error COMPACT=1 is tone_engine_lp in a slot of its own, and takes no GRADE, ECO, DERIVATIVE or LP)
+$(error COMPACT=$(COMPACT) is tone_engine_lp in a slot of its own, and takes no GRADE, ECO, DERIVATIVE or LP)
 endif
+ifeq ($(COMPACT),b)
+BUILD       := build/compact_b$(if $(COMPACT_TRIAL),_trial$(COMPACT_TRIAL))
+CONFIG      := signoff/tone_engine_compact_b.toml
+FLOW_CONFIG := flow/config_compact_b.mk
+else
 BUILD       := build/compact$(if $(COMPACT_TRIAL),_trial$(COMPACT_TRIAL))
-SYNTH_BUILD := build/lp
 CONFIG      := signoff/tone_engine_compact.toml
-DESIGN_FILE := design_lp.json
 FLOW_CONFIG := flow/config_compact.mk
+endif
+SYNTH_BUILD := build/lp
+DESIGN_FILE := design_lp.json
 LAYOUT_FLOORPLAN_HOOKS := $(addprefix $(CURDIR)/flow/,shared_ties.tcl crossbar_region.tcl)
 SOURCE_DIR  := build/lp/source
 ECO_PATCHES := eco/eco1/model.patch eco/eco1/rtl.patch eco/eco1/bench.patch eco/lp1/rtl.patch eco/lp1/bench.patch
@@ -294,7 +309,9 @@ ci-2to1-eco2:
 # the bench runs beside the layout steps, which read none of its output.
 # The compact strip lays out the same netlist, so its floorplan, placement,
 # floorplan check and early sign-off run beside them too, with no synthesis
-# or bench of its own.
+# or bench of its own, and so do its second layout's, with the scan chains
+# checked on the placement. The second layout's clock tree, where it differs,
+# is left to its sign-off.
 ci-lp:
 	$(MAKE) --no-print-directory synth LP=1
 	mkdir -p $(BUILD)/ci_logs
@@ -303,14 +320,24 @@ ci-lp:
 	( $(MAKE) --no-print-directory floorplan place check-floorplan early COMPACT=1 \
 	    > $(BUILD)/ci_logs/ci-compact.log 2>&1; \
 	  echo $$? > $(BUILD)/ci_logs/ci-compact.status ) & \
+	( $(MAKE) --no-print-directory floorplan place check-floorplan ci-scan-placed early COMPACT=b \
+	    > $(BUILD)/ci_logs/ci-compact-b.log 2>&1; \
+	  echo $$? > $(BUILD)/ci_logs/ci-compact-b.status ) & \
 	$(MAKE) --no-print-directory floorplan place cts early LP=1; status=$$?; \
 	wait; \
-	cat $(BUILD)/ci_logs/ci-lp-bench.log $(BUILD)/ci_logs/ci-compact.log; \
+	cat $(BUILD)/ci_logs/ci-lp-bench.log $(BUILD)/ci_logs/ci-compact.log $(BUILD)/ci_logs/ci-compact-b.log; \
 	bench=$$(cat $(BUILD)/ci_logs/ci-lp-bench.status 2>/dev/null || echo "no status"); \
 	compact=$$(cat $(BUILD)/ci_logs/ci-compact.status 2>/dev/null || echo "no status"); \
+	compact_b=$$(cat $(BUILD)/ci_logs/ci-compact-b.status 2>/dev/null || echo "no status"); \
 	echo "ci-lp bench: exit $$bench"; \
 	echo "ci-lp compact strip: exit $$compact"; \
-	test $$status = 0 && test "$$bench" = 0 && test "$$compact" = 0
+	echo "ci-lp compact strip's second layout: exit $$compact_b"; \
+	test $$status = 0 && test "$$bench" = 0 && test "$$compact" = 0 && test "$$compact_b" = 0
+
+# The scan chains as stitched on the placement.
+.PHONY: ci-scan-placed
+ci-scan-placed:
+	$(MAKE) --no-print-directory signoff-scan-chains FINAL_LAYOUT=$(abspath $(LAYOUT_RESULTS))/3_place.odb
 
 # The 1200 grade's bench at 833 ps, then its synthesis, placement and early
 # sign-off, in its own folder.
@@ -364,6 +391,9 @@ signoff: synth final check-floorplan signoff-scripts four-state white-box white-
 else ifeq ($(COMPACT),1)
 signoff: synth final check-floorplan pin-table-check signoff-scripts four-state white-box white-box-mutants \
   signoff-run
+else ifeq ($(COMPACT),b)
+signoff: synth final check-floorplan pin-table-check floorplan-run74 signoff-scripts copy-paths-check \
+  four-state white-box white-box-mutants signoff-run
 else
 signoff: synth floorplan place cts route final signoff-scripts four-state white-box-mutants signoff-run
 ifeq ($(GRADE),)
@@ -645,8 +675,36 @@ views-lef-compact-bad:
 # layout, port by port at both corners. This is a run, not a CI test.
 VIEW_CHECK_DIR := $(VIEWS_DIR)/check
 
+# The compact strip's second layout drops into the compact strip's place, so
+# its abstract must equal run 74's, which make views COMPACT=1 writes first
+# where it is missing. Run 74's abstract with one pin moved by a track must
+# fail.
+RUN74_VIEWS_LEF := build/compact/views/tone_engine.lef
+
+.PHONY: views-lef-run74 views-lef-run74-bad
+views-lef-run74:
+	test -f $(RUN74_VIEWS_LEF) || $(MAKE) --no-print-directory views COMPACT=1
+	test -f $(VIEWS_DIR)/$(VIEW_NAME).lef || { echo "FAIL views lef: no $(VIEWS_DIR)/$(VIEW_NAME).lef"; exit 1; }
+	if cmp -s $(or $(VIEWS_LEF_RUN74),$(RUN74_VIEWS_LEF)) $(VIEWS_DIR)/$(VIEW_NAME).lef; then \
+	  echo "views lef: the abstract equals run 74's"; \
+	else \
+	  diff $(or $(VIEWS_LEF_RUN74),$(RUN74_VIEWS_LEF)) $(VIEWS_DIR)/$(VIEW_NAME).lef | head -10; \
+	  echo "FAIL views lef: the abstract differs from run 74's"; exit 1; \
+	fi
+
+views-lef-run74-bad:
+	mkdir -p $(VIEWS_DIR)/lef_bad
+	awk '/PIN apb_irq/ {pin = 1} pin && /RECT/ && !done {$$3 = $$3 + 0.144; $$5 = $$5 + 0.144; done = 1} {print}' \
+	  $(RUN74_VIEWS_LEF) > $(VIEWS_DIR)/lef_bad/$(VIEW_NAME).lef
+	if $(MAKE) --no-print-directory views-lef-run74 VIEWS_LEF_RUN74=$(VIEWS_DIR)/lef_bad/$(VIEW_NAME).lef \
+	    > $(VIEWS_DIR)/lef_bad/check.log 2>&1; then \
+	  echo "views lef passed its bad input"; exit 1; \
+	fi
+	grep "FAIL views lef: the abstract differs from run 74's" $(VIEWS_DIR)/lef_bad/check.log && echo "views lef failed as it should"
+
 views-check: views-name $(if $(filter eco2,$(ECO)),views-lef-frozen views-lef-frozen-bad) \
-  $(if $(filter 1,$(LP)),views-lef-slot views-lef-slot-bad) $(if $(filter 1,$(COMPACT)),views-lef-compact views-lef-compact-bad)
+  $(if $(filter 1,$(LP)),views-lef-slot views-lef-slot-bad) $(if $(filter 1,$(COMPACT)),views-lef-compact views-lef-compact-bad) \
+  $(if $(filter b,$(COMPACT)),views-lef-run74 views-lef-run74-bad)
 	mkdir -p $(VIEW_CHECK_DIR)
 	for corner in slow fast; do \
 	  for side in model block; do \

@@ -137,3 +137,8 @@ global_connect
 puts [format "Clock feeder: %d buffers from x %.1f to %.1f um at y %.1f um, %d loads on %s" \
   $stages [expr {double($feeder_start) / $dbu}] [expr {double($feeder_end) / $dbu}] \
   [expr {double($feeder_y) / $dbu}] [llength $loads] $::clock_root_net]
+
+# The register file's copy groups get a branch each where the settings ask.
+if {[info exists ::env(REGISTER_FILE_BRANCH_CELL)] && $::env(REGISTER_FILE_BRANCH_CELL) ne ""} {
+  source [file join [file dirname [info script]] register_file_branches.tcl]
+}

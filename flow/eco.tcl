@@ -77,6 +77,60 @@ if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
 foreach scene [sta::scenes] {
   read_spef -corner [$scene name] $spef_file
 }
+
+# Settings that only the compact strip's second layout gives. With
+# ECO_LOOP_TARGET the count registers keep the loop's setup target through
+# the setup and hold repairs here, as through the tree's and the global
+# route's. With ECO_HOLD_SETUP_MARGIN the hold repair keeps that setup margin.
+# ECO_MACRO_HOLD_UNCERTAINTY is the hold uncertainty, in ps, at the SRAM clock
+# pins behind gates during the hold repair: the clock's 10 ps with the gap
+# by which sign-off reads hold worse than this extraction at those pins.
+source [file join [file dirname [info script]] loop_target.tcl]
+proc eco_setting {name} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+}
+proc eco_loop_target {state} {
+  if {[eco_setting ECO_LOOP_TARGET] ne ""} {
+    loop_target $state
+  }
+}
+proc eco_macro_hold {state} {
+  set uncertainty [eco_setting ECO_MACRO_HOLD_UNCERTAINTY]
+  if {$uncertainty eq ""} {
+    return
+  }
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+          lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+  }
+  if {$pins eq {}} {
+    utl::error FLW 962 "ECO_MACRO_HOLD_UNCERTAINTY is set but no SRAM clock pin is behind a gate."
+  }
+  if {$state eq "on"} {
+    set_clock_uncertainty -hold $uncertainty $pins
+    puts "ECO: [llength $pins] gated SRAM clock pins at $uncertainty ps of hold uncertainty"
+  } else {
+    unset_clock_uncertainty -hold $pins
+  }
+}
+set hold_setup_args {}
+if {[eco_setting ECO_HOLD_SETUP_MARGIN] ne ""} {
+  set hold_setup_args [list -setup_margin [eco_setting ECO_HOLD_SETUP_MARGIN]]
+}
+
 lassign [eco_status] setup hold limits
 
 if {$setup >= $setup_margin && $hold >= $hold_margin && $limits == 0} {
@@ -97,19 +151,31 @@ lassign [eco_snapshot $block] cells_before nets_before
 global_route -start_incremental
 repair_design
 unset_dont_use $::env(HOLD_DELAY_CELLS)
+eco_loop_target on
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose {*}$::env(HOLD_REPAIR_ARGS)
-set_dont_use $::env(HOLD_DELAY_CELLS)
 
 # The hold repair can put a delay cell in front of a long net to several
 # macro pins, over the slew limit, after the design repair has run. The
 # design repair then runs again, only where that left a violation, with a
 # margin, because the routed wire reads slower than this estimate (322 ps
-# against the 320 ps limit on one delay cell of the compact strip).
-if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+# against the 320 ps limit on one delay cell of the compact strip). Sizing
+# those cells up for slew takes their delay back, so where the settings give
+# ECO_HOLD_ROUNDS the hold repair runs again after it, up to that many times.
+set hold_rounds [expr {[eco_setting ECO_HOLD_ROUNDS] eq "" ? 1 : [eco_setting ECO_HOLD_ROUNDS]}]
+for {set round 1} {$round <= $hold_rounds} {incr round} {
+  eco_macro_hold on
+  repair_timing -hold -hold_margin $hold_margin -verbose {*}$hold_setup_args {*}$::env(HOLD_REPAIR_ARGS)
+  eco_macro_hold off
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] == 0} {
+    break
+  }
   puts "ECO: slew or capacitance violations after the hold repair"
+  set_dont_use $::env(HOLD_DELAY_CELLS)
   repair_design -slew_margin 10 -cap_margin 10
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
 }
+eco_loop_target off
+set_dont_use $::env(HOLD_DELAY_CELLS)
 detailed_placement
 check_placement -verbose
 

@@ -127,10 +127,46 @@ endif
 spare-report:
 	$(call final_check,report_spare_cells) SPARE_GROUPS=$(SPARE_GROUPS) SPARE_CHANGE=$(SPARE_CHANGE)
 
+# FLOORPLAN OF RUN 74
+
+# The compact strip's second layout keeps run 74's floorplan: its placed
+# design must have run 74's die, rows, macros and pins. Run 66's placed
+# design, in release 1.0's outline, is its bad case (signoff-scripts-bad).
+RUN74_PLACED_DEF  = build/compact/layout/results/asap7/tone_engine/base/3_place.odb.def
+FLOORPLAN_RUN74_DEF ?= $(LAYOUT_RESULTS)/3_place.odb.def
+
+.PHONY: floorplan-run74
+floorplan-run74:
+	test -f $(RUN74_PLACED_DEF) || $(MAKE) --no-print-directory check-floorplan COMPACT=1
+	$(LAYOUT_MAKE) 3_place.odb.def
+	python3 $(SIGNOFF_ROOT)/scripts/compare_floorplans.py $(FLOORPLAN_RUN74_DEF) $(RUN74_PLACED_DEF)
+
+# COPY PATHS
+
+# The register file's copy paths on the final layout at FF. A copy needs no
+# hold cell at the routed ECO's 13.5 ps when its skew less its reconvergence
+# credit is at most the flop's clock to output and the inverter (44.8 ps, the
+# median on run 74) less the flop's hold time (6.1 ps), the clock's 10 ps of
+# hold uncertainty and the margin: 15 ps. A quarter of run 72's 1,720 hold
+# cells on the register file's inputs may be over. Run 74 is its bad case
+# (signoff-scripts-bad).
+COPY_CHECK_LIMIT    := 15
+COPY_CHECK_OVER_MAX := 430
+RUN74_FINAL_ODB     := build/compact/layout/results/asap7/tone_engine/base/6_final.odb
+RUN74_FINAL_SPEF    := build/compact/layout/results/asap7/tone_engine/base/6_final.spef
+
+.PHONY: copy-paths-check
+copy-paths-check:
+	mkdir -p $(SIGNOFF_WORK)
+	$(MAKE) --no-print-directory copy-paths COPY_LAYOUT=$(abspath $(or $(COPY_CHECK_ODB),$(FINAL_LAYOUT))) \
+	  COPY_SPEF=$(abspath $(or $(COPY_CHECK_SPEF),$(FINAL_SPEF))) COPY_EXTRACT= COPY_CORNER=fast \
+	  COPY_TABLE=$(SIGNOFF_WORK)/copy_paths_fast.txt COPY_LOG=final_copy_paths \
+	  COPY_SKEW_LIMIT=$(COPY_CHECK_LIMIT) COPY_OVER_MAX=$(COPY_CHECK_OVER_MAX)
+
 # ALL CHECKS
 
 SIGNOFF_CHECKS = signoff-vt signoff-utilization signoff-clocks signoff-pins signoff-scan-chains \
-  signoff-scan-shift $(if $(filter 2to1,$(DERIVATIVE)),spare-report) $(if $(filter 1,$(LP) $(COMPACT)),signoff-macro-clocks loop-slack)
+  signoff-scan-shift $(if $(filter 2to1,$(DERIVATIVE)),spare-report) $(if $(filter 1 b,$(LP) $(COMPACT)),signoff-macro-clocks loop-slack)
 
 signoff-scripts:
 	status=0; \
@@ -213,8 +249,14 @@ signoff-scripts-bad:
 	  $(BAD_FLOORPLAN_DEF) > $(SIGNOFF_WORK)/bad/floorplan_overlap.def; \
 	  must_fail floorplan_overlap "FAIL macro legality: .*overlaps" check-floorplan $(BAD_FLOORPLAN_ARGS) \
 	  CHECK_FLOORPLAN_STAGE=2_floorplan CHECK_FLOORPLAN_DEF=$(SIGNOFF_WORK)/bad/floorplan_overlap.def;) \
-	$(if $(filter 1,$(COMPACT)),$(COMPACT_FLOORPLAN_BAD)) \
-	$(if $(filter 1,$(LP) $(COMPACT)),sed -e '/u_lut_bank3.u_read_gate.u_icg ICG/s/ ICG[0-9A-Za-z]*_ASAP7_75t_[A-Z]* / ICGx1_ASAP7_75t_L /' \
+	$(if $(filter 1 b,$(COMPACT)),$(COMPACT_FLOORPLAN_BAD)) \
+	$(if $(filter b,$(COMPACT)),test -f $(RUN66_PLACED_DEF) || $(MAKE) --no-print-directory check-floorplan LP=1 COMPACT= > /dev/null; \
+	  must_fail floorplan_run74 "FAIL floorplan compare: .* differences" floorplan-run74 \
+	  FLOORPLAN_RUN74_DEF=$(abspath $(RUN66_PLACED_DEF)); \
+	  test -f $(RUN74_FINAL_ODB) || $(MAKE) --no-print-directory final COMPACT=1 > /dev/null; \
+	  must_fail copy_paths "FAIL copy paths: .* copy paths have skew less credit over" copy-paths-check \
+	  COPY_CHECK_ODB=$(abspath $(RUN74_FINAL_ODB)) COPY_CHECK_SPEF=$(abspath $(RUN74_FINAL_SPEF));) \
+	$(if $(filter 1 b,$(LP) $(COMPACT)),sed -e '/u_lut_bank3.u_read_gate.u_icg ICG/s/ ICG[0-9A-Za-z]*_ASAP7_75t_[A-Z]* / ICGx1_ASAP7_75t_L /' \
 	  $(LAYOUT_RESULTS)/6_final.def > $(SIGNOFF_WORK)/bad/macro_gate_small.def; \
 	  must_fail macro_clocks "FAIL macro clocks: u_lut_banks.u_lut_bank3.u_macro/rclk transition" signoff-macro-clocks \
 	  MACRO_CLOCK_CORNERS=slow FINAL_LAYOUT=$(SIGNOFF_WORK)/bad/macro_gate_small.def;) \

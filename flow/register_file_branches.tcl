@@ -1,0 +1,166 @@
+# REGISTER FILE BRANCHES
+
+# Where the settings give REGISTER_FILE_BRANCHES, each copy group of the
+# register file hangs under one buffer of its own before the tree is built:
+# a curve's 65 knot shadow gates with its active gate, the matrix's nine
+# shadow gates with its active gate, and the window's two shadow gates with
+# the histogram window's active gate. The buffer stands at the middle of the
+# group's gates and is kept by the tree builder, which builds the group's own
+# tree below it and balances it against the rest. Its net stays open to the
+# builder: kept as well, it went unbuffered to its 66 gates, with 303 ps of
+# slew on curve 5's. The launch clock of a
+# copy (the shadow flop) and its capture clock (the active flop) then share
+# the path down to that buffer and below, where the whole group used to
+# share only the tree's first levels.
+#
+# The hook runs at the end of the feeder's, on the root net that it leaves
+# in ::clock_root_net.
+
+proc register_file_branch_groups {block} {
+  set groups {}
+  for {set curve 0} {$curve < 6} {incr curve} {
+    set gates {}
+    for {set knot 0} {$knot < 65} {incr knot} {
+      lappend gates [$block findInst "u_register_file.g_curve\[$curve\].g_knot\[$knot\].u_shadow_gate.u_icg"]
+    }
+    lappend gates [$block findInst "u_register_file.g_curve\[$curve\].u_active_gate.u_icg"]
+    foreach inst [$block getInsts] {
+      if {[string match "clk_active_clone_curve${curve}_*" [$inst getName]]} {
+        lappend gates $inst
+      }
+    }
+    dict set groups curve$curve $gates
+  }
+  set gates {}
+  for {set coefficient 0} {$coefficient < 9} {incr coefficient} {
+    lappend gates [$block findInst "u_register_file.g_matrix\[$coefficient\].u_shadow_gate.u_icg"]
+  }
+  lappend gates [$block findInst u_register_file.u_matrix_active_gate.u_icg]
+  dict set groups matrix $gates
+  dict set groups window [list [$block findInst u_register_file.u_window_x_gate.u_icg] \
+    [$block findInst u_register_file.u_window_y_gate.u_icg] [$block findInst u_histogram_window.u_active_gate.u_icg]]
+  return $groups
+}
+
+# ACTIVE GATE CLONES
+
+# Where the settings give REGISTER_FILE_ACTIVE_CLONES (knots a gate), each
+# curve's active gate is copied once for each further group of that many
+# knots. The gate keeps the first group's flops and each copy takes its
+# group's, with the gate's enable and scan override, and stands at the middle
+# of its flops. Each gate then drives tens of flops, as a shadow gate drives
+# ten, in place of one gate driving 650 through two levels of buffers, so
+# that an active copy's clock no longer comes a level after its shadow's.
+proc register_file_active_clones {block} {
+  set knots_per_gate $::env(REGISTER_FILE_ACTIVE_CLONES)
+  set master [[ord::get_db] findMaster $::env(REGISTER_FILE_CLONE_CELL)]
+  if {$master eq "NULL"} {
+    utl::error FLW 947 "REGISTER_FILE_CLONE_CELL $::env(REGISTER_FILE_CLONE_CELL) is not a cell of the library."
+  }
+  set clones 0
+  for {set curve 0} {$curve < 6} {incr curve} {
+    set gate [$block findInst "u_register_file.g_curve\[$curve\].u_active_gate.u_icg"]
+    set gated [[$gate findITerm GCLK] getNet]
+    set enable [[$gate findITerm ENA] getNet]
+    set scan [[$gate findITerm SE] getNet]
+    set groups {}
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {![regexp {active\\?\[([0-9]+)\\?\]} [[$iterm getInst] getName] -> bit]} {
+        utl::error FLW 948 "Active gate of curve $curve drives [[$iterm getInst] getName], not an active copy."
+      }
+      dict lappend groups [expr {$bit / 10 / $knots_per_gate}] $iterm
+    }
+    if {[llength [concat {*}[dict values $groups]]] != 650} {
+      utl::error FLW 949 "Active gate of curve $curve drives [llength [concat {*}[dict values $groups]]] flops, 650 expected."
+    }
+    $gate swapMaster $master
+    foreach group [lsort -integer [dict keys $groups]] {
+      set iterms [dict get $groups $group]
+      if {$group == 0} {
+        set clone $gate
+      } else {
+        set clone [odb::dbInst_create $block $master clk_active_clone_curve${curve}_$group]
+        set net [odb::dbNet_create $block clk_active_clone_net_curve${curve}_$group]
+        $net setSigType CLOCK
+        [$clone findITerm ENA] connect $enable
+        [$clone findITerm SE] connect $scan
+        [$clone findITerm CLK] connect [[$gate findITerm CLK] getNet]
+        [$clone findITerm GCLK] connect $net
+        foreach iterm $iterms {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr clones
+      }
+      set x 0
+      set y 0
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] flop_x flop_y
+        incr x $flop_x
+        incr y $flop_y
+      }
+      $clone setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+      $clone setPlacementStatus PLACED
+    }
+  }
+  puts "Register file clones: $clones copies of the six active gates, [$master getName], $knots_per_gate knots a gate"
+}
+
+proc register_file_branches {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set root [$block findNet $::clock_root_net]
+  set master [$db findMaster $::env(REGISTER_FILE_BRANCH_CELL)]
+  if {$master eq "NULL"} {
+    utl::error FLW 944 "REGISTER_FILE_BRANCH_CELL $::env(REGISTER_FILE_BRANCH_CELL) is not a cell of the library."
+  }
+  set active 1
+  if {[info exists ::env(REGISTER_FILE_ACTIVE_CLONES)] && $::env(REGISTER_FILE_ACTIVE_CLONES) ne ""} {
+    register_file_active_clones $block
+    set active [expr {(65 + $::env(REGISTER_FILE_ACTIVE_CLONES) - 1) / $::env(REGISTER_FILE_ACTIVE_CLONES)}]
+  }
+  set curve_gates [expr {65 + $active}]
+  set expected [list curve0 $curve_gates curve1 $curve_gates curve2 $curve_gates curve3 $curve_gates \
+    curve4 $curve_gates curve5 $curve_gates matrix 10 window 3]
+  dict for {group gates} [register_file_branch_groups $block] {
+    if {[lsearch -exact $gates NULL] >= 0 || [llength $gates] != [dict get $expected $group]} {
+      utl::error FLW 945 "Register file branch $group: [llength $gates] gates found, [dict get $expected $group] expected."
+    }
+    set x 0
+    set y 0
+    foreach gate $gates {
+      set clock_pin [$gate findITerm CLK]
+      if {[$clock_pin getNet] ne $root} {
+        utl::error FLW 946 "Register file branch $group: [$gate getName] is not on $::clock_root_net."
+      }
+      lassign [$gate getLocation] gate_x gate_y
+      incr x $gate_x
+      incr y $gate_y
+    }
+    set x [expr {$x / [llength $gates]}]
+    set y [expr {$y / [llength $gates]}]
+
+    set buffer [odb::dbInst_create $block $master clk_branch_$group]
+    set net [odb::dbNet_create $block clk_branch_net_$group]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    foreach gate $gates {
+      set clock_pin [$gate findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    puts [format "Register file branch %s: %d gates under clk_branch_%s at (%.1f, %.1f) um" \
+      $group [llength $gates] $group [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  global_connect
+}
+
+register_file_branches

@@ -515,6 +515,28 @@ compact-pictures:
 	convert $(COMPACT_PICTURES)/layout_run66.png $(COMPACT_PICTURES)/layout_compact.png -background white \
 	  -gravity west -splice 0x12 -append -depth 8 doc/layout_compact.png
 
+# REGISTER FILE CLOCK PICTURE
+
+# The register file's flops, gates and branches per curve on run 74 and on
+# the compact strip's second layout, at the same scale, stacked into doc/.
+BRANCH_PICTURES := build/compact_b/pictures
+BRANCH_LEF      := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+.PHONY: branch-pictures
+branch-pictures:
+	test -f build/compact/layout/results/asap7/tone_engine/base/6_final.def || $(MAKE) --no-print-directory final COMPACT=1
+	test -f build/compact_b/layout/results/asap7/tone_engine/base/6_final.def || $(MAKE) --no-print-directory final COMPACT=b
+	mkdir -p $(BRANCH_PICTURES)
+	python3 scripts/branch_image.py build/compact/layout/results/asap7/tone_engine/base/6_final.def 1471 \
+	  $(BRANCH_PICTURES)/run74.mvg $(BRANCH_LEF) --label "run 74, tone_engine_compact"
+	python3 scripts/branch_image.py build/compact_b/layout/results/asap7/tone_engine/base/6_final.def 1471 \
+	  $(BRANCH_PICTURES)/compact_b.mvg $(BRANCH_LEF) \
+	  --label "run 78, tone_engine_compact_b"
+	convert mvg:$(BRANCH_PICTURES)/run74.mvg $(BRANCH_PICTURES)/run74.png
+	convert mvg:$(BRANCH_PICTURES)/compact_b.mvg $(BRANCH_PICTURES)/compact_b.png
+	convert $(BRANCH_PICTURES)/run74.png $(BRANCH_PICTURES)/compact_b.png -background white \
+	  -gravity west -splice 0x12 -append -depth 8 doc/layout_compact_b.png
+
 # HAND-OFF VIEWS
 
 # Every view and the macro it holds take the name VIEW_NAME, while the layout

@@ -17,6 +17,10 @@ recovery, ``tone_engine_lp``, which gates the SRAM clocks by their accesses,
 and A1 to A7 from a review of the plan of the compact strip,
 ``tone_engine_compact``, which lays the power recovery out again in a
 shorter slot.
+A second table below holds H1 to H5 from a review of the plan of the
+compact strip's hold recovery, ``tone_engine_compact_b``, which gives the
+strip a new clock tree. They share their names with release 1.0's hand-off
+findings and are listed apart.
 
 .. list-table::
    :header-rows: 1
@@ -558,3 +562,74 @@ shorter slot.
        synthesis, with no synthesis or bench of its own. CI keeps its aim
        of about 20 minutes.
      - CI (``make ci-lp``)
+
+Hold recovery of the compact strip
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Curing the copy paths alone cannot reach +10 ps of hold. Run 74's
+       worst end is ``h2_count[7]`` into histogram bank 1's
+       ``wdata_in[7]`` (+8.8 ps), an SRAM pin behind a gated clock, where
+       sign-off reads hold worse than the flow's extraction. Run 72, padded
+       to 13.5 ps on the same database, signed off at +9.75 ps.
+     - high
+     - The hold report covers the SRAM inputs, the pixel input and the
+       output ports beside the copy paths, with sign-off's gap for each
+       class (up to 4.9 ps at the SRAM inputs read under 20 ps). The ECO
+       pads the SRAM inputs behind gated clocks with 15 ps of hold
+       uncertainty at their clock pins, 5 ps over the clock's.
+     - ``make copy-paths`` on runs 72 and 74 (clock-01); the
+       ``hold_slack_ns`` goal in signoff-13
+   * - H2
+     - The ECO's setup margin set back to 50 ps gives +55.17 ps at sign-off
+       on this layout (run 73), under the setup target. The hold repair has
+       no setup margin, and the loop's target does not reach the ECO,
+       although hold padding on the SRAM write data once put 151 ps of
+       delay cells on ``h2_count[0]``'s output.
+     - high
+     - Setup stays at 55 ps in the ECO, the hold repair keeps 50 ps of
+       setup, and the count registers keep their loop target through the
+       ECO's repairs. Run 72's loop at sign-off (+67.1 ps) is the baseline.
+     - signoff-13's setup and the loop's own line; clock-01's table
+       against runs 72 and 74
+   * - H3
+     - Delay under the 390 shadow gates makes every scan link into a
+       delayed group launch early and capture late in the shift mode, and
+       captures the command data later. A tree judged by the copy paths
+       alone would move pads onto scan links and the command path.
+     - high
+     - Each tree is judged by every end under the ECO's margin and every
+       hold cell after the global route's repair, by class and in both
+       modes. The active side is cut (gate copies) and no shadow group is
+       delayed, so the chains' restitch is unchanged.
+     - clock-01's trial tables (``make hold-ends``, ``make
+       hold-classes``); hold in the shift mode in signoff-13
+   * - H4
+     - CI would run the new layout's early sign-off in place of the compact
+       strip's, though ``tone_engine_compact`` stays released, and push CI
+       further past its 20-minute aim.
+     - medium
+     - CI keeps the compact strip's steps and adds the new layout's flow
+       through placement, its floorplan and scan checks and its early run
+       on the placed design beside them. The clock tree is left to ``make
+       signoff COMPACT=b``. CI's time is recorded against the aim.
+     - CI (``make ci-lp``); release-1.8
+   * - H5
+     - The area goal was described as run 74's 8,544.1 um2, which at most
+       8,544 would fail, and nothing showed that the cure at 13.5 ps saves
+       the area of run 72's extra hold cells and the clock cells it adds.
+     - medium
+     - The goal is 8,544 um2, just under run 74's 8,544.14 um2. The saving
+       it needs is derived from run 72's classes and area (8,613.6 um2)
+       with the new clock cells counted.
+     - clock-01's derivation; the ``cell_area_um2`` goal in signoff-13
+

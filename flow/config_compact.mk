@@ -66,25 +66,27 @@ export ECO_SETUP_MARGIN = 55
 # TRIALS
 
 # The floorplans judged at global route, each rebuilt with COMPACT_TRIAL in a
-# folder of its own.
-ifeq ($(COMPACT_TRIAL),1)
+# folder of its own. A layout that builds on this one names its own trials,
+# and sets COMPACT_STRIP_TRIAL empty.
+COMPACT_STRIP_TRIAL ?= $(COMPACT_TRIAL)
+ifeq ($(COMPACT_STRIP_TRIAL),1)
 export LOOP_SETUP_UNCERTAINTY =
 endif
-ifneq ($(filter 2 3,$(COMPACT_TRIAL)),)
+ifneq ($(filter 2 3,$(COMPACT_STRIP_TRIAL)),)
 export MACRO_CHANNEL        = 8.056
 export MACRO_SHARED_TIES    = 1
 export MACRO_INPUT_BRANCHES = BUFx2_ASAP7_75t_L
 endif
-ifneq ($(filter 3 5,$(COMPACT_TRIAL)),)
+ifneq ($(filter 3 5,$(COMPACT_STRIP_TRIAL)),)
 export CROSSBAR_REGION = 24 8.1
 endif
-ifeq ($(COMPACT_TRIAL),5)
+ifeq ($(COMPACT_STRIP_TRIAL),5)
 export MACRO_SHARED_TIES = 1
 endif
 
 # Run 72 is the kept floorplan with release 1.0's routed ECO margins, hold
 # 13.5 ps and setup 50 ps, which the hold recovery takes as its baseline.
-ifeq ($(COMPACT_TRIAL),72)
+ifeq ($(COMPACT_STRIP_TRIAL),72)
 export ECO_HOLD_MARGIN  =
 export ECO_SETUP_MARGIN =
 endif

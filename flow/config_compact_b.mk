@@ -10,8 +10,8 @@ COMPACT_B_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # The compact strip's floorplan trials are not this layout's: its own tree
 # trials take COMPACT_TRIAL, below.
-COMPACT_B_TRIAL := $(COMPACT_TRIAL)
-override COMPACT_TRIAL :=
+COMPACT_B_TRIAL     := $(COMPACT_TRIAL)
+COMPACT_STRIP_TRIAL :=
 
 include $(COMPACT_B_DIR)/config_compact.mk
 
@@ -23,13 +23,19 @@ include $(COMPACT_B_DIR)/config_compact.mk
 # it, as the feeder's last buffer does.
 export REGISTER_FILE_BRANCH_CELL = BUFx12f_ASAP7_75t_L
 
-# Each curve's active gate is copied once for each further five knots, so
-# that a gate drives 50 active flops near their shadows, not 650 through two
-# levels of buffers (flow/register_file_branches.tcl). The copies stand on the
-# free-running clock, so they take the small gate, whose clock pin is a third
-# of ICGx8DC's (2.3 against 6.2 fF).
-export REGISTER_FILE_ACTIVE_CLONES = 5
+# Each curve's active gate is copied once for each further 13 knots, so that
+# a gate drives 130 active flops near their shadows through one level of
+# buffers, not 650 through two. Five gates a curve, not 13 (a gate per five
+# knots, runs 76 to 80): the repairs size every gate up to ICGx8DC (0.700
+# um2), and 78 of them took 50.4 um2 of run 79's 57.5 um2 of clock cells
+# over run 74's. The copies are given as the small gate, whose clock pin is a
+# third of ICGx8DC's (2.3 against 6.2 fF).
+export REGISTER_FILE_ACTIVE_CLONES = 13
 export REGISTER_FILE_CLONE_CELL    = ICGx4_ASAP7_75t_L
+
+# The copies' scan overrides take a buffer of their own per curve, the
+# scan_en tree's leaf cell, since the tree's nets carry at most 16 loads.
+export REGISTER_FILE_CLONE_SCAN_CELL = BUFx6f_ASAP7_75t_L
 
 # ROUTED ECO
 
@@ -63,12 +69,34 @@ export REGISTER_FILE_ACTIVE_CLONES =
 export REGISTER_FILE_CLONE_CELL    =
 endif
 
-# Trial 2: the copies as ICGx8DC.
+# Trial 2: the copies as ICGx8DC, their scan overrides on the gate's own
+# scan_en net.
 ifeq ($(COMPACT_B_TRIAL),2)
-export REGISTER_FILE_CLONE_CELL = ICGx8DC_ASAP7_75t_L
+export REGISTER_FILE_CLONE_CELL      = ICGx8DC_ASAP7_75t_L
+export REGISTER_FILE_CLONE_SCAN_CELL =
+export REGISTER_FILE_CLONE_NETS_KEPT =
 endif
 
-# Trial 3: the kept tree, routed with one hold repair in the ECO.
+# Trial 3: the kept tree with the scan overrides on the gate's own net,
+# routed with one hold repair in the ECO (run 77), and again with three
+# (COMPACT_TRIAL=4, run 78).
 ifeq ($(COMPACT_B_TRIAL),3)
+export REGISTER_FILE_CLONE_SCAN_CELL =
+export REGISTER_FILE_CLONE_NETS_KEPT =
 export ECO_HOLD_ROUNDS =
+endif
+ifeq ($(COMPACT_B_TRIAL),4)
+export REGISTER_FILE_CLONE_SCAN_CELL =
+export REGISTER_FILE_CLONE_NETS_KEPT =
+endif
+
+# Trials 2 to 6 copied the gates for each further five knots. Trial 5 put
+# the scan overrides behind their own buffers (run 79), and trial 6 kept
+# each gate's own net from the tree builder, so that it drove its 50 flops
+# directly (run 80).
+ifneq ($(filter 2 3 4 5 6,$(COMPACT_B_TRIAL)),)
+export REGISTER_FILE_ACTIVE_CLONES = 5
+endif
+ifeq ($(COMPACT_B_TRIAL),6)
+export REGISTER_FILE_CLONE_NETS_KEPT = 1
 endif

@@ -298,3 +298,25 @@ hold-ends:
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/hold_ends.tcl RUN_LOG_NAME_STEM=hold_ends_$(HOLD_ENDS_STAGE) \
 	  HOLD_ENDS_STAGE=$(HOLD_ENDS_STAGE) HOLD_ENDS_MARGIN=$(HOLD_ENDS_MARGIN) HOLD_ENDS_FLOW_DIR=$(LAYOUT_FLOW_DIR) \
 	  $(if $(HOLD_ENDS_SPEF),HOLD_ENDS_SPEF=$(abspath $(HOLD_ENDS_SPEF)))
+
+# CELL AREA BY KIND
+
+# The standard-cell area of final layouts split into the routed ECO's hold
+# cells, clock cells by where they stand in the tree, and the logic
+# (scripts/cell_area_split.py). The bad case is a DEF with a master that has
+# no size.
+CELL_AREA_DEFS ?= $(R)/6_final.def
+
+.PHONY: cell-area cell-area-bad
+cell-area:
+	python3 $(LAYOUT_ROOT)/scripts/cell_area_split.py $(FLOW_HOME)/platforms/asap7/lef $(CELL_AREA_DEFS)
+
+cell-area-bad:
+	mkdir -p $(LAYOUT_WORK)
+	sed -e '0,/ BUFx2_ASAP7_75t_L / s// NO_SUCH_CELL /' $(LAYOUT_ROOT)/tests/cases/pin_sides_bad.def > $(LAYOUT_WORK)/cell_area_bad.def
+	grep -q NO_SUCH_CELL $(LAYOUT_WORK)/cell_area_bad.def || { echo "cell area bad case: no cell to rename"; exit 1; }
+	if python3 $(LAYOUT_ROOT)/scripts/cell_area_split.py $(FLOW_HOME)/platforms/asap7/lef $(LAYOUT_WORK)/cell_area_bad.def \
+	    > $(LAYOUT_WORK)/cell_area_bad.log 2>&1; then \
+	  echo "cell area passed a DEF with an unknown master"; exit 1; \
+	fi
+	grep "FAIL cell area: .*no size for NO_SUCH_CELL" $(LAYOUT_WORK)/cell_area_bad.log && echo "cell area failed as it should"

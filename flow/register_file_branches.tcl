@@ -51,13 +51,25 @@ proc register_file_branch_groups {block} {
 # of its flops. Each gate then drives tens of flops, as a shadow gate drives
 # ten, in place of one gate driving 650 through two levels of buffers, so
 # that an active copy's clock no longer comes a level after its shadow's.
+# With REGISTER_FILE_CLONE_NETS_KEPT the gates' own nets are kept from the
+# tree builder, so that each gate drives its 50 flops with no buffer between,
+# as a shadow gate drives its ten.
 proc register_file_active_clones {block} {
   set knots_per_gate $::env(REGISTER_FILE_ACTIVE_CLONES)
   set master [[ord::get_db] findMaster $::env(REGISTER_FILE_CLONE_CELL)]
   if {$master eq "NULL"} {
     utl::error FLW 947 "REGISTER_FILE_CLONE_CELL $::env(REGISTER_FILE_CLONE_CELL) is not a cell of the library."
   }
+  set scan_master NULL
+  if {[info exists ::env(REGISTER_FILE_CLONE_SCAN_CELL)] && $::env(REGISTER_FILE_CLONE_SCAN_CELL) ne ""} {
+    set scan_master [[ord::get_db] findMaster $::env(REGISTER_FILE_CLONE_SCAN_CELL)]
+    if {$scan_master eq "NULL"} {
+      utl::error FLW 950 "REGISTER_FILE_CLONE_SCAN_CELL $::env(REGISTER_FILE_CLONE_SCAN_CELL) is not a cell of the library."
+    }
+  }
+  set keep_nets [expr {[info exists ::env(REGISTER_FILE_CLONE_NETS_KEPT)] && $::env(REGISTER_FILE_CLONE_NETS_KEPT) ne ""}]
   set clones 0
+  set gated_nets {}
   for {set curve 0} {$curve < 6} {incr curve} {
     set gate [$block findInst "u_register_file.g_curve\[$curve\].u_active_gate.u_icg"]
     set gated [[$gate findITerm GCLK] getNet]
@@ -77,6 +89,21 @@ proc register_file_active_clones {block} {
       utl::error FLW 949 "Active gate of curve $curve drives [llength [concat {*}[dict values $groups]]] flops, 650 expected."
     }
     $gate swapMaster $master
+
+    # The copies' scan overrides hang behind a buffer of their own, because
+    # the scan_en tree's nets carry at most 16 loads and the tree stays as
+    # stitched (40 loads on one net without it).
+    set scan_net $scan
+    if {$scan_master ne "NULL"} {
+      set scan_buffer [odb::dbInst_create $block $scan_master scan_en_clone_buffer_curve$curve]
+      set scan_net [odb::dbNet_create $block scan_en_clone_net_curve$curve]
+      [$scan_buffer findITerm A] connect $scan
+      [$scan_buffer findITerm Y] connect $scan_net
+      $scan_buffer setDoNotTouch 1
+    }
+    set scan_x 0
+    set scan_y 0
+
     foreach group [lsort -integer [dict keys $groups]] {
       set iterms [dict get $groups $group]
       if {$group == 0} {
@@ -86,7 +113,7 @@ proc register_file_active_clones {block} {
         set net [odb::dbNet_create $block clk_active_clone_net_curve${curve}_$group]
         $net setSigType CLOCK
         [$clone findITerm ENA] connect $enable
-        [$clone findITerm SE] connect $scan
+        [$clone findITerm SE] connect $scan_net
         [$clone findITerm CLK] connect [[$gate findITerm CLK] getNet]
         [$clone findITerm GCLK] connect $net
         foreach iterm $iterms {
@@ -104,6 +131,21 @@ proc register_file_active_clones {block} {
       }
       $clone setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
       $clone setPlacementStatus PLACED
+      lappend gated_nets [[$clone findITerm GCLK] getNet]
+      if {$group > 0} {
+        incr scan_x [expr {$x / [llength $iterms]}]
+        incr scan_y [expr {$y / [llength $iterms]}]
+      }
+    }
+    if {$scan_master ne "NULL"} {
+      set copies [expr {[dict size $groups] - 1}]
+      $scan_buffer setLocation [expr {$scan_x / $copies}] [expr {$scan_y / $copies}]
+      $scan_buffer setPlacementStatus PLACED
+    }
+  }
+  if {$keep_nets} {
+    foreach net $gated_nets {
+      $net setDoNotTouch 1
     }
   }
   puts "Register file clones: $clones copies of the six active gates, [$master getName], $knots_per_gate knots a gate"

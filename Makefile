@@ -254,6 +254,8 @@ help:
 	@echo "               accesses, laid out anew in release 1.0's outline, in build/lp"
 	@echo "COMPACT=1      any target for tone_engine_compact, tone_engine_lp's netlist in the shorter"
 	@echo "               266.544 x 73.440 um slot, in build/compact"
+	@echo "COMPACT=b      any target for tone_engine_compact_b, the compact strip laid out again with"
+	@echo "               the register file's clock branches, in build/compact_b"
 
 # CI
 

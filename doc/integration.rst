@@ -7,8 +7,9 @@ demosaic partition to the north and the statistics block to the south, and
 each of the SoC's two ISP pipes holds one copy. Every figure below comes from
 the signed-off layout (layout run 50, signoff-05) unless another run is
 named. The 2:1 derivative, ``tone_engine_2to1``, has a section of its own,
-and so have its revision 3, the power recovery (``tone_engine_lp``) and the
-compact strip (``tone_engine_compact``).
+and so have its revision 3, the power recovery (``tone_engine_lp``), the
+compact strip (``tone_engine_compact``) and its second layout
+(``tone_engine_compact_b``).
 
 Views
 -----
@@ -719,6 +720,27 @@ streaming window, with the 2.5 mW for each SRAM that the limits add: the
 block draws 58.07 mW there, the SRAMs 43.6 mW of it, against run 66's
 58.20 mW (signoff-12). The timing models match the block's own port timing
 within 1.0 ps at SS and FF on 170 ports.
+
+The compact strip's second layout
+---------------------------------
+
+``tone_engine_compact_b`` (release 1.8) is a drop-in replacement for
+``tone_engine_compact``: the same netlist, function, registers, ID
+(``0x54520002``), latency, outline (266.544 x 73.440 um), ports, pins, pin
+order and port budgets, laid out with a new clock tree inside. ``make views
+COMPACT=b`` writes its views into ``build/compact_b/views`` under the macro
+name ``tone_engine``, with the same file names and module name, and ``make
+views-check COMPACT=b`` holds its LEF equal to run 74's (a pin moved by one
+track fails). Its timing models match the block's own port timing within
+1.0 ps at SS and FF on 170 ports (run 81).
+
+The parent sees the same abstract, so no placement or routing in the parent
+changes. Inside, the hold margin is release 1.0's again: hold at FF is
++11.4 ps at sign-off against the compact strip's +8.8 ps, and setup at SS
++62.2 ps. Power is reported at TT in the workload's streaming window with
+the 2.5 mW for each SRAM that the limits add: the block draws 58.30 mW
+there, 0.23 mW more than ``tone_engine_compact``, of which the clock tree
+4.37 mW (signoff-13). The SRAMs draw 43.6 mW as before.
 
 What was not checked
 --------------------

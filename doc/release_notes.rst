@@ -1,6 +1,42 @@
 Release notes
 =============
 
+Release 1.8
+-----------
+
+Release 1.8 adds ``tone_engine_compact_b``, the compact strip laid out once
+more with a new clock tree for the register file, so that its routed ECO
+can pad hold to release 1.0's margin again. It is a drop-in for
+``tone_engine_compact``: the same netlist, function, ID ``0x54520002``,
+latency, LEF, pins and views under the macro name ``tone_engine``. Release
+1.0, the 833 ps grade, revision 2, the derivative, revision 3,
+``tone_engine_lp`` and ``tone_engine_compact`` stay as released.
+
+- Each copy group of the register file hangs under a branch buffer of its
+  own, and each curve's active gate is copied once for each further 13
+  knots, so that the shadow and active flops share the clock down to the
+  branch and the active side is no deeper than the shadows'. No RTL change;
+  the gate copies keep their enable and scan override, and the equivalence
+  check proves every register's clock (layout run 81, ``runs/clock-01.rst``).
+- The routed ECO pads hold to 13.5 ps, the SRAM inputs behind gated clocks
+  with the 5 ps by which sign-off reads them worse, takes setup to 55 ps,
+  keeps 50 ps of setup and the loop's target through its hold repair, and
+  repairs hold again after sizing for slew.
+- Signed off in signoff-13 with its locked limits, hold at least +10 ps and
+  standard cells at most 8,544 um2 among them: hold +11.4 ps at FF, setup
+  +62.2 ps at SS, 8,518.9 um2, 1,450 hold cells (57 on the register file's
+  copies against 1,720 at the same margin on the old tree), the loop +116.1
+  ps, 58.30 mW in the window.
+- Open: the power in the window is 0.23 mW over the compact strip's (the
+  clock tree 4.37 against 4.12 mW), and global routing leaves 24 edges over
+  the derated capacity against 18.
+- The copy-path check holds the final layout's copies to 15 ps of skew less
+  credit, with the compact strip's run 74 as its bad case; the floorplan
+  compare holds the placed design to run 74's floorplan; views-check holds
+  the LEF equal to run 74's.
+- CI lays the second layout out through placement beside the compact
+  strip's steps, with its floorplan and scan checks and early run.
+
 Release 1.7
 -----------
 

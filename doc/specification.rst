@@ -1631,6 +1631,190 @@ in the window. Every target of the table above is met:
      - 0
      - 0
 
+Compact strip, second layout
+----------------------------
+
+``tone_engine_compact_b`` (release 1.8) is the compact strip laid out once
+more to give back release 1.0's hold margin: ``tone_engine_lp``'s netlist,
+bench, ID (``0x54520002``) and latency, in run 74's slot, floorplan, macro
+row, channels, pins, power grid and placement density, with a new placement
+and clock tree. Its settings (``flow/config_compact_b.mk``) take the compact
+strip's and add the register file's clock branches and the routed ECO's
+margins. ``make COMPACT=b`` builds it in ``build/compact_b``, and every
+earlier release stays as released.
+
+Cause
+~~~~~
+
+The register file copies each knot's shadow register into its curve's
+active register on the token. The copy path is a flop's QN, one inverter
+and the next flop's D, 39.6 to 44.8 ps at FF with a hold time of 6.1 ps. In
+``tone_engine_compact`` each of the 390 knots has a shadow gate that drives
+its ten flops from a leaf of the tree, and each curve's active gate drives
+its 650 flops through two more levels. The two sides share the tree down to
+its first level only, so the capture clock comes late and the 5% derates of
+the unshared part are not credited back. On run 74 before its ECO the
+copies' median skew is 26.9 ps at FF against 12.4 ps of reconvergence
+credit, and 1,633 of the 4,049 copy paths read under 13.5 ps. Padding them
+to release 1.0's margin gave run 72 2,845 hold cells and 8,613.6 um2 of
+standard cells, which is why run 74 padded to 11.5 ps and signed off at
++8.8 ps.
+
+A copy path needs no padding at the ECO's margin when its skew less its
+credit is at most
+
+    t(CLK to QN) + t(inverter) - t(hold) - 10 ps - 13.5 ps = 44.8 - 6.1 - 23.5 = 15 ps,
+
+with the clock's 10 ps of hold uncertainty. The copy-path check holds the
+final layout at FF to this threshold, and allows 430 copy paths over it, a
+quarter of run 72's 1,720 hold cells on the register file's inputs.
+
+Clock branches
+~~~~~~~~~~~~~~
+
+- Each copy group hangs under one BUFx12f of its own, placed before the
+  tree at the middle of its gates and kept by the tree builder, which builds
+  the group's tree below it: a curve's 65 shadow gates with its active
+  gates, the matrix's nine shadow gates with its active gate, and the
+  window's two with the histogram window's active gate. The launch and
+  capture clocks of a copy then share the path down to that buffer (level 7
+  against 6 before).
+- Each curve's active gate is copied once for each further 13 knots, five
+  gates a curve and 24 copies in all. A copy takes the gate's enable and
+  scan override, stands at the middle of its 130 flops and drives them
+  through one level of leaf buffers, so that the active side is no deeper
+  than the shadows'. No shadow group is delayed, and no delay cell is added
+  on the free-running clock, so the scan chains keep the compact strip's
+  restitch.
+- The copies' scan overrides take a BUFx6f of their own per curve, the
+  scan_en tree's leaf cell, because the tree's nets carry at most 16 loads.
+- The equivalence check matches registers through their clock gates, so a
+  netlist with the copies passed ``signoff run --only equiv`` before its
+  tree was taken to global route.
+
+A gate for every five knots balanced the copies best (18 under the margin
+at global route), but the repairs sized each of the 78 gates up to
+ICGx8DC, and the clock cells then cost more area than the hold cells saved
+(run 72 baseline, below). Five gates a curve keep the clock cells 20.2 um2
+over run 74's at global route.
+
+Routed ECO
+~~~~~~~~~~
+
+- Hold is padded to release 1.0's 13.5 ps on extracted wires. At the 20
+  gated SRAM clock pins the hold repair takes 15 ps of uncertainty, the
+  clock's 10 ps and 5 ps more, because sign-off read those inputs up to
+  4.9 ps worse than the flow's extraction at the ends near the margin.
+- Setup is taken to 55 ps as in the compact strip, and the hold repair
+  keeps 50 ps of setup.
+- The count registers keep the loop's 70 ps of setup uncertainty through
+  the ECO's setup and hold repairs as through the tree's and the global
+  route's, since hold padding on the SRAM write data once put 151 ps of
+  delay cells on a count register's output.
+- Where sizing for slew after the hold repair takes delay back, the hold
+  repair runs again, three times at most. With one pass, two SRAM address
+  ends were left at 6.2 ps (run 77).
+
+Targets
+~~~~~~~
+
+Locked: the compact strip's limits, with ``hold_slack_ns`` at least 0.010
+and ``cell_area_um2`` at most 8,544. The project's own, against run 74 and
+run 72:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Run 74
+     - Run 72
+   * - Hold at FF, both modes
+     - at least +10 ps (locked)
+     - +8.8 ps
+     - +9.75 ps
+   * - Standard-cell area
+     - at most 8,544 um2 (locked)
+     - 8,544.1 um2
+     - 8,613.6 um2
+   * - Hold cells; on the register file's copies
+     - at most 1,661; at most a quarter of run 72's
+     - 1,661; 858
+     - 2,845; 1,720
+   * - Setup at SS, both modes
+     - at least +55.3 ps
+     - +60.3 ps
+     - +55.3 ps
+   * - Histogram loop, global route and sign-off
+     - at least +56.7 ps at sign-off
+     - +63.5, +64.0 ps
+     - +63.5, +67.1 ps
+   * - Power in the window, total and clock tree
+     - at most run 74's
+     - 58.07, 4.12 mW
+     - 58.08, 4.12 mW
+   * - SLVT share, IR drop per rail
+     - at most 25%, at most 3%
+     - 3.42%, 0.45%
+     - 
+   * - Edges over the derated capacity, over the physical; DRC
+     - at most 18, 0; 0
+     - 18, 0; 0
+     - 
+
+A shortfall is recorded with its path report and listed as open.
+
+Results
+~~~~~~~
+
+Layout run 81 signs off in signoff-13 with both locked goals and every
+check of the sign-off command. The copy paths' median credit rose from
+12.4 to 18.4 ps and their median skew fell from 26.9 to 24.1 ps at FF, and
+the register file's copies take 57 hold cells where run 72 took 1,720
+(clock-01).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 74
+     - Run 72
+     - Run 81
+   * - Hold at FF, setup at SS
+     - +8.8, +60.3 ps
+     - +9.75, +55.3 ps
+     - +11.4, +62.2 ps
+   * - Standard-cell area, hold cells (register file)
+     - 8,544.1 um2, 1,661 (858)
+     - 8,613.6 um2, 2,845 (1,720)
+     - 8,518.9 um2, 1,450 (57)
+   * - Histogram loop, global route and sign-off
+     - +63.5, +64.0 ps
+     - +63.5, +67.1 ps
+     - +87.8, +116.1 ps
+   * - Power in the window, total and clock tree
+     - 58.07, 4.12 mW
+     - 58.08, 4.12 mW
+     - 58.30, 4.37 mW
+   * - SLVT share, IR drop (worst rail)
+     - 3.42%, 0.45%
+     - 
+     - 4.23%, 0.44%
+   * - Edges over the derated capacity, over the physical; DRC
+     - 18, 0; 0
+     - 18, 0; 0
+     - 24, 0; 0
+   * - Register clock spread at SS
+     - 35.0 ps
+     - 
+     - 51.6 ps
+
+Two of the project's targets are missed and stay open: the power in the
+window is 0.23 mW over run 74's, nearly all of it in the clock tree, whose
+branches' own trees draw 0.22 mW more than the part of the main tree they
+replace, and global routing leaves 24 edges over the derated capacity
+against 18, none over the physical capacity.
+
 Verification
 ------------
 

@@ -438,3 +438,44 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - as before
      - +102.3, +101.3, +56.7, +64.0
+   * - clock-01, run 72 rebuilt and judged with the second layout's limits
+     - GDS (study run: SIGNOFF FAIL on ``hold_slack_ns`` and
+       ``cell_area_um2``, and the record)
+     - +55.3
+     - 0
+     - +9.75
+     - 18 edges over the derated capacity, 0 over the physical
+     - 0
+     - 11,423 (8,613.6 of standard cells)
+     - +67.1
+   * - clock-01, runs 75 to 77 and 80 (trees at global route: trial 1,
+       trial 2, trial 3, direct-driven copies)
+     - global route (``COMPACT=b COMPACT_TRIAL`` 1, 2, 3, 6)
+     - +22.1, +27.2, +20.1, +32.0
+     - 0
+     - 
+     - 27, 22, 32, 30 edges over the derated capacity (run 74: 18); 0 over
+       the physical
+     - 
+     - 
+     - +89.2, +147.4, +83.1, +101.7
+   * - clock-01, runs 77 to 81 routed (run 77 ECO left 6.2 ps, run 78 failed
+       the scan chain check, runs 79 and 80 over the area goal, run 81 kept)
+     - GDS
+     - +62.2 (run 81)
+     - 0
+     - +11.4 (run 81)
+     - 24 edges over the derated capacity (run 81), 0 over the physical
+     - 0
+     - 11,328 (run 81; 8,518.9 of standard cells)
+     - +116.1 (run 81)
+   * - signoff-13, run 81 (``tone_engine_compact_b``)
+     - GDS, SIGNOFF PASS (``signoff run --record``; the project's checks
+       beside it)
+     - +62.2
+     - 0
+     - +11.4
+     - 24 edges, 0 over the physical
+     - 0
+     - 11,328
+     - +116.1

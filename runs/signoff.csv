@@ -84,6 +84,23 @@ tone_engine_compact,setup_slack_ns,0.060284
 tone_engine_compact,synth_cells,42375
 tone_engine_compact,timed_endpoints,49692
 tone_engine_compact,wire_length_um,433922
+tone_engine_compact_b,bench_latency_cycles,16
+tone_engine_compact_b,bench_pixels_per_kilocycle,1000
+tone_engine_compact_b,bench_traffic_end_ns,107362
+tone_engine_compact_b,bench_traffic_start_ns,65205
+tone_engine_compact_b,cell_area_um2,8518.95
+tone_engine_compact_b,core_area_um2,18124.9
+tone_engine_compact_b,die_area_um2,19575
+tone_engine_compact_b,excepted_endpoints,366
+tone_engine_compact_b,exceptions,16
+tone_engine_compact_b,hold_slack_ns,0.011359
+tone_engine_compact_b,max_delays_ns,5.941
+tone_engine_compact_b,period_ns,0.941
+tone_engine_compact_b,power_mw,58.3007
+tone_engine_compact_b,setup_slack_ns,0.062246
+tone_engine_compact_b,synth_cells,42375
+tone_engine_compact_b,timed_endpoints,49740
+tone_engine_compact_b,wire_length_um,437510
 tone_engine_eco1,bench_latency_cycles,16
 tone_engine_eco1,bench_pixels_per_kilocycle,1000
 tone_engine_eco1,bench_traffic_end_ns,107362

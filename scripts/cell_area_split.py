@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Standard-cell area of layouts by kind, from their DEFs and the kit's LEFs.
 
-usage: cell_area_split.py LEF_DIR DEF...
+usage: cell_area_split.py LEF_DIR DEF[:POWER_TSV]...
 
 Splits the cells (all but macros, taps, decap and filler) into the routed
 ECO's hold cells, clock cells by where they stand in the tree, and the rest.
-Fails on a DEF without components or a master without a size.
+With sign-off's table of power by instance after a DEF, each kind's power
+is summed too. Fails on a DEF without components, a master without a size,
+or a power table that misses a cell.
 """
 
 import glob
@@ -64,8 +66,20 @@ def main():
     if len(sys.argv) < 3:
         fail(__doc__.strip().splitlines()[2])
     sizes = cell_sizes(sys.argv[1])
-    for path in sys.argv[2:]:
-        counts, areas = Counter(), Counter()
+    for argument in sys.argv[2:]:
+        path, _, power_path = argument.partition(":")
+        power = {}
+        if power_path:
+            try:
+                for line in open(power_path):
+                    fields = line.rstrip("\n").split("\t")
+                    if fields[0] != "instance" and len(fields) == 6:
+                        power[fields[0]] = float(fields[5]) * 1e3
+            except (OSError, ValueError) as error:
+                fail(f"cannot read power table {power_path}: {error}")
+            if not power:
+                fail(f"{power_path} has no instance lines")
+        counts, areas, powers = Counter(), Counter(), Counter()
         inside = False
         try:
             lines = open(path)
@@ -87,14 +101,26 @@ def main():
                 fail(f"{path}: no size for {master}")
             counts[kind(name, master)] += 1
             areas[kind(name, master)] += sizes[master]
+            if power:
+                # DEF escapes the brackets of bus and generate names
+                plain = name.replace("\\[", "[").replace("\\]", "]")
+                if plain not in power:
+                    fail(f"{power_path}: no power for {plain}")
+                powers[kind(name, master)] += power[plain]
         if not counts:
             fail(f"{path} has no placed standard cell")
-        print(path)
+        print(path + (f" (power from {power_path}, mW)" if power else ""))
+
+        def line(label, keys):
+            text = f"  {label:38s} {sum(counts[key] for key in keys):6d} {sum(areas[key] for key in keys):9.1f}"
+            if power:
+                text += f" {sum(powers[key] for key in keys):8.3f}"
+            print(text)
+
         for key in sorted(counts):
-            print(f"  {key:38s} {counts[key]:6d} {areas[key]:9.1f}")
-        clock = [key for key in counts if key.startswith("clock")]
-        print(f"  {'clock cells':38s} {sum(counts[key] for key in clock):6d} {sum(areas[key] for key in clock):9.1f}")
-        print(f"  {'all':38s} {sum(counts.values()):6d} {sum(areas.values()):9.1f}")
+            line(key, [key])
+        line("clock cells", [key for key in counts if key.startswith("clock")])
+        line("all", list(counts))
 
 
 if __name__ == "__main__":

@@ -482,6 +482,14 @@ What failed or was not checked
   their clock pins (``tools/excerpts.rst``); it was dropped.
 - Run 77's sign-off run was stopped after its slack check, and runs 78 to
   80 were not signed off.
+- The separate equivalence run before global route was made on trial 2's
+  netlist (a copy for each further five knots). The kept tree's netlist
+  (a copy for each further 13 knots) went to global route without one, and
+  its equivalence, every register's clock included, was proven by
+  signoff-13's run.
+- The copy-path check's bad case (run 74) runs in ``make
+  signoff-scripts-bad COMPACT=b`` with the other bad cases, not inside
+  ``make signoff COMPACT=b``.
 - The extraction gap is measured at the ends that sign-off's table lists
   (896 of 1,440 SRAM inputs), on runs 72, 74 and 81.
 - The clock power estimates at global route use the timer's default

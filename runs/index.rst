@@ -479,3 +479,16 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - 11,328
      - +116.1
+   * - release-1.8, runs 50, 52, 55, 57, 58, 66, 74 and 81 rebuilt from a
+       clean clone
+     - GDS, SIGNOFF PASS (``make signoff``, ``make signoff LP=1``, ``make
+       signoff COMPACT=1`` and ``make signoff COMPACT=b``, records against
+       signoff-05, signoff-08, signoff-11, signoff-12 and signoff-13), and
+       SIGNOFF PASS with ``--release`` on ``tone_engine_compact_b``
+     - as before
+     - 0
+     - as before
+     - as before
+     - 0
+     - as before
+     - as before

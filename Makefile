@@ -530,10 +530,9 @@ branch-pictures:
 	test -f build/compact_b/layout/results/asap7/tone_engine/base/6_final.def || $(MAKE) --no-print-directory final COMPACT=b
 	mkdir -p $(BRANCH_PICTURES)
 	python3 scripts/branch_image.py build/compact/layout/results/asap7/tone_engine/base/6_final.def 1471 \
-	  $(BRANCH_PICTURES)/run74.mvg $(BRANCH_LEF) --label "run 74, tone_engine_compact"
+	  $(BRANCH_PICTURES)/run74.mvg $(BRANCH_LEF) --layouts runs/layouts.tsv
 	python3 scripts/branch_image.py build/compact_b/layout/results/asap7/tone_engine/base/6_final.def 1471 \
-	  $(BRANCH_PICTURES)/compact_b.mvg $(BRANCH_LEF) \
-	  --label "run 78, tone_engine_compact_b"
+	  $(BRANCH_PICTURES)/compact_b.mvg $(BRANCH_LEF) --layouts runs/layouts.tsv
 	convert mvg:$(BRANCH_PICTURES)/run74.mvg $(BRANCH_PICTURES)/run74.png
 	convert mvg:$(BRANCH_PICTURES)/compact_b.mvg $(BRANCH_PICTURES)/compact_b.png
 	convert $(BRANCH_PICTURES)/run74.png $(BRANCH_PICTURES)/compact_b.png -background white \

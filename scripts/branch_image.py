@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
-import os
+import hashlib
 import re
 import sys
 
@@ -40,6 +40,31 @@ def section(text, name, path):
     return text[start:end].split(";")[1:]
 
 
+# The label names the run whose final DEF is drawn, found by the DEF's
+# SHA-256 in the layouts table (digest, run, level, tab-separated). A DEF
+# that the table does not hold is not drawn, so that no picture carries the
+# name of a layout other than its own.
+def layout_label(final_def, table):
+    digest = hashlib.sha256()
+    with open(final_def, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    digest = digest.hexdigest()
+    try:
+        lines = open(table).read().splitlines()
+    except OSError as error:
+        fail(f"can't read {table}: {error}")
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 3 or not re.fullmatch(r"[0-9a-f]{64}", fields[0]):
+            fail(f"{table}:{number}: not 'digest<TAB>run<TAB>level'")
+        if fields[0] == digest:
+            return f"{fields[1]}, {fields[2]}"
+    fail(f"{final_def} (SHA-256 {digest}) is not a layout of {table}")
+
+
 def curve_of(match):
     curve = int(next(group for group in match.groups() if group is not None))
     if curve >= len(CURVE_COLOURS):
@@ -54,7 +79,8 @@ def main():
     parser.add_argument("width", type=int)
     parser.add_argument("out_mvg")
     parser.add_argument("lefs", nargs="+")
-    parser.add_argument("--label")
+    parser.add_argument("--layouts", required=True,
+                        help="table of final DEF digests and the runs that made them")
     args = parser.parse_args()
     try:
         sizes = macro_sizes(args.lefs)
@@ -213,7 +239,7 @@ def main():
         commands.append(shape("circle", *point(*places[branch]), colour))
 
     # Legend
-    label = (args.label or os.path.basename(args.final_def)).replace("\\", "").replace('"', "'")
+    label = layout_label(args.final_def, args.layouts).replace("\\", "").replace('"', "'")
     commands += [f"stroke none fill #f4f4f4 rectangle 0 0 {args.width} {LEGEND - 4}",
                  "font DejaVu-Sans font-size 14", f'fill black text 8,{LEGEND / 2 + 1:.0f} "{label}"', "font-size 12"]
     keys = [("swatch", colour, f"curve {curve}") for curve, colour in enumerate(CURVE_COLOURS)]

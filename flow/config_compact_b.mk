@@ -10,7 +10,7 @@ COMPACT_B_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # The compact strip's floorplan trials are not this layout's: its own tree
 # trials take COMPACT_TRIAL, below.
-COMPACT_B_TRIAL     := $(COMPACT_TRIAL)
+COMPACT_B_TRIAL     ?= $(COMPACT_TRIAL)
 COMPACT_STRIP_TRIAL :=
 
 include $(COMPACT_B_DIR)/config_compact.mk

@@ -126,6 +126,25 @@ proc eco_macro_hold {state} {
     unset_clock_uncertainty -hold $pins
   }
 }
+# ECO_PIXEL_HOLD_UNCERTAINTY does the same at the pixel input's register
+# clock pins, whose sign-off hold read up to 5.3 ps under this extraction's
+# on run 81.
+proc eco_pixel_hold {state} {
+  set uncertainty [eco_setting ECO_PIXEL_HOLD_UNCERTAINTY]
+  if {$uncertainty eq ""} {
+    return
+  }
+  set pins [get_pins -quiet -of_objects [get_cells -quiet u_pixel_input.*] -filter "is_register_clock==1"]
+  if {$pins eq {}} {
+    utl::error FLW 963 "ECO_PIXEL_HOLD_UNCERTAINTY is set but the pixel input has no register."
+  }
+  if {$state eq "on"} {
+    set_clock_uncertainty -hold $uncertainty $pins
+    puts "ECO: [llength $pins] pixel input clock pins at $uncertainty ps of hold uncertainty"
+  } else {
+    unset_clock_uncertainty -hold $pins
+  }
+}
 set hold_setup_args {}
 if {[eco_setting ECO_HOLD_SETUP_MARGIN] ne ""} {
   set hold_setup_args [list -setup_margin [eco_setting ECO_HOLD_SETUP_MARGIN]]
@@ -133,7 +152,7 @@ if {[eco_setting ECO_HOLD_SETUP_MARGIN] ne ""} {
 
 lassign [eco_status] setup hold limits
 
-if {$setup >= $setup_margin && $hold >= $hold_margin && $limits == 0} {
+if {$setup >= $setup_margin && $hold >= $hold_margin && $limits == 0 && [eco_setting ECO_RECOVERY_MARGIN] eq ""} {
   puts "ECO: nothing to repair"
   write_db $::env(RESULTS_DIR)/5_route.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
@@ -145,69 +164,86 @@ if {$setup >= $setup_margin && $hold >= $hold_margin && $limits == 0} {
 # Fillers come out first, so that new and resized cells find room. Cells move
 # only where the repair puts new ones, and the wires of every net whose pins
 # changed or moved are routed again.
-remove_fillers
-lassign [eco_snapshot $block] cells_before nets_before
+set ::eco_flow_dir [file dirname [info script]]
+proc eco_round {recover} {
+  global block setup_margin hold_margin hold_setup_args drc_file
+  remove_fillers
+  lassign [eco_snapshot $block] cells_before nets_before
 
-global_route -start_incremental
-repair_design
-unset_dont_use $::env(HOLD_DELAY_CELLS)
-eco_loop_target on
-repair_timing -setup -setup_margin $setup_margin -verbose
-
-# The hold repair can put a delay cell in front of a long net to several
-# macro pins, over the slew limit, after the design repair has run. The
-# design repair then runs again, only where that left a violation, with a
-# margin, because the routed wire reads slower than this estimate (322 ps
-# against the 320 ps limit on one delay cell of the compact strip). Sizing
-# those cells up for slew takes their delay back, so where the settings give
-# ECO_HOLD_ROUNDS the hold repair runs again after it, up to that many times.
-set hold_rounds [expr {[eco_setting ECO_HOLD_ROUNDS] eq "" ? 1 : [eco_setting ECO_HOLD_ROUNDS]}]
-for {set round 1} {$round <= $hold_rounds} {incr round} {
-  eco_macro_hold on
-  repair_timing -hold -hold_margin $hold_margin -verbose {*}$hold_setup_args {*}$::env(HOLD_REPAIR_ARGS)
-  eco_macro_hold off
-  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] == 0} {
-    break
-  }
-  puts "ECO: slew or capacitance violations after the hold repair"
-  set_dont_use $::env(HOLD_DELAY_CELLS)
-  repair_design -slew_margin 10 -cap_margin 10
+  global_route -start_incremental
+  repair_design
   unset_dont_use $::env(HOLD_DELAY_CELLS)
-}
-eco_loop_target off
-set_dont_use $::env(HOLD_DELAY_CELLS)
-detailed_placement
-check_placement -verbose
+  eco_loop_target on
+  repair_timing -setup -setup_margin $setup_margin -verbose
 
-lassign [eco_snapshot $block] cells_after nets_after
-set touched {}
-dict for {name pins} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    dict set touched $name 1
+  # With ECO_RECOVERY_MARGIN, cells whose paths keep that setup margin are
+  # sized down before the hold repair (flow/power_recovery.tcl). The margin
+  # stands a little over the setup repair's, because the changed cells' nets
+  # are routed again below.
+  if {$recover && [eco_setting ECO_RECOVERY_MARGIN] ne ""} {
+    source [file join $::eco_flow_dir power_recovery.tcl]
+    set ::recovery_changes [power_recovery [eco_setting ECO_RECOVERY_MARGIN] [eco_setting ECO_RECOVERY_SLEW] 4]
+    eco_status
   }
-}
-dict for {name place} $cells_after {
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] 1
+
+  # The hold repair can put a delay cell in front of a long net to several
+  # macro pins, over the slew limit, after the design repair has run. The
+  # design repair then runs again, only where that left a violation, with a
+  # margin, because the routed wire reads slower than this estimate (322 ps
+  # against the 320 ps limit on one delay cell of the compact strip). Sizing
+  # those cells up for slew takes their delay back, so where the settings give
+  # ECO_HOLD_ROUNDS the hold repair runs again after it, up to that many times.
+  set hold_rounds [expr {[eco_setting ECO_HOLD_ROUNDS] eq "" ? 1 : [eco_setting ECO_HOLD_ROUNDS]}]
+  for {set round 1} {$round <= $hold_rounds} {incr round} {
+    eco_macro_hold on
+    eco_pixel_hold on
+    repair_timing -hold -hold_margin $hold_margin -verbose {*}$hold_setup_args {*}$::env(HOLD_REPAIR_ARGS)
+    eco_macro_hold off
+    eco_pixel_hold off
+    if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] == 0} {
+      break
+    }
+    puts "ECO: slew or capacitance violations after the hold repair"
+    set_dont_use $::env(HOLD_DELAY_CELLS)
+    repair_design -slew_margin 10 -cap_margin 10
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+  }
+  eco_loop_target off
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+  detailed_placement
+  check_placement -verbose
+
+  lassign [eco_snapshot $block] cells_after nets_after
+  set touched {}
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  dict for {name place} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $place} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] 1
+        }
       }
     }
   }
-}
-foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-puts "ECO: [dict size $touched] nets routed again"
-global_route -end_incremental
+  puts "ECO: [dict size $touched] nets routed again"
+  global_route -end_incremental
 
-detailed_route -output_drc $drc_file -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
+  detailed_route -output_drc $drc_file -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+eco_round 1
 
 # CHECK
 
@@ -218,6 +254,38 @@ lassign [eco_status] setup hold limits
 puts "ECO: $markers DRC markers after the route"
 if {$markers > 0} {
   utl::error FLW 961 "The ECO route left $markers DRC markers."
+}
+
+# With ECO_ROUNDS, the repairs run again, without the recovery, while the
+# routed wires leave setup or hold under the margins: routing 5,111 nets
+# again after the recovery took setup from 55.8 to 43.4 ps and hold from
+# 13.5 to 8.0 ps in trial 3.
+set rounds [expr {[eco_setting ECO_ROUNDS] eq "" ? 1 : [eco_setting ECO_ROUNDS]}]
+for {set round 2} {$round <= $rounds && ($setup < $setup_margin || $hold < $hold_margin)} {incr round} {
+  puts "ECO: round $round"
+  eco_round 0
+  drt::check_drc -output_file $drc_file
+  set markers [regexp -all -line {^violation type:} [exec cat $drc_file]]
+  eco_extract $spef_file
+  lassign [eco_status] setup hold limits
+  puts "ECO: $markers DRC markers after the route"
+  if {$markers > 0} {
+    utl::error FLW 961 "The ECO route left $markers DRC markers."
+  }
+}
+
+# The recovery's table holds the cells that end as it left them. A later
+# repair may size one up again, and such a cell is only counted.
+if {[info exists ::recovery_changes]} {
+  set kept {}
+  foreach change $::recovery_changes {
+    if {[[[$block findInst [lindex $change 0]] getMaster] getName] eq [lindex $change 2]} {
+      lappend kept $change
+    }
+  }
+  puts "ECO: [llength $kept] recovered cells as the recovery left them,\
+    [expr {[llength $::recovery_changes] - [llength $kept]}] changed again by the repairs"
+  power_recovery_table $kept $::env(RESULTS_DIR)/5_4_power_recovery.tsv
 }
 
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -34,7 +34,9 @@ LAYOUT_SHIFT_SDC = $(LAYOUT_ROOT)/$(or $(SHIFT_SDC),constraints/tone_engine_shif
 # stage's database and constraints, its own hooks, the flow settings and the
 # command line. The stamp is rewritten only when a checksum changes, so a stage
 # runs again when the content of its inputs changes, whatever their dates.
-LAYOUT_COMMON = $(sort $(LAYOUT_FLOW_DIR)/config.mk $(LAYOUT_CONFIG)) $(LAYOUT_ROOT)/tools/layout.mk
+# A layout whose settings include another's names the included files in
+# LAYOUT_CONFIG_PARENTS.
+LAYOUT_COMMON = $(sort $(LAYOUT_FLOW_DIR)/config.mk $(LAYOUT_CONFIG) $(LAYOUT_CONFIG_PARENTS)) $(LAYOUT_ROOT)/tools/layout.mk
 
 # stem, inputs
 define layout_stamp
@@ -91,7 +93,7 @@ $(R)/5_3_fillcell.odb: $(S)/5_3_fillcell.md5
 # The ECO repairs what extraction shows on the routed design and writes the
 # database that the final stage reads.
 $(eval $(call layout_stamp,5_4_eco,$(R)/5_3_fillcell.odb $(R)/5_1_grt.sdc $(LAYOUT_SDC) \
-  $(LAYOUT_SHIFT_SDC) $(F)/eco.tcl $(F)/modes.tcl $(F)/loop_target.tcl))
+  $(LAYOUT_SHIFT_SDC) $(F)/eco.tcl $(F)/modes.tcl $(F)/loop_target.tcl $(F)/power_recovery.tcl))
 $(R)/5_route.odb: $(S)/5_4_eco.md5
 	$(call layout_run,run RUN_SCRIPT=$(F)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
@@ -320,3 +322,54 @@ cell-area-bad:
 	  echo "cell area passed a DEF with an unknown master"; exit 1; \
 	fi
 	grep "FAIL cell area: .*no size for NO_SUCH_CELL" $(LAYOUT_WORK)/cell_area_bad.log && echo "cell area failed as it should"
+
+# CLOCK POWER ESTIMATE
+
+# The flow's power estimate by instance on a stage, summed by clock kind.
+# TREE_POWER_ACTIVITY names a sign-off activity table whose rates the clock
+# gates take (run 81's for the third layout's trees).
+TREE_POWER_STAGE    ?= 5_1_grt
+TREE_POWER_CORNER   ?= slow
+TREE_POWER_DIR       = $(LAYOUT_BUILD)/tree_power
+TREE_POWER_ACTIVITY ?=
+
+.PHONY: tree-power
+tree-power:
+	mkdir -p $(TREE_POWER_DIR)
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/tree_power.tcl RUN_LOG_NAME_STEM=tree_power_$(TREE_POWER_STAGE) \
+	  TREE_POWER_STAGE=$(TREE_POWER_STAGE) TREE_POWER_CORNER=$(TREE_POWER_CORNER) \
+	  TREE_POWER_TABLE=$(TREE_POWER_DIR)/$(TREE_POWER_STAGE)$(if $(TREE_POWER_ACTIVITY),_rated).tsv \
+	  $(if $(TREE_POWER_ACTIVITY),TREE_POWER_ACTIVITY=$(abspath $(TREE_POWER_ACTIVITY)))
+	python3 $(LAYOUT_ROOT)/scripts/cell_area_split.py $(FLOW_HOME)/platforms/asap7/lef \
+	  $(TREE_POWER_DIR)/$(TREE_POWER_STAGE)$(if $(TREE_POWER_ACTIVITY),_rated).def:$(TREE_POWER_DIR)/$(TREE_POWER_STAGE)$(if $(TREE_POWER_ACTIVITY),_rated).tsv
+
+# CONSTANT TREES
+
+# The scan_en and test_mode trees' slew with the constants lifted, on the
+# final layout or the database that TREE_SLEW_LAYOUT names. The limit is the
+# kit's 320 ps.
+TREE_SLEW_LIMIT  ?= 320
+TREE_SLEW_LAYOUT ?= $(R)/6_final.odb
+TREE_SLEW_SPEF   ?= $(R)/6_final.spef
+
+.PHONY: constant-tree-slew
+constant-tree-slew:
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(LAYOUT_ROOT)/scripts/constant_tree_slew.tcl RUN_LOG_NAME_STEM=constant_tree_slew \
+	  FINAL_LAYOUT=$(abspath $(TREE_SLEW_LAYOUT)) $(if $(TREE_SLEW_SPEF),FINAL_SPEF=$(abspath $(TREE_SLEW_SPEF))) \
+	  CLOCK_SDC=$(LAYOUT_SDC) TREE_SLEW_LIMIT=$(TREE_SLEW_LIMIT)
+
+# The bad case puts the kit's smallest delay cell in place of the scan_en
+# tree's cell at the worst pin, as a repair once did on the test_mode tree.
+.PHONY: constant-tree-slew-bad
+constant-tree-slew-bad:
+	mkdir -p $(LAYOUT_WORK)/constant_tree_bad
+	$(MAKE) --no-print-directory constant-tree-slew > $(LAYOUT_WORK)/constant_tree_bad/pass.log 2>&1
+	cell=$$(sed -n 's|^scan_en .* at \([^ ]*\)/[A-Z0-9]*, 0 over$$|\1|p' $(LAYOUT_WORK)/constant_tree_bad/pass.log); \
+	test -n "$$cell" || { echo "constant trees bad case: no worst scan_en pin in the pass log"; exit 1; }; \
+	sed -e "s|^\( *- $$cell \)[A-Za-z0-9_]*|\1HB1xp67_ASAP7_75t_L|" $(R)/6_final.def > $(LAYOUT_WORK)/constant_tree_bad/bad.def; \
+	grep -q "^ *- $$cell HB1xp67_ASAP7_75t_L" $(LAYOUT_WORK)/constant_tree_bad/bad.def || { echo "constant trees bad case: $$cell not replaced"; exit 1; }; \
+	if $(MAKE) --no-print-directory constant-tree-slew TREE_SLEW_LAYOUT=$(LAYOUT_WORK)/constant_tree_bad/bad.def \
+	    > $(LAYOUT_WORK)/constant_tree_bad/bad.log 2>&1; then \
+	  echo "constant trees passed with $$cell as a delay cell"; exit 1; \
+	fi; \
+	grep "FAIL constant trees: pins over" $(LAYOUT_WORK)/constant_tree_bad/bad.log && echo "constant trees failed as they should with $$cell as a delay cell"

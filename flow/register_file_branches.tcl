@@ -151,6 +151,123 @@ proc register_file_active_clones {block} {
   puts "Register file clones: $clones copies of the six active gates, [$master getName], $knots_per_gate knots a gate"
 }
 
+# With REGISTER_FILE_ACTIVE_ON_BRANCH the active gates and their copies stay
+# at their flops and on the branch net itself, a level above the shadow
+# gates' leaf buffers, because each drives its 130 flops through a tree of
+# its own while a shadow gate drives ten directly.
+proc register_file_active_kept {gate} {
+  if {![info exists ::env(REGISTER_FILE_ACTIVE_ON_BRANCH)] || $::env(REGISTER_FILE_ACTIVE_ON_BRANCH) eq ""} {
+    return 0
+  }
+  return [regexp {active_gate|active_clone} [$gate getName]]
+}
+
+# OWN TREE BELOW A BRANCH
+
+# With REGISTER_FILE_BRANCH_NET_OPEN the branch net itself is left to the
+# builder, whose sinks there are the leaf buffers and the active gates, so
+# that it balances the time behind them against the rest of the tree. Kept
+# too, the branch nets left the tree with 101 ps of skew (trial 5).
+
+# Where the settings give REGISTER_FILE_BRANCH_LEAF_GATES, the tree below a
+# branch is built here and kept from the tree builder: the branch drives its
+# gates directly when they are no more than that many, and otherwise one
+# leaf buffer (REGISTER_FILE_BRANCH_LEAF_CELL) for each cluster of at most
+# that many gates, the clusters grown by nearest centre from gates spread
+# along the group. The builder still balances the rest of the tree against
+# the time behind the branch.
+proc register_file_branch_tree {block group net gates} {
+  set limit $::env(REGISTER_FILE_BRANCH_LEAF_GATES)
+  set gates [lmap gate $gates {
+    if {[register_file_active_kept $gate]} {
+      continue
+    }
+    set gate
+  }]
+  set count [expr {([llength $gates] + $limit - 1) / $limit}]
+  if {$count <= 1} {
+    set direct ""
+    if {[info exists ::env(REGISTER_FILE_BRANCH_DIRECT_CELL)] && [llength $gates] > 16} {
+      set direct $::env(REGISTER_FILE_BRANCH_DIRECT_CELL)
+    }
+    if {$direct ne ""} {
+      set master [[ord::get_db] findMaster $direct]
+      if {$master eq "NULL"} {
+        utl::error FLW 952 "REGISTER_FILE_BRANCH_DIRECT_CELL $direct is not a cell of the library."
+      }
+      set branch [$block findInst clk_branch_$group]
+      $branch setDoNotTouch 0
+      $branch swapMaster $master
+      $branch setDoNotTouch 1
+    }
+    if {![info exists ::env(REGISTER_FILE_BRANCH_NET_OPEN)] || $::env(REGISTER_FILE_BRANCH_NET_OPEN) eq ""} {
+      $net setDoNotTouch 1
+    }
+    puts "Register file branch $group: [llength $gates] gates on the branch net, no leaf buffer"
+    return
+  }
+  set master [[ord::get_db] findMaster $::env(REGISTER_FILE_BRANCH_LEAF_CELL)]
+  if {$master eq "NULL"} {
+    utl::error FLW 951 "REGISTER_FILE_BRANCH_LEAF_CELL $::env(REGISTER_FILE_BRANCH_LEAF_CELL) is not a cell of the library."
+  }
+
+  # Centres start at gates spread along x, then move to their members
+  set sorted [lsort -integer -index 1 [lmap gate $gates {list $gate {*}[$gate getLocation]}]]
+  set centres {}
+  for {set index 0} {$index < $count} {incr index} {
+    set pick [lindex $sorted [expr {($index * [llength $sorted]) / $count + [llength $sorted] / (2 * $count)}]]
+    lappend centres [lrange $pick 1 2]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $count {}]
+    foreach entry $sorted {
+      lassign $entry gate gate_x gate_y
+      set best 0
+      set best_distance ""
+      for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $centres $index] centre_x centre_y
+        set distance [expr {abs($gate_x - $centre_x) + abs($gate_y - $centre_y)}]
+        if {[llength [lindex $members $index]] < $limit && ($best_distance eq "" || $distance < $best_distance)} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      lset members $best [concat [lindex $members $best] [list $entry]]
+    }
+    set centres [lmap cluster $members {
+      set sum_x 0
+      set sum_y 0
+      foreach entry $cluster {
+        incr sum_x [lindex $entry 1]
+        incr sum_y [lindex $entry 2]
+      }
+      list [expr {$sum_x / max(1, [llength $cluster])}] [expr {$sum_y / max(1, [llength $cluster])}]
+    }]
+  }
+
+  for {set index 0} {$index < $count} {incr index} {
+    set leaf [odb::dbInst_create $block $master clk_branch_leaf_${group}_$index]
+    set leaf_net [odb::dbNet_create $block clk_branch_leaf_net_${group}_$index]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm Y] connect $leaf_net
+    foreach entry [lindex $members $index] {
+      set clock_pin [[lindex $entry 0] findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $leaf_net
+    }
+    lassign [lindex $centres $index] centre_x centre_y
+    $leaf setLocation $centre_x $centre_y
+    $leaf setPlacementStatus PLACED
+    $leaf setDoNotTouch 1
+    $leaf_net setDoNotTouch 1
+  }
+  if {![info exists ::env(REGISTER_FILE_BRANCH_NET_OPEN)] || $::env(REGISTER_FILE_BRANCH_NET_OPEN) eq ""} {
+    $net setDoNotTouch 1
+  }
+  puts "Register file branch $group: $count leaf buffers of at most $limit gates"
+}
+
 proc register_file_branches {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -186,6 +303,21 @@ proc register_file_branches {} {
     set x [expr {$x / [llength $gates]}]
     set y [expr {$y / [llength $gates]}]
 
+    # With REGISTER_FILE_GATE_PULL each gate moves that share of the way to
+    # the branch, so that the free-running branch net spans less of the
+    # group's area. The gated nets grow instead, and they switch only at the
+    # register file's writes and swaps.
+    if {[info exists ::env(REGISTER_FILE_GATE_PULL)] && $::env(REGISTER_FILE_GATE_PULL) ne ""} {
+      set pull $::env(REGISTER_FILE_GATE_PULL)
+      foreach gate $gates {
+        if {[register_file_active_kept $gate]} {
+          continue
+        }
+        lassign [$gate getLocation] gate_x gate_y
+        $gate setLocation [expr {round($gate_x + ($x - $gate_x) * $pull)}] [expr {round($gate_y + ($y - $gate_y) * $pull)}]
+      }
+    }
+
     set buffer [odb::dbInst_create $block $master clk_branch_$group]
     set net [odb::dbNet_create $block clk_branch_net_$group]
     $net setSigType CLOCK
@@ -201,6 +333,9 @@ proc register_file_branches {} {
     $buffer setDoNotTouch 1
     puts [format "Register file branch %s: %d gates under clk_branch_%s at (%.1f, %.1f) um" \
       $group [llength $gates] $group [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {[info exists ::env(REGISTER_FILE_BRANCH_LEAF_GATES)] && $::env(REGISTER_FILE_BRANCH_LEAF_GATES) ne ""} {
+      register_file_branch_tree $block $group $net $gates
+    }
   }
   global_connect
 }

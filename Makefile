@@ -160,10 +160,15 @@ endif
 # tone_engine_compact_b, in build/compact_b (flow/config_compact_b.mk).
 # COMPACT_TRIAL=N with it rebuilds an earlier tree trial in
 # build/compact_b_trialN.
+#
+# COMPACT=c is the third layout, tone_engine_compact_c, in build/compact_c
+# (flow/config_compact_c.mk): the second layout's netlist, slot and branches
+# with a leaner tree below each branch and a power recovery in the routed
+# ECO. Its trials take COMPACT_TRIAL too, in build/compact_c_trialN.
 COMPACT ?=
 ifneq ($(COMPACT),)
-ifeq ($(filter $(COMPACT),1 b),)
-$(error COMPACT=$(COMPACT): the compact strip is COMPACT=1, its second layout COMPACT=b)
+ifeq ($(filter $(COMPACT),1 b c),)
+$(error COMPACT=$(COMPACT): the compact strip is COMPACT=1, its second and third layouts COMPACT=b and c)
 endif
 ifneq ($(GRADE)$(ECO)$(DERIVATIVE)$(LP),)
 $(error COMPACT=$(COMPACT) is tone_engine_lp in a slot of its own, and takes no GRADE, ECO, DERIVATIVE or LP)
@@ -172,6 +177,11 @@ ifeq ($(COMPACT),b)
 BUILD       := build/compact_b$(if $(COMPACT_TRIAL),_trial$(COMPACT_TRIAL))
 CONFIG      := signoff/tone_engine_compact_b.toml
 FLOW_CONFIG := flow/config_compact_b.mk
+else ifeq ($(COMPACT),c)
+BUILD       := build/compact_c$(if $(COMPACT_TRIAL),_trial$(COMPACT_TRIAL))
+CONFIG      := signoff/tone_engine_compact_c.toml
+FLOW_CONFIG := flow/config_compact_c.mk
+LAYOUT_CONFIG_PARENTS := $(abspath flow/config_compact_b.mk flow/config_compact.mk flow/config_lp.mk)
 else
 BUILD       := build/compact$(if $(COMPACT_TRIAL),_trial$(COMPACT_TRIAL))
 CONFIG      := signoff/tone_engine_compact.toml
@@ -226,6 +236,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/sim.mk
 include flow/signoff.mk
+include flow/power.mk
 
 # Revision 2's checks and views read the ECO's layout, and revision 3's the
 # metal-only change.
@@ -256,6 +267,8 @@ help:
 	@echo "               266.544 x 73.440 um slot, in build/compact"
 	@echo "COMPACT=b      any target for tone_engine_compact_b, the compact strip laid out again with"
 	@echo "               the register file's clock branches, in build/compact_b"
+	@echo "COMPACT=c      any target for tone_engine_compact_c, the second layout with a leaner tree"
+	@echo "               below the branches and a power recovery in the routed ECO, in build/compact_c"
 
 # CI
 
@@ -396,6 +409,9 @@ signoff: synth final check-floorplan pin-table-check signoff-scripts four-state 
 else ifeq ($(COMPACT),b)
 signoff: synth final check-floorplan pin-table-check floorplan-run74 signoff-scripts copy-paths-check \
   four-state white-box white-box-mutants signoff-run
+else ifeq ($(COMPACT),c)
+signoff: synth final check-floorplan pin-table-check floorplan-run74 signoff-scripts copy-paths-check \
+  recovery-check constant-tree-slew four-state white-box white-box-mutants signoff-run
 else
 signoff: synth floorplan place cts route final signoff-scripts four-state white-box-mutants signoff-run
 ifeq ($(GRADE),)
@@ -414,6 +430,26 @@ signoff-run: release-layout
 .PHONY: release-layout
 release-layout:
 	$(MAKE) --no-print-directory synth final GRADE=
+endif
+
+# The compact strip's second and third layouts keep the ports, pins and
+# outline of the layout before them, whose final DEF is built first where it
+# is missing. It is built with its own settings and stamps, so this layout's
+# trial number and list of included settings are not passed on.
+ifeq ($(COMPACT),b)
+FROZEN_START       := build/compact/layout/results/asap7/tone_engine/base/6_final.def
+FROZEN_START_BUILD := COMPACT=1
+else ifeq ($(COMPACT),c)
+FROZEN_START       := build/compact_b/layout/results/asap7/tone_engine/base/6_final.def
+FROZEN_START_BUILD := COMPACT=b
+endif
+
+ifneq ($(FROZEN_START),)
+signoff-run: frozen-start
+
+.PHONY: frozen-start
+frozen-start:
+	test -f $(FROZEN_START) || $(MAKE) --no-print-directory final $(FROZEN_START_BUILD) COMPACT_TRIAL=
 endif
 
 # POWER STUDY
@@ -698,10 +734,10 @@ views-lef-compact-bad:
 # layout, port by port at both corners. This is a run, not a CI test.
 VIEW_CHECK_DIR := $(VIEWS_DIR)/check
 
-# The compact strip's second layout drops into the compact strip's place, so
-# its abstract must equal run 74's, which make views COMPACT=1 writes first
-# where it is missing. Run 74's abstract with one pin moved by a track must
-# fail.
+# The compact strip's second and third layouts drop into the compact strip's
+# place, so their abstract must equal run 74's, which make views COMPACT=1
+# writes first where it is missing. Run 74's abstract with one pin moved by a
+# track must fail.
 RUN74_VIEWS_LEF := build/compact/views/tone_engine.lef
 
 .PHONY: views-lef-run74 views-lef-run74-bad
@@ -727,7 +763,7 @@ views-lef-run74-bad:
 
 views-check: views-name $(if $(filter eco2,$(ECO)),views-lef-frozen views-lef-frozen-bad) \
   $(if $(filter 1,$(LP)),views-lef-slot views-lef-slot-bad) $(if $(filter 1,$(COMPACT)),views-lef-compact views-lef-compact-bad) \
-  $(if $(filter b,$(COMPACT)),views-lef-run74 views-lef-run74-bad)
+  $(if $(filter b c,$(COMPACT)),views-lef-run74 views-lef-run74-bad)
 	mkdir -p $(VIEW_CHECK_DIR)
 	for corner in slow fast; do \
 	  for side in model block; do \

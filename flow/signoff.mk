@@ -163,10 +163,54 @@ copy-paths-check:
 	  COPY_TABLE=$(SIGNOFF_WORK)/copy_paths_fast.txt COPY_LOG=final_copy_paths \
 	  COPY_SKEW_LIMIT=$(COPY_CHECK_LIMIT) COPY_OVER_MAX=$(COPY_CHECK_OVER_MAX)
 
+# POWER RECOVERY
+
+# The routed ECO's change table is checked against the final layout. Each
+# changed cell must stand with its new master and keep RECOVERY_CHECK_MARGIN
+# of setup through it at the slow corner in both modes, with the count
+# registers at the loop's target as in the ECO. recovery-report gives the
+# same table without the margin.
+RECOVERY_TABLE ?= $(LAYOUT_RESULTS)/5_4_power_recovery.tsv
+RECOVERY_PICK  ?= $(SIGNOFF_WORK)/bad/recovery_pick.tsv
+
+# The routed ECO's setup margin, which its hold repair keeps too.
+RECOVERY_CHECK_MARGIN := 55
+
+recovery_run = $(call final_check,recovery_report) FINAL_SPEF=$(abspath $(FINAL_SPEF)) \
+  RECOVERY_FUNC_SDC=$(LAYOUT_SDC) RECOVERY_SHIFT_SDC=$(LAYOUT_SHIFT_SDC)
+
+.PHONY: recovery-report recovery-check recovery-bad-case
+recovery-report:
+	$(recovery_run) RECOVERY_TABLE=$(abspath $(RECOVERY_TABLE))
+
+recovery-check:
+	$(recovery_run) RUN_LOG_NAME_STEM=final_recovery_check RECOVERY_TABLE=$(abspath $(RECOVERY_TABLE)) \
+	  RECOVERY_MARGIN=$(RECOVERY_CHECK_MARGIN)
+
+# The bad case is a copy of the final DEF with one cell sized down to its
+# weakest allowed master, and a copy of the change table with that cell
+# added. The script picks the cell on the worst function setup paths at the
+# slow corner, and only one that falls under the margin. The DEF escapes
+# brackets in names, so the name is escaped once more for sed.
+RECOVERY_BAD_DEF   = $(SIGNOFF_WORK)/bad/recovery.def
+RECOVERY_BAD_TABLE = $(SIGNOFF_WORK)/bad/recovery.tsv
+
+recovery-bad-case:
+	mkdir -p $(dir $(RECOVERY_PICK))
+	rm -f $(RECOVERY_PICK) $(RECOVERY_BAD_DEF) $(RECOVERY_BAD_TABLE)
+	$(recovery_run) RUN_LOG_NAME_STEM=final_recovery_pick FINAL_LAYOUT=$(abspath $(LAYOUT_RESULTS))/6_final.def \
+	  RECOVERY_TABLE=$(abspath $(RECOVERY_TABLE)) RECOVERY_MARGIN=$(RECOVERY_CHECK_MARGIN) RECOVERY_PICK=$(abspath $(RECOVERY_PICK))
+	IFS="$$(printf '\t')" read -r name old new before after < $(RECOVERY_PICK); \
+	pattern=$$(printf '%s\n' "$$name" | sed -e 's/[][\.*^$$]/\\&/g'); \
+	sed -e "s/^\( *- $$pattern \)$$old /\1$$new /" $(LAYOUT_RESULTS)/6_final.def > $(RECOVERY_BAD_DEF); \
+	test "$$(grep -c -F -- "- $$name $$new " $(RECOVERY_BAD_DEF))" = 1 \
+	  || { echo "recovery bad case: $$name is not $$new once in $(RECOVERY_BAD_DEF)"; exit 1; }
+	cat $(RECOVERY_TABLE) $(RECOVERY_PICK) > $(RECOVERY_BAD_TABLE)
+
 # ALL CHECKS
 
 SIGNOFF_CHECKS = signoff-vt signoff-utilization signoff-clocks signoff-pins signoff-scan-chains \
-  signoff-scan-shift $(if $(filter 2to1,$(DERIVATIVE)),spare-report) $(if $(filter 1 b,$(LP) $(COMPACT)),signoff-macro-clocks loop-slack)
+  signoff-scan-shift $(if $(filter 2to1,$(DERIVATIVE)),spare-report) $(if $(filter 1 b c,$(LP) $(COMPACT)),signoff-macro-clocks loop-slack)
 
 signoff-scripts:
 	status=0; \
@@ -206,6 +250,17 @@ COMPACT_FLOORPLAN_BAD = \
 	$(call pin_moved,m_axis_out0_tvalid) $(COMPACT_PLACED_DEF) > $(SIGNOFF_WORK)/bad/east_pin_moved.def; \
 	must_fail floorplan_east_pin "FAIL pin positions: m_axis_out0_tvalid at" check-floorplan \
 	  CHECK_FLOORPLAN_DEF=$(SIGNOFF_WORK)/bad/east_pin_moved.def;
+
+# The third layout's recovery check must fail on the cell that
+# recovery-bad-case sizes down, with a message that names the step.
+RECOVERY_BAD = \
+	if $(MAKE) --no-print-directory recovery-bad-case > $(SIGNOFF_WORK)/bad/recovery_case.log 2>&1; then \
+	  IFS="$$(printf '\t')" read -r name old new before after < $(RECOVERY_PICK); \
+	  must_fail recovery "FAIL recovery: .*, $$old to $$new, .* under $(RECOVERY_CHECK_MARGIN) ps" recovery-check \
+	    FINAL_LAYOUT=$(RECOVERY_BAD_DEF) RECOVERY_TABLE=$(RECOVERY_BAD_TABLE); \
+	else \
+	  grep "FAIL\|recovery bad case" $(SIGNOFF_WORK)/bad/recovery_case.log; echo "recovery bad case not made"; status=1; \
+	fi;
 
 signoff-scripts-bad:
 	mkdir -p $(SIGNOFF_WORK)/bad
@@ -249,17 +304,23 @@ signoff-scripts-bad:
 	  $(BAD_FLOORPLAN_DEF) > $(SIGNOFF_WORK)/bad/floorplan_overlap.def; \
 	  must_fail floorplan_overlap "FAIL macro legality: .*overlaps" check-floorplan $(BAD_FLOORPLAN_ARGS) \
 	  CHECK_FLOORPLAN_STAGE=2_floorplan CHECK_FLOORPLAN_DEF=$(SIGNOFF_WORK)/bad/floorplan_overlap.def;) \
-	$(if $(filter 1 b,$(COMPACT)),$(COMPACT_FLOORPLAN_BAD)) \
-	$(if $(filter b,$(COMPACT)),test -f $(RUN66_PLACED_DEF) || $(MAKE) --no-print-directory check-floorplan LP=1 COMPACT= > /dev/null; \
+	$(if $(filter 1 b c,$(COMPACT)),$(COMPACT_FLOORPLAN_BAD)) \
+	$(if $(filter b c,$(COMPACT)),test -f $(RUN66_PLACED_DEF) || $(MAKE) --no-print-directory check-floorplan LP=1 COMPACT= > /dev/null; \
 	  must_fail floorplan_run74 "FAIL floorplan compare: .* differences" floorplan-run74 \
 	  FLOORPLAN_RUN74_DEF=$(abspath $(RUN66_PLACED_DEF)); \
-	  test -f $(RUN74_FINAL_ODB) || $(MAKE) --no-print-directory final COMPACT=1 > /dev/null; \
+	  test -f $(RUN74_FINAL_ODB) || $(MAKE) --no-print-directory final COMPACT=1 COMPACT_TRIAL= > /dev/null; \
 	  must_fail copy_paths "FAIL copy paths: .* copy paths have skew less credit over" copy-paths-check \
 	  COPY_CHECK_ODB=$(abspath $(RUN74_FINAL_ODB)) COPY_CHECK_SPEF=$(abspath $(RUN74_FINAL_SPEF));) \
-	$(if $(filter 1 b,$(LP) $(COMPACT)),sed -e '/u_lut_bank3.u_read_gate.u_icg ICG/s/ ICG[0-9A-Za-z]*_ASAP7_75t_[A-Z]* / ICGx1_ASAP7_75t_L /' \
+	$(if $(filter 1 b c,$(LP) $(COMPACT)),sed -e '/u_lut_bank3.u_read_gate.u_icg ICG/s/ ICG[0-9A-Za-z]*_ASAP7_75t_[A-Z]* / ICGx1_ASAP7_75t_L /' \
 	  $(LAYOUT_RESULTS)/6_final.def > $(SIGNOFF_WORK)/bad/macro_gate_small.def; \
 	  must_fail macro_clocks "FAIL macro clocks: u_lut_banks.u_lut_bank3.u_macro/rclk transition" signoff-macro-clocks \
 	  MACRO_CLOCK_CORNERS=slow FINAL_LAYOUT=$(SIGNOFF_WORK)/bad/macro_gate_small.def;) \
+	$(if $(filter c,$(COMPACT)),$(RECOVERY_BAD) \
+	  if $(MAKE) --no-print-directory constant-tree-slew-bad > $(SIGNOFF_WORK)/bad/constant_trees.log 2>&1; then \
+	    grep "failed as they should" $(SIGNOFF_WORK)/bad/constant_trees.log; \
+	  else \
+	    tail -3 $(SIGNOFF_WORK)/bad/constant_trees.log; echo "constant trees bad case not seen to fail"; status=1; \
+	  fi;) \
 	$(if $(filter eco2,$(ECO)),grep -v '^map spare_g15_and2_0 ' $(SPARE_CHANGE) \
 	  > $(SIGNOFF_WORK)/bad/spare_change_unlisted.txt; \
 	  must_fail spare_unlisted "spare spare_g15_and2_0 is used but the change does not list it" spare-report \

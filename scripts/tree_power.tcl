@@ -6,7 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # sign-off's instance table is, with a DEF of the same database so that
 # scripts/cell_area_split.py can sum it by clock kind. Power is read in the
 # function mode alone at one corner (TREE_POWER_CORNER), on the global
-# route's wires where the stage has them. With TREE_POWER_ACTIVITY, the
+# route's wires where the stage has them, or on TREE_POWER_SPEF. With TREE_POWER_ACTIVITY, the
 # activity table of a sign-off power run, every clock gate's enable and
 # gated clock take the workload's rates from it; without it they take the
 # default activity, as the estimate that ranked run 81's tree did.
@@ -24,7 +24,14 @@ if {![file exists $::env(RESULTS_DIR)/$stage.odb] || ![file exists $::env(RESULT
 }
 load_design $stage.odb $stage.sdc
 set_propagated_clock [all_clocks]
-if {![catch {estimate_parasitics -global_routing}]} {
+if {[info exists ::env(TREE_POWER_SPEF)] && $::env(TREE_POWER_SPEF) ne ""} {
+  if {![file exists $::env(TREE_POWER_SPEF)]} {
+    puts "FAIL tree power: no SPEF at $::env(TREE_POWER_SPEF)"
+    exit 1
+  }
+  read_spef $::env(TREE_POWER_SPEF)
+  set parasitics "extracted"
+} elseif {![catch {estimate_parasitics -global_routing}]} {
   set parasitics "global route"
 } else {
   estimate_parasitics -placement

@@ -574,6 +574,25 @@ branch-pictures:
 	convert $(BRANCH_PICTURES)/run74.png $(BRANCH_PICTURES)/compact_b.png -background white \
 	  -gravity west -splice 0x12 -append -depth 8 doc/layout_compact_b.png
 
+# The third layout's register-file trees and the cells that its power
+# recovery changed, beside run 81's trees at the same scale.
+RECOVERY_PICTURES := build/compact_c/pictures
+
+.PHONY: recovery-pictures
+recovery-pictures:
+	test -f build/compact_b/layout/results/asap7/tone_engine/base/6_final.def || $(MAKE) --no-print-directory final COMPACT=b
+	test -f build/compact_c/layout/results/asap7/tone_engine/base/6_final.def || $(MAKE) --no-print-directory final COMPACT=c
+	mkdir -p $(RECOVERY_PICTURES)
+	python3 scripts/branch_image.py build/compact_b/layout/results/asap7/tone_engine/base/6_final.def 1471 \
+	  $(RECOVERY_PICTURES)/run81.mvg $(BRANCH_LEF) --layouts runs/layouts.tsv --tree
+	python3 scripts/branch_image.py build/compact_c/layout/results/asap7/tone_engine/base/6_final.def 1471 \
+	  $(RECOVERY_PICTURES)/compact_c.mvg $(BRANCH_LEF) --layouts runs/layouts.tsv --tree \
+	  --recovery build/compact_c/layout/results/asap7/tone_engine/base/5_4_power_recovery.tsv
+	convert mvg:$(RECOVERY_PICTURES)/run81.mvg $(RECOVERY_PICTURES)/run81.png
+	convert mvg:$(RECOVERY_PICTURES)/compact_c.mvg $(RECOVERY_PICTURES)/compact_c.png
+	convert $(RECOVERY_PICTURES)/run81.png $(RECOVERY_PICTURES)/compact_c.png -background white \
+	  -gravity west -splice 0x12 -append -depth 8 doc/layout_compact_c.png
+
 # HAND-OFF VIEWS
 
 # Every view and the macro it holds take the name VIEW_NAME, while the layout

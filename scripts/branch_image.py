@@ -14,6 +14,8 @@ ACTIVE_GATE = re.compile(r"^(?:u_register_file\.g_curve\[(\d+)\]\.u_active_gate\
 BRANCH = re.compile(r"^clk_branch_(?:curve(\d+)|matrix|window)$")
 CURVE_COLOURS = ["#d62728", "#1f77b4", "#2ca02c", "#9467bd", "#ff7f0e", "#17becf"]
 LEGEND = 40  # pixels above the die
+RECOVERY_COLOURS = {"size": "#e6007e", "vt": "#8b4513", "both": "#000000"}
+RECOVERY_CAPTIONS = {"size": "sized down", "vt": "SLVT to LVT", "both": "both"}
 
 
 def fail(message):
@@ -81,6 +83,10 @@ def main():
     parser.add_argument("lefs", nargs="+")
     parser.add_argument("--layouts", required=True,
                         help="table of final DEF digests and the runs that made them")
+    parser.add_argument("--tree", action="store_true",
+                        help="draw the tree below each branch edge by edge, with its buffers")
+    parser.add_argument("--recovery",
+                        help="the routed ECO's power recovery table, whose changed cells are marked")
     args = parser.parse_args()
     try:
         sizes = macro_sizes(args.lefs)
@@ -95,7 +101,8 @@ def main():
     units = int(units.group(1))
     die = [int(value) / units for value in die.groups()]
     scale = args.width / (die[2] - die[0])
-    height = round((die[3] - die[1]) * scale) + LEGEND
+    legend = LEGEND + (22 if args.tree or args.recovery else 0)
+    height = round((die[3] - die[1]) * scale) + legend
 
     def point(x, y):
         return (x - die[0]) * scale, height - (y - die[1]) * scale
@@ -151,11 +158,11 @@ def main():
 
     # The tree builder hangs a tree of its own below each branch, so its
     # buffers are walked down until the gates are reached.
-    reached = {}
+    reached, edges, tree_buffers = {}, {}, []
     for branch in branches:
-        gates, pending, seen = [], [outputs.get(branch)], set()
+        gates, pending, seen = [], [(branch, outputs.get(branch))], set()
         while pending:
-            net = pending.pop()
+            driver, net = pending.pop()
             if net is None or net in seen:
                 continue
             seen.add(net)
@@ -163,9 +170,32 @@ def main():
                 master = masters.get(instance, "")
                 if master.startswith("ICG") and pin == "CLK":
                     gates.append(instance)
+                    edges.setdefault(branch, []).append((driver, instance))
                 elif master.startswith("BUF") and pin == "A" and outputs.get(instance) in clock_nets:
-                    pending.append(outputs[instance])
+                    pending.append((instance, outputs[instance]))
+                    edges.setdefault(branch, []).append((driver, instance))
+                    tree_buffers.append(instance)
         reached[branch] = gates
+
+    # RECOVERY
+    changed = {}
+    if args.recovery:
+        try:
+            rows = open(args.recovery).read().splitlines()
+        except OSError as error:
+            fail(str(error))
+        if not rows or rows[0].split("\t")[:3] != ["instance", "old_master", "new_master"]:
+            fail(f"{args.recovery} has no header of instance, old_master, new_master")
+        for number, row in enumerate(rows[1:], 2):
+            fields = row.split("\t")
+            if len(fields) < 3 or fields[0] not in places:
+                fail(f"{args.recovery}:{number}: not a changed cell of {args.final_def}")
+            old, new = fields[1], fields[2]
+            vt_moved = old.endswith("_SL") and new.endswith("_L")
+            sized = old.split("_ASAP7")[0] != new.split("_ASAP7")[0]
+            changed[fields[0]] = "both" if vt_moved and sized else "vt" if vt_moved else "size"
+        if not changed:
+            fail(f"{args.recovery} lists no cell")
 
     # DRAWING
     commands = [f"viewbox 0 0 {args.width} {height}", "fill white", f"rectangle 0 0 {args.width} {height}",
@@ -186,10 +216,24 @@ def main():
         px, py = point(x, y)
         commands.append(f"stroke {CURVE_COLOURS[curve]} rectangle {px:.1f} {py - 2.5:.1f} {px + 2.5:.1f} {py:.1f}")
 
+    # Recovered cells
+    for kind, colour in RECOVERY_COLOURS.items() if changed else []:
+        commands.append(f"stroke none fill {colour}")
+        for name, cell_kind in changed.items():
+            if cell_kind == kind:
+                px, py = point(*places[name])
+                commands.append(f"rectangle {px - 1:.1f} {py - 2:.1f} {px + 1:.1f} {py:.1f}")
+
     # Branch lines, or active gate to shadow centroid
     commands.append("stroke-width 0.6 stroke-opacity 0.7")
     for branch, gates in reached.items():
         bx, by = point(*places[branch])
+        if args.tree:
+            for driver, load in edges.get(branch, []):
+                dx, dy = point(*places[driver])
+                lx, ly = point(*places[load])
+                commands.append(f"stroke {branches[branch]} line {dx:.1f} {dy:.1f} {lx:.1f} {ly:.1f}")
+            continue
         for gate in gates:
             gx, gy = point(*places[gate])
             commands.append(f"stroke {branches[branch]} line {bx:.1f} {by:.1f} {gx:.1f} {gy:.1f}")
@@ -222,6 +266,9 @@ def main():
         if kind == "cross":
             return (f"stroke {colour} stroke-width 1.5 line {px - 6:.1f} {py:.1f} {px + 6:.1f} {py:.1f} "
                     f"line {px:.1f} {py - 6:.1f} {px:.1f} {py + 6:.1f}")
+        if kind == "buffer":
+            return (f"stroke white stroke-width 0.5 fill {colour} polygon {px - 3.5:.1f},{py + 3:.1f} "
+                    f"{px + 3.5:.1f},{py + 3:.1f} {px:.1f},{py - 3.5:.1f}")
         if kind == "square":
             return f"stroke none fill {colour} rectangle {px - 2:.1f} {py - 2:.1f} {px + 2:.1f} {py + 2:.1f}"
         return f"stroke {colour} fill none rectangle {px - 2.5:.1f} {py - 2.5:.1f} {px + 2.5:.1f} {py + 2.5:.1f}"
@@ -235,12 +282,15 @@ def main():
             plain = gate.replace("\\", "")
             if not SHADOW_GATE.match(plain) and not ACTIVE_GATE.match(plain):
                 commands.append(shape("dot", *point(*places[gate]), "black"))
+    if args.tree:
+        for buffer in tree_buffers:
+            commands.append(shape("buffer", *point(*places[buffer]), "black"))
     for branch, colour in branches.items():
         commands.append(shape("circle", *point(*places[branch]), colour))
 
     # Legend
     label = layout_label(args.final_def, args.layouts).replace("\\", "").replace('"', "'")
-    commands += [f"stroke none fill #f4f4f4 rectangle 0 0 {args.width} {LEGEND - 4}",
+    commands += [f"stroke none fill #f4f4f4 rectangle 0 0 {args.width} {legend - 4}",
                  "font DejaVu-Sans font-size 14", f'fill black text 8,{LEGEND / 2 + 1:.0f} "{label}"', "font-size 12"]
     keys = [("swatch", colour, f"curve {curve}") for curve, colour in enumerate(CURVE_COLOURS)]
     keys += [("square", "#505050", "shadow flop"), ("hollow", "#505050", "active flop"),
@@ -248,8 +298,15 @@ def main():
              ("circle", "#505050", "branch buffer")]
     if not branches:
         keys.append(("cross", "#505050", "shadow gate centroid"))
-    x, y = max(200, 8 * len(label) + 40), (LEGEND - 4) / 2
+    if args.tree:
+        keys.append(("buffer", "black", "buffer below a branch"))
+    if changed:
+        keys += [("square", colour, RECOVERY_CAPTIONS[kind]) for kind, colour in RECOVERY_COLOURS.items()]
+    start = max(200, 8 * len(label) + 40)
+    x, y = start, (LEGEND - 4) / 2
     for kind, colour, caption in keys:
+        if x + 24 + 7 * len(caption) > args.width and legend > LEGEND:
+            x, y = start, y + 22
         commands.append(shape(kind, x, y, colour))
         commands.append(f'stroke none fill black text {x + 10:.0f},{y + 4:.0f} "{caption}"')
         x += 24 + 7 * len(caption)

@@ -20,7 +20,9 @@ shorter slot.
 A second table below holds H1 to H5 from a review of the plan of the
 compact strip's hold recovery, ``tone_engine_compact_b``, which gives the
 strip a new clock tree. They share their names with release 1.0's hand-off
-findings and are listed apart.
+findings and are listed apart. A third table holds L1 to L5 from a review of
+the plan of the compact strip's power recovery, ``tone_engine_compact_c``,
+which takes the logic power of the register-file branches back.
 
 .. list-table::
    :header-rows: 1
@@ -633,3 +635,78 @@ Hold recovery of the compact strip
        with the new clock cells counted.
      - clock-01's derivation; the ``cell_area_um2`` goal in signoff-13
 
+Power recovery of the compact strip
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The plan took every setup repair to work to 55 ps, but only the
+       routed ECO does. Run 81 stood at +24.8 ps at global route before its
+       ECO lifted it to +55.2 ps. A recovery at global route to that
+       stage's margin would be sized back up by the ECO and show a saving
+       that the final layout loses.
+     - high
+     - The recovery keeps the ECO's 55 ps of setup and the loop's target at
+       whatever stage it runs, and is judged on the final layout only. It
+       runs in the routed ECO after the setup repair.
+     - ``make recovery-check`` on the final layout, with its bad case in
+       ``make signoff-scripts-bad COMPACT=c``; the ``setup_slack_ns`` and
+       ``logic_power_mw`` goals of ``make signoff COMPACT=c``
+   * - L2
+     - With the ECO's margins kept, nothing holds the pixel input over the
+       locked hold goal. Sign-off reads +11.4 ps there on run 81, and the
+       class's gap to the flow reaches 5.3 ps against the 3.5 ps that
+       13.5 ps leaves over +10 ps. A new tree also moves the clock arrival
+       that the port budgets count from (port skew 12.0 ps on run 74 and
+       31.4 ps on run 81, bound 47.05 ps).
+     - high
+     - Every class with a measured gap over 3.5 ps takes the gap on top of
+       the ECO's hold margin, the pixel input's registers as the gated
+       SRAM inputs. Each tree is judged by port skew as well.
+     - ``make hold-ends`` and ``make copy-paths`` by class with sign-off's
+       gap; the ``hold_slack_ns`` goal and port skew of ``make signoff
+       COMPACT=c``
+   * - L3
+     - A logic power goal of 14.25 mW was locked before the split of run
+       81's power that should justify it.
+     - high
+     - The locked goal is at most 14.50 mW. The split derives the aim, no
+       lower than 14.25 mW, and a missed aim is listed as open.
+     - the split in power-02; the ``logic_power_mw`` goal of ``make
+       signoff COMPACT=c``
+   * - L4
+     - The ``test_mode`` and ``scan_en`` trees are constant in both modes,
+       so any size of their cells keeps the setup rule, and a script that
+       swaps masters need not honour dont-touch. A setup repair once gave a
+       ``test_mode`` buffer a delay cell's master, over the slew limit at
+       sign-off.
+     - medium
+     - The recovery leaves out dont-touch cells and every cell with no
+       timed arc in any of the four timing setups. Those trees' slew is
+       checked with the constants lifted.
+     - the recovery's excluded classes in the routed ECO's log (power-02);
+       ``make constant-tree-slew`` with the constants lifted in ``make
+       signoff COMPACT=c``, and its bad case (a delay cell in the
+       ``scan_en`` tree) in ``make signoff-scripts-bad COMPACT=c``
+   * - L5
+     - The timer's estimate would stop or rank the trees wrongly. Four
+       timing setups stopped run 65's recovery on a refusal of the timer.
+       The flow loads
+       SS and FF while sign-off measures at TT, the new tree's nets carry
+       no activity, and default activities read 6.63 mW of clock power at
+       global route on run 81 against sign-off's 4.37 mW.
+     - medium
+     - Power queries name the function-mode scene at one corner. Trees are
+       compared on the free-running clock from the branches to the gates'
+       clock pins, with the gated nets at the workload's enable rates. The
+       split comes from sign-off's instance table, with the flow's gap on
+       run 81 beside it.
+     - the split and the trees' table in power-02

@@ -8,8 +8,8 @@ each of the SoC's two ISP pipes holds one copy. Every figure below comes from
 the signed-off layout (layout run 50, signoff-05) unless another run is
 named. The 2:1 derivative, ``tone_engine_2to1``, has a section of its own,
 and so have its revision 3, the power recovery (``tone_engine_lp``), the
-compact strip (``tone_engine_compact``) and its second layout
-(``tone_engine_compact_b``).
+compact strip (``tone_engine_compact``) and its second and third layouts
+(``tone_engine_compact_b`` and ``tone_engine_compact_c``).
 
 Views
 -----
@@ -741,6 +741,31 @@ changes. Inside, the hold margin is release 1.0's again: hold at FF is
 the 2.5 mW for each SRAM that the limits add: the block draws 58.30 mW
 there, 0.23 mW more than ``tone_engine_compact``, of which the clock tree
 4.37 mW (signoff-13). The SRAMs draw 43.6 mW as before.
+
+The compact strip's third layout
+--------------------------------
+
+``tone_engine_compact_c`` (release 1.9) is a drop-in replacement for
+``tone_engine_compact`` and ``tone_engine_compact_b``, with the same
+netlist, function, registers, ID (``0x54520002``), latency, outline,
+ports, pins, pin order and port budgets. ``make views COMPACT=c`` writes its
+views into ``build/compact_c/views`` under the macro name ``tone_engine``,
+with the same file names and module name, and the LEF is equal to run 74's.
+Its timing models are compared with the block's own port timing at SS and
+FF on 170 ports (signoff-14).
+
+The parent sees the same abstract, and supplies nothing new. Inside, the
+clock tree below the register file's branches is built for power, cells with
+setup to spare are sized down in the routed ECO, and the pixel input's
+registers are padded for the gap to sign-off's extraction. The locked goals
+keep hold at FF at least +10 ps and setup at SS at least +50 ps. A new tree
+can move the clock arrival that the port budgets count from, so port skew is
+checked again at sign-off against its 47.05 ps bound.
+
+Power is reported at TT in the workload's streaming window with the 2.5 mW
+for each SRAM that the limits add. The block's total and its logic (the
+total less the SRAMs) are given against run 81's 58.30 mW and 14.75 mW in
+signoff-14.
 
 What was not checked
 --------------------

@@ -1,6 +1,52 @@
 Release notes
 =============
 
+Release 1.9
+-----------
+
+Release 1.9 adds ``tone_engine_compact_c``, the compact strip's third
+layout, which keeps the second layout's register-file branches and hold
+margin and takes their logic power back. It is ``tone_engine_lp``'s netlist
+with no RTL change, with the same bench, ID ``0x54520002`` and latency of 16
+cycles, in run 81's slot, floorplan, macro row, channels, pins, power grid,
+placement density and branches. It is a drop-in for ``tone_engine_compact``
+and ``tone_engine_compact_b``, with the LEF equal to run 74's and views under
+the macro name ``tone_engine``, and ``make COMPACT=c`` builds it in
+``build/compact_c``. Release 1.0, the 833 ps grade, revision 2, the
+derivative, revision 3, ``tone_engine_lp``, ``tone_engine_compact`` and
+``tone_engine_compact_b`` stay as released.
+
+- The tree below each register-file branch takes the fewest buffers and
+  levels that hold the clock slew limit, with leaf buffers sized to their
+  load and the gates placed to shorten the branch nets on the free-running
+  clock.
+- The routed ECO has a power recovery between its setup and hold repairs.
+  It sizes cells down, or moves SLVT cells to LVT, only where every path
+  through them keeps 60 ps of setup at SS on extracted wires and the count
+  registers keep the loop's target. The clock network, hold cells,
+  dont-touch cells and the constant ``test_mode`` and ``scan_en`` trees are
+  left alone, and hold is repaired in both modes afterwards with 55 ps of
+  setup kept.
+- The ECO's hold repair gives the pixel input's registers 15.3 ps of hold
+  uncertainty, their measured extraction gap on top, as the gated SRAM
+  inputs take 15 ps.
+- The locked goals are the second layout's with logic power in the window
+  (the total less the SRAMs) at most 14.50 mW and setup slack at least
+  +50 ps. The aim under that is derived from a split of run 81's power by
+  instance (power-02).
+- ``make recovery-check`` holds every cell that the recovery changed to
+  55 ps of setup on the final layout in both modes, with its bad case in
+  ``make signoff-scripts-bad COMPACT=c``. Sign-off is recorded in
+  signoff-14.
+
+Release 1.8's picture of the register file's gates and branches was not of
+the released layout. The picture's make target hard-coded the lower panel's
+label as run 78, and the panel showed about 13 active gates a curve, the
+copy per five knots of runs 76 to 80, where run 81 has five a curve. It is
+now drawn from run 81's final DEF. Each panel takes its label from the
+drawn DEF's SHA-256 in a table of released layouts (``runs/layouts.tsv``),
+and a DEF that the table does not hold is refused.
+
 Release 1.8
 -----------
 

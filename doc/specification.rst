@@ -1815,6 +1815,223 @@ branches' own trees draw 0.22 mW more than the part of the main tree they
 replace, and global routing leaves 24 edges over the derated capacity
 against 18, none over the physical capacity.
 
+Compact strip, third layout
+---------------------------
+
+``tone_engine_compact_c`` (release 1.9) is the second layout laid out again
+to take back the logic power that its register-file branches cost. It takes
+``tone_engine_lp``'s netlist with no RTL change and keeps its bench, ID
+(``0x54520002``) and latency of 16 cycles. The slot, floorplan, macro row,
+channels, pins, power grid, placement density and register-file branches are
+those of ``tone_engine_compact_b`` (run 81). Three things change:
+
+- the tree below each register-file branch is built for power;
+- a recovery stage in the routed ECO sizes cells down where their paths keep
+  the ECO's setup margin;
+- the pixel input's registers get their measured extraction gap on top of
+  the ECO's hold margin, as the gated SRAM inputs do.
+
+Its settings (``flow/config_compact_c.mk``) take the second layout's and add
+these. ``make COMPACT=c`` builds it in ``build/compact_c``, and every earlier
+release stays as released. The sign-off configuration
+``signoff/tone_engine_compact_c.toml`` has a frozen table that starts from
+run 81's final DEF and keeps its ports, pins, pin order and outline. The
+views carry the module name ``tone_engine``, and the LEF is equal to run
+74's.
+
+Power split
+~~~~~~~~~~~
+
+Run 81 draws 58.30 mW in the streaming window at TT. The SRAMs take
+43.55 mW and the logic 14.75 mW, which is 4.37 mW in the clock tree,
+5.74 mW in the registers and 4.64 mW in the combinational cells
+(signoff-13). The same netlist drew 14.52 mW of logic in run 74, with
+4.12 mW in the clock tree. Each register-file branch builds a tree of about
+70 gates over a curve's area on the free-running clock, and these trees
+cost about 0.22 to 0.25 mW together.
+
+We set the logic's aim from a split of run 81's power by instance, taken
+from sign-off's instance table in the window. The split sums:
+
+- clock cells by level (the main tree, the branch buffers with the trees
+  below them, the gates and their copies);
+- registers by master, and by gated or free-running clock;
+- hold cells and repair buffers;
+- the rest by cell type.
+
+For each combinational cell it gives the worst setup slack through the cell
+at SS on extracted wires. It then sums the power in cells above 55 ps and
+what a size down would save there. Synthesis and layout bar the xp and x1p
+cells, so x1 is the smallest size of most gates, and only buffers, inverters
+and cells above x1 can be sized down. The aim is derived from these shares
+one by one and recorded in power-02: the branches' trees give back
+0.22 mW and the recovery an estimated 0.10 mW, so the aim is 14.43 mW.
+
+The flow's estimate does not stand in for sign-off's. With default
+activities it read 6.63 mW of clock power at global route on run 81, where
+sign-off reads 4.37 mW. The flow also loads SS and FF while sign-off
+measures at TT, and the new tree's nets carry no activity. The split
+therefore comes from sign-off's table, with the flow's gap on run 81 beside
+it.
+
+Tree below the branches
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree below each branch is built by the layout's hook before the clock
+tree and kept from the tree builder, which aims its leaves at 32.6 ps of
+slew and put 16 buffers in two levels below each curve's branch of run 81.
+Each curve's 65 shadow gates are split into three clusters of at most 24
+(55 fF of clock pins), each under a BUFx8 leaf at its middle. The active
+gate and its four copies stay on the branch net, a level above the
+leaves, because their flops hang a tree lower behind them. The gates stay
+at their flops, so the gated nets stay short. The matrix's and window's
+branches drive their gates directly. The copy paths keep their
+reconvergence at the branch buffer, and the builder balances the rest of
+the tree against the time behind the branches.
+
+Each tree is judged at the clock tree and at global route on:
+
+- the flow's clock power estimate on the free-running clock, from the
+  branches to the gates' clock pins, with the gated nets at the workload's
+  enable rates;
+- the copy paths, and every end under the hold margin by class in both
+  modes;
+- setup and the histogram loop;
+- the register clock spread and port skew, because a new tree can move the
+  clock arrival that the port budgets count from.
+
+Every power query names the function-mode scene at one corner. With several
+scenes loaded the flow's own recovery stopped on a refusal of the timer
+(run 65).
+
+Power recovery in the routed ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the routed ECO repairs setup to 55 ps. Run 81 stood at +24.8 ps at
+global route, and its ECO lifted it to +55.2 ps. A recovery run earlier to
+that stage's margin would be sized back up by the ECO, and its saving would
+not reach the final layout. The recovery therefore runs in the routed ECO,
+after the setup repair and before the hold repair, on extracted wires:
+
+- a cell is sized down, or moved from SLVT to LVT at its size, only where
+  every path through it keeps 60 ps of setup at SS;
+- the count registers keep the histogram loop's target;
+- each changed cell's output net stays under 250 ps of slew, against the
+  limit of 320 ps;
+- the clock network, the hold cells, dont-touch cells and cells with no
+  timed arc in any of the four timing setups (both modes at SS and FF) are
+  left alone.
+
+A step never raises an input pin's capacitance, because an XNOR2x1's
+inputs take half as much again as an XNOR2x2's and slowed a path that did
+not pass through the cell. The 60 ps stands 5 ps over the ECO's 55 ps
+because each changed cell is legalized and its nets are routed again in
+the ECO, DRC clean, which moved changed cells by up to 4 ps. Where the
+route leaves setup or hold under the ECO's margins, the repairs run again
+without the recovery, three rounds at most. Hold is checked in both modes
+after the recovery and repaired, and the hold repair
+keeps 55 ps of setup. The recovery is judged on the final layout only.
+
+The cells with no timed arc are those of the ``test_mode`` and ``scan_en``
+trees, which are constant in both modes, so any size would pass the setup
+rule there. A setup repair once sized a ``test_mode`` buffer down to a delay
+cell that sign-off read at 387 ps of slew. Those trees' slew is checked with
+the constants lifted.
+
+Hold margin
+~~~~~~~~~~~
+
+The ECO pads hold to 13.5 ps on extracted wires, which leaves 3.5 ps over
+the locked +10 ps for the difference between the flow's extraction and
+sign-off's. A class of ends whose measured gap exceeds 3.5 ps takes the gap
+on top, as hold uncertainty at its clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Measured gap
+     - Hold uncertainty
+   * - SRAM inputs behind gated clocks
+     - up to 4.9 ps (run 74)
+     - 15 ps
+   * - Pixel input's registers
+     - 5.3 ps, worst in the class (run 81)
+     - 15.3 ps
+
+Sign-off's worst hold on run 81 is at the pixel input, +11.4 ps, which is
+2.8 ps under the flow's figure at that end. The other classes keep the
+clock's 10 ps.
+
+Targets
+~~~~~~~
+
+Locked: the second layout's goals (``die_area_um2`` at most 19,575,
+``macro_power_mw`` at most 48, ``hold_slack_ns`` at least 0.010 and
+``cell_area_um2`` at most 8,544), with ``logic_power_mw`` (``power_mw`` less
+``macro_power_mw``) at most 14.50 mW and ``setup_slack_ns`` at least 0.050.
+The logic goal lies under run 74's 14.52 mW, so the branches are kept
+without their power. Each new layout has held 50 ps of setup at sign-off
+(release 1.0 +56.4 ps, ``tone_engine_lp`` +55.3 ps, the compact strip
++60.3 ps and its second layout +62.2 ps).
+
+The project's own, against run 81 and run 74:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Run 81
+     - Run 74
+   * - Logic power in the window
+     - at most the aim from the split (14.25 to 14.50 mW)
+     - 14.75 mW
+     - 14.52 mW
+   * - Clock tree power in the window
+     - at most run 74's
+     - 4.37 mW
+     - 4.12 mW
+   * - Setup at SS, both modes
+     - at least run 66's +55.3 ps
+     - +62.2 ps
+     - +60.3 ps
+   * - Histogram loop on the flow's extracted wires, final layout
+     - at least +56.7 ps, read at global route too
+     - +116.1 ps
+     - +64.0 ps
+   * - Hold at FF, both modes
+     - at least +10 ps (locked)
+     - +11.4 ps
+     - +8.8 ps
+   * - Hold cells (register file's copies)
+     - at most 1,450 (at most 430, a quarter of run 72's 1,720)
+     - 1,450 (57)
+     - 1,661 (858)
+   * - Standard-cell area
+     - at most 8,544 um2 (locked)
+     - 8,518.9 um2
+     - 8,544.1 um2
+   * - SLVT share, IR drop per rail
+     - at most 25%, at most 3%
+     - 4.23%, 0.44%
+     - 3.42%, 0.45%
+   * - Edges over the derated capacity, over the physical; DRC
+     - at most 24, 0; 0
+     - 24, 0; 0
+     - 18, 0; 0
+   * - Port skew
+     - within sign-off's 47.05 ps
+     - 31.4 ps
+     - 12.0 ps
+   * - Register clock spread at SS
+     - reported against run 81
+     - 51.6 ps
+     - 35.0 ps
+
+A shortfall is recorded with its report and listed as open, and so is an
+aim that the layout misses.
+
 Verification
 ------------
 

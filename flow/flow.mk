@@ -361,13 +361,14 @@ constant-tree-slew:
 	  CLOCK_SDC=$(LAYOUT_SDC) TREE_SLEW_LIMIT=$(TREE_SLEW_LIMIT)
 
 # The bad case puts the kit's smallest delay cell in place of the scan_en
-# tree's cell at the worst pin, as a repair once did on the test_mode tree.
+# tree's cell with the most loads, as a repair once did on the test_mode
+# tree.
 .PHONY: constant-tree-slew-bad
 constant-tree-slew-bad:
 	mkdir -p $(LAYOUT_WORK)/constant_tree_bad
 	$(MAKE) --no-print-directory constant-tree-slew > $(LAYOUT_WORK)/constant_tree_bad/pass.log 2>&1
-	cell=$$(sed -n 's|^scan_en .* at \([^ ]*\)/[A-Z0-9]*, 0 over$$|\1|p' $(LAYOUT_WORK)/constant_tree_bad/pass.log); \
-	test -n "$$cell" || { echo "constant trees bad case: no worst scan_en pin in the pass log"; exit 1; }; \
+	cell=$$(sed -n 's|^scan_en heaviest cell \([^ ,]*\), .*|\1|p' $(LAYOUT_WORK)/constant_tree_bad/pass.log); \
+	test -n "$$cell" || { echo "constant trees bad case: no scan_en cell in the pass log"; exit 1; }; \
 	sed -e "s|^\( *- $$cell \)[A-Za-z0-9_]*|\1HB1xp67_ASAP7_75t_L|" $(R)/6_final.def > $(LAYOUT_WORK)/constant_tree_bad/bad.def; \
 	grep -q "^ *- $$cell HB1xp67_ASAP7_75t_L" $(LAYOUT_WORK)/constant_tree_bad/bad.def || { echo "constant trees bad case: $$cell not replaced"; exit 1; }; \
 	if $(MAKE) --no-print-directory constant-tree-slew TREE_SLEW_LAYOUT=$(LAYOUT_WORK)/constant_tree_bad/bad.def \

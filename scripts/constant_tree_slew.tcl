@@ -52,6 +52,8 @@ foreach port {scan_en test_mode} {
   set worst 0
   set worst_pin ""
   set over 0
+  set heaviest ""
+  set heaviest_loads 0
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       if {![$iterm isInputSignal]} {
@@ -78,6 +80,11 @@ foreach port {scan_en test_mode} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
+            set loads [expr {[llength [[$output getNet] getITerms]] - 1}]
+            if {$loads > $heaviest_loads} {
+              set heaviest [$inst getName]
+              set heaviest_loads $loads
+            }
           }
         }
       }
@@ -85,6 +92,9 @@ foreach port {scan_en test_mode} {
   }
   puts [format "%-9s %4d buffers and inverters, %5d pins, worst %.1f ps at %s, %d over" \
     $port $cells $pins $worst $worst_pin $over]
+  if {$heaviest ne ""} {
+    puts "$port heaviest cell $heaviest, $heaviest_loads loads"
+  }
   if {$pins == 0} {
     puts "FAIL constant trees: $port drives no pin"
     exit 1

@@ -751,8 +751,8 @@ netlist, function, registers, ID (``0x54520002``), latency, outline,
 ports, pins, pin order and port budgets. ``make views COMPACT=c`` writes its
 views into ``build/compact_c/views`` under the macro name ``tone_engine``,
 with the same file names and module name, and the LEF is equal to run 74's.
-Its timing models are compared with the block's own port timing at SS and
-FF on 170 ports (signoff-14).
+Its timing models agree with the block's own port timing within 1.0 ps at
+SS and FF on 170 ports (signoff-14).
 
 The parent sees the same abstract, and supplies nothing new. Inside, the
 clock tree below the register file's branches is built for power, cells with
@@ -763,9 +763,10 @@ can move the clock arrival that the port budgets count from, so port skew is
 checked again at sign-off against its 47.05 ps bound.
 
 Power is reported at TT in the workload's streaming window with the 2.5 mW
-for each SRAM that the limits add. The block's total and its logic (the
-total less the SRAMs) are given against run 81's 58.30 mW and 14.75 mW in
-signoff-14.
+for each SRAM that the limits add. The block draws 58.03 mW there, and its
+logic (the total less the SRAMs) 14.47 mW, of which the clock tree
+4.09 mW, against run 81's 58.30, 14.75 and 4.37 mW (signoff-14). Port skew
+reads 25.0 ps against the 47.05 ps bound.
 
 What was not checked
 --------------------

@@ -36,8 +36,14 @@ derivative, revision 3, ``tone_engine_lp``, ``tone_engine_compact`` and
   instance (power-02).
 - ``make recovery-check`` holds every cell that the recovery changed to
   55 ps of setup on the final layout in both modes, with its bad case in
-  ``make signoff-scripts-bad COMPACT=c``. Sign-off is recorded in
-  signoff-14.
+  ``make signoff-scripts-bad COMPACT=c``, and ``make constant-tree-slew``
+  checks the ``scan_en`` and ``test_mode`` trees with the constants lifted.
+- Layout run 89 signs off (signoff-14) at 58.03 mW in the window, 14.47 mW
+  of it in the logic against run 81's 14.75, with the clock tree at
+  4.09 mW against 4.37. Setup is +60.9 ps and hold +10.7 ps, with 2,039
+  cells changed by the recovery and 8,485.0 um2 of standard cells. The
+  aim of 14.43 mW, 1,474 hold cells against 1,450 and the register clock
+  spread of 101.2 ps stay open (power-02).
 
 Release 1.8's picture of the register file's gates and branches was not of
 the released layout. The picture's make target hard-coded the lower panel's

@@ -2032,6 +2032,15 @@ The project's own, against run 81 and run 74:
 A shortfall is recorded with its report and listed as open, and so is an
 aim that the layout misses.
 
+Results
+~~~~~~~
+
+Layout run 89 signs off (signoff-14) with logic power in the window at
+14.47 mW and the clock tree at 4.09 mW, setup +60.9 ps, hold +10.7 ps and
+8,485.0 um2 of standard cells. It misses the aim of 14.43 mW by 0.04 mW,
+the hold cell target (1,474 against 1,450) and run 81's register clock
+spread (101.2 against 51.6 ps); power-02 gives each with its report.
+
 Verification
 ------------
 

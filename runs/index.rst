@@ -492,3 +492,35 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - as before
      - as before
+   * - power-02, runs 82, 83, 86 to 90 (trees at global route: trials 1, 2
+       and 4 to 8)
+     - global route (``COMPACT=c COMPACT_TRIAL`` 1, 2, 4 to 8)
+     - +25.0, +20.2, +36.6, +23.5, +33.7, +17.9, +23.2
+     - 0
+     - 
+     - 32, 24, 25, 28, 29, 23, 26 edges over the derated capacity (run 81:
+       24); 0 over the physical
+     - 
+     - 
+     - +80.8, +127.5, +119.6, +90.6, +118.4, +76.0, +69.5
+   * - power-02, runs 84, 85 and 88 to 90 routed (run 84's recovery slowed a
+       path to +30.0 ps, run 85 left hold at 8.0 ps after the route, runs 88
+       and 90 over the logic power goal, run 89 kept)
+     - GDS; partial sign-off (power, slack, clocks)
+     - +60.9 (run 89)
+     - 0
+     - +10.7 (run 89)
+     - 23 edges over the derated capacity (run 89), 0 over the physical
+     - 0
+     - 11,294 (run 89; 8,485.0 of standard cells)
+     - +97.8 (run 89)
+   * - signoff-14, run 89 (``tone_engine_compact_c``)
+     - GDS, SIGNOFF PASS (``signoff run --record``; the project's checks
+       beside it)
+     - +60.9
+     - 0
+     - +10.7
+     - 23 edges, 0 over the physical
+     - 0
+     - 11,294
+     - +97.8

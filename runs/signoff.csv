@@ -101,6 +101,24 @@ tone_engine_compact_b,setup_slack_ns,0.062246
 tone_engine_compact_b,synth_cells,42375
 tone_engine_compact_b,timed_endpoints,49740
 tone_engine_compact_b,wire_length_um,437510
+tone_engine_compact_c,bench_latency_cycles,16
+tone_engine_compact_c,bench_pixels_per_kilocycle,1000
+tone_engine_compact_c,bench_traffic_end_ns,107362
+tone_engine_compact_c,bench_traffic_start_ns,65205
+tone_engine_compact_c,cell_area_um2,8485.02
+tone_engine_compact_c,core_area_um2,18124.9
+tone_engine_compact_c,die_area_um2,19575
+tone_engine_compact_c,excepted_endpoints,366
+tone_engine_compact_c,exceptions,16
+tone_engine_compact_c,hold_slack_ns,0.01069
+tone_engine_compact_c,logic_power_mw,14.4724
+tone_engine_compact_c,max_delays_ns,5.941
+tone_engine_compact_c,period_ns,0.941
+tone_engine_compact_c,power_mw,58.0256
+tone_engine_compact_c,setup_slack_ns,0.060857
+tone_engine_compact_c,synth_cells,42375
+tone_engine_compact_c,timed_endpoints,49740
+tone_engine_compact_c,wire_length_um,438422
 tone_engine_eco1,bench_latency_cycles,16
 tone_engine_eco1,bench_pixels_per_kilocycle,1000
 tone_engine_eco1,bench_traffic_end_ns,107362

@@ -524,3 +524,17 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - 11,294
      - +97.8
+   * - release-1.9, runs 50, 52, 55, 57, 58, 66, 74, 81 and 89 rebuilt from a
+       clean clone
+     - GDS, SIGNOFF PASS (``make signoff``, ``make signoff LP=1``, ``make
+       signoff COMPACT=1``, ``make signoff COMPACT=b`` and ``make signoff
+       COMPACT=c``, records against signoff-05, signoff-08, signoff-11,
+       signoff-12, signoff-13 and signoff-14), and SIGNOFF PASS with
+       ``--release`` on ``tone_engine_compact_c``
+     - as before
+     - 0
+     - as before
+     - as before
+     - 0
+     - as before
+     - as before

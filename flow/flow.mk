@@ -287,6 +287,26 @@ copy-paths:
 	  CLOCK_SDC=$(LAYOUT_SDC) COPY_SKEW_LIMIT=$(COPY_SKEW_LIMIT) COPY_OVER_MAX=$(COPY_OVER_MAX) \
 	  SIGNOFF_TSV=$(SIGNOFF_TSV)
 
+# LEAF BUFFERS
+
+# Where each leaf buffer of the hook's trees stands against its gates in a
+# layout that keeps them, its leaf net's routed length and its gates' clock
+# arrival at SS (scripts/leaf_positions.tcl). The bad case is run 81's final
+# layout, which has no leaves.
+LEAF_BAD_LAYOUT := $(LAYOUT_ROOT)/build/compact_b/layout/results/asap7/tone_engine/base/6_final.odb
+
+.PHONY: leaf-positions leaf-positions-bad
+leaf-positions:
+	$(call final_check,leaf_positions) CLOCK_SDC=$(LAYOUT_SDC) FINAL_SPEF=$(abspath $(FINAL_SPEF))
+
+leaf-positions-bad:
+	if $(call final_check,leaf_positions) RUN_LOG_NAME_STEM=leaf_positions_bad FINAL_LAYOUT=$(LEAF_BAD_LAYOUT) \
+	    CLOCK_SDC=$(LAYOUT_SDC) > $(LAYOUT_WORK)/leaf_positions_bad.log 2>&1; then \
+	  echo "leaf positions passed a layout without leaves"; exit 1; fi
+	grep "FAIL leaves: no leaf buffer" $(LAYOUT_WORK)/leaf_positions_bad.log \
+	  || { tail -5 $(LAYOUT_WORK)/leaf_positions_bad.log; echo "leaf positions failed without naming the cause"; exit 1; }
+	echo "leaf positions failed as it should"
+
 # HOLD ENDS
 
 # Every end under the routed ECO's hold margin on a stage's database, by

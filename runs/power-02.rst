@@ -569,6 +569,67 @@ after the other registers and its active flops about 40 ps before them
 (arrival medians at global route), which the hold repairs and the port
 budgets absorb, as the routed figures below show.
 
+Leaf buffers of curves 3, 4 and 5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the picture of run 89 the leaves of curve 5 stand in a column at the
+curve's right edge, next to its branch. We read every leaf in 4_cts.odb and
+6_final.odb with ``make leaf-positions COMPACT=c`` (scripts/leaf_positions.tcl,
+with the leaf nets' routed length and the gates' clock arrival at SS on
+6_final.spef; run 81's layout, which has no leaves, is its bad case in
+``make leaf-positions-bad``), and replayed the
+tree stage from 3_place.odb outside the build folder, which ended on the
+positions of 4_1_cts.odb exactly. The hook put every leaf at the mean
+position of its gates as they stood after placement, with the clusters
+taken by position, not in name order. The tree builder then moved 398 of
+the 399 shadow gates, which are not dont-touch, onto their own flops, and
+legalized the kept leaves by 0.8 um at most. No later step moved a leaf or
+a gate. After placement 64 of curve 5's 65 gates stood between x = 58 and
+70 um, so each cluster was a band of that column, and once the gates had
+moved every cluster spread over both halves of the curve. Curve 3 shows the
+same fault, while curve 4's leaves stand within 6 um of their gates' centre.
+The matrix and window branches drive their gates directly. The released
+layout stays as it is. A layout that keeps the builder's tree below each
+branch gets no such leaves, because the builder places its buffers where it
+puts the gates (in run 81 those below curve 5's branch stand within 3.4 um
+of their gates' centre). Its branch buffers are placed by the same rule
+before the tree, though, and in run 81 curve 5's branch stands 23.5 um from
+its shadow gates' centre and curve 3's 22.8 um.
+
+.. list-table:: Run 89's leaves by curve, ranges over the leaves (Manhattan distances between cell origins)
+   :header-rows: 1
+
+   * - Curves
+     - Leaf to its gates' centre (um)
+     - Farthest gate from the leaf (um)
+     - Gates moved by the builder, mean (um)
+     - Leaf net routed (um)
+     - Arrival spread at the gates, SS (ps)
+   * - 0, 1 and 2
+     - 1.1 to 6.7
+     - 14.9 to 46.8
+     - 3.9 to 7.7
+     - 52.3 to 89.5
+     - 3.4 to 7.4
+   * - 3
+     - 20.7 to 27.1
+     - 40.8 to 53.4
+     - 21.1 to 27.6
+     - 93.3 to 128.7
+     - 10.5 to 15.9
+   * - 4
+     - 1.6 to 5.8
+     - 20.0 to 26.0
+     - 4.4 to 7.6
+     - 45.2 to 77.4
+     - 3.9 to 11.2
+   * - 5
+     - 21.3 to 28.1
+     - 42.3 to 43.8
+     - 22.9 to 28.8
+     - 61.8 to 76.8
+     - 8.3 to 9.3
+
 The recovery
 ------------
 

@@ -66,9 +66,36 @@ endif
 # eco/eco1, revision 3 is synthesized whole with release 1.0's settings, and
 # its layout is a metal-only change of the derivative's routed database on
 # its spare cells (flow/eco2.mk).
-DERIVATIVES := 2to1
+#
+# DERIVATIVE=2to1_b is the derivative's respin, tone_engine_2to1_b: revision
+# 3 in function, synthesized whole from release 1.0's RTL with the patches in
+# eco/eco1, eco/eco2 and eco/lp1 applied in that order, laid out anew in run
+# 57's slot and pins with the power recovery's SRAM clock gates, the
+# register file's branches, the compact strip's routed ECO with the power
+# recovery, and fresh spare cells, in build/2to1_b (flow/config_2to1_b.mk).
+# Its trials take DERIVATIVE_TRIAL, in build/2to1_b_trialN.
+DERIVATIVES := 2to1 2to1_b
 DERIVATIVE  ?=
-ifeq ($(DERIVATIVE),2to1)
+ifeq ($(DERIVATIVE),2to1_b)
+ifneq ($(GRADE)$(ECO),)
+$(error DERIVATIVE=2to1_b is revision 3 laid out anew in the 2:1 slot, and takes no GRADE or ECO)
+endif
+VIEW_NAME   := tone_engine_2to1
+BUILD       := build/2to1_b$(if $(DERIVATIVE_TRIAL),_trial$(DERIVATIVE_TRIAL))
+SYNTH_BUILD := build/2to1_b
+CONFIG      := signoff/tone_engine_2to1_b.toml
+DESIGN_FILE := design_2to1_b.json
+FLOW_CONFIG := flow/config_2to1_b.mk
+LAYOUT_CONFIG_PARENTS := $(abspath flow/config_2to1.mk)
+LAYOUT_FLOORPLAN_HOOKS := $(addprefix $(CURDIR)/flow/,macros_2to1.tcl floorplan_2to1.tcl pins.tcl spare_cells.tcl \
+  floorplan_2to1_b.tcl crossbar_band.tcl)
+SOURCE_DIR  := build/2to1_b/source
+ECO_PATCHES := eco/eco1/model.patch eco/eco1/rtl.patch eco/eco1/bench.patch \
+               eco/eco2/model.patch eco/eco2/rtl.patch eco/eco2/bench.patch \
+               eco/lp1/rtl.patch eco/lp1/bench.patch
+export RESPIN_NETLIST := $(abspath build/2to1_b)/synth/tone_engine.v
+include $(SOURCE_DIR)/files.mk
+else ifeq ($(DERIVATIVE),2to1)
 ifneq ($(GRADE),)
 $(error DERIVATIVE=2to1 is revision 2 in a slot of its own, and takes no GRADE)
 endif
@@ -237,6 +264,7 @@ include flow/flow.mk
 include tools/sim.mk
 include flow/signoff.mk
 include flow/power.mk
+include flow/respin.mk
 
 # Revision 2's checks and views read the ECO's layout, and revision 3's the
 # metal-only change.
@@ -261,6 +289,8 @@ help:
 	@echo "DERIVATIVE=2to1  any target for tone_engine_2to1, revision 2 in the 2:1 slot, in build/2to1"
 	@echo "DERIVATIVE=2to1 ECO=eco2  any target for revision 3 of tone_engine_2to1, the commit interrupt"
 	@echo "               as a metal-only change on its spare cells, in build/2to1_eco2"
+	@echo "DERIVATIVE=2to1_b  any target for tone_engine_2to1_b, the derivative's respin: revision 3"
+	@echo "               with the power recovery, laid out anew in the 2:1 slot, in build/2to1_b"
 	@echo "LP=1           any target for tone_engine_lp, revision 2 with its SRAM clocks gated by their"
 	@echo "               accesses, laid out anew in release 1.0's outline, in build/lp"
 	@echo "COMPACT=1      any target for tone_engine_compact, tone_engine_lp's netlist in the shorter"
@@ -381,7 +411,7 @@ placed-equiv:
 # placement.
 # The power recovery's early run takes the placement after the clock tree,
 # with its macro clock gates in place.
-EARLY_INPUT = $(if $(ECO),$(SYNTH_DIR)/tone_engine.v,$(if $(DERIVATIVE),$(LAYOUT_RESULTS)/2_floorplan.odb.def,$(if \
+EARLY_INPUT = $(if $(ECO)$(filter 2to1_b,$(DERIVATIVE)),$(SYNTH_DIR)/tone_engine.v,$(if $(DERIVATIVE),$(LAYOUT_RESULTS)/2_floorplan.odb.def,$(if \
   $(filter 1,$(LP)),$(LAYOUT_RESULTS)/4_cts.odb.def,$(PLACED_DEF))))
 
 early:
@@ -399,6 +429,8 @@ signoff: release-final synth eco-final signoff-scripts four-state white-box whit
 else ifeq ($(ECO),eco2)
 signoff: start-final synth eco-derive eco-change-bad eco-final eco-timing eco-check-floorplan signoff-scripts \
   four-state white-box white-box-mutants signoff-run
+else ifeq ($(DERIVATIVE),2to1_b)
+signoff: synth final $(RESPIN_SIGNOFF_STEPS) four-state white-box white-box-mutants signoff-run
 else ifeq ($(DERIVATIVE),2to1)
 signoff: synth final check-floorplan signoff-scripts four-state white-box white-box-mutants signoff-run
 else ifeq ($(LP),1)
@@ -442,6 +474,9 @@ FROZEN_START_BUILD := COMPACT=1
 else ifeq ($(COMPACT),c)
 FROZEN_START       := build/compact_b/layout/results/asap7/tone_engine/base/6_final.def
 FROZEN_START_BUILD := COMPACT=b
+else ifeq ($(DERIVATIVE),2to1_b)
+FROZEN_START       := build/2to1/layout/results/asap7/tone_engine/base/6_final.def
+FROZEN_START_BUILD := DERIVATIVE=2to1 DERIVATIVE_TRIAL=
 endif
 
 ifneq ($(FROZEN_START),)

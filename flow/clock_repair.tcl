@@ -157,6 +157,19 @@ if {$::clock_macro_gates ne {}} {
       set branch [[$parent findITerm A] getNet]
     }
 
+    # The histogram banks launch on rclk and capture on wclk around the
+    # count loop. Where the settings name the count registers' gate in
+    # MACRO_CLOCK_HISTOGRAM_FEED, a bank's buffer hangs on the net that
+    # feeds that gate's clock pin, so that both ends of the loop share it.
+    if {[info exists ::env(MACRO_CLOCK_HISTOGRAM_FEED)] && $::env(MACRO_CLOCK_HISTOGRAM_FEED) ne ""
+        && [string match *u_hist_bank* $inst_name]} {
+      set feed_gate [$block findInst $::env(MACRO_CLOCK_HISTOGRAM_FEED)]
+      if {$feed_gate eq "NULL" || [$feed_gate findITerm CLK] eq "NULL" || [[$feed_gate findITerm CLK] getNet] eq "NULL"} {
+        utl::error FLW 964 "MACRO_CLOCK_HISTOGRAM_FEED $::env(MACRO_CLOCK_HISTOGRAM_FEED) is not a clocked gate."
+      }
+      set branch [[$feed_gate findITerm CLK] getNet]
+    }
+
     set name "[string map {. _} $inst_name]_clock"
     set buffer [odb::dbInst_create $block $macro_buffer ${name}_buffer]
     set gate_net [odb::dbNet_create $block $name]

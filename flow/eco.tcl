@@ -138,6 +138,18 @@ proc eco_pixel_hold {state} {
   if {$pins eq {}} {
     utl::error FLW 963 "ECO_PIXEL_HOLD_UNCERTAINTY is set but the pixel input has no register."
   }
+  # With ECO_PIXEL_HOLD_CONE, every register whose D cone starts at a pixel
+  # input port takes it too, such as the frame tags behind s_axis_pix_tuser.
+  if {[eco_setting ECO_PIXEL_HOLD_CONE] ne ""} {
+    set ends [get_fanout -from [get_ports s_axis_pix_*] -endpoints_only -flat]
+    set cells [get_cells -quiet -of_objects $ends -filter "is_hierarchical==0"]
+    set cone [get_pins -quiet -of_objects $cells -filter "is_register_clock==1"]
+    set cone [lmap pin $cone {
+      if {[string match *.u_macro/* [get_full_name $pin]]} continue
+      set pin
+    }]
+    set pins [lsort -unique [concat $pins $cone]]
+  }
   if {$state eq "on"} {
     set_clock_uncertainty -hold $uncertainty $pins
     puts "ECO: [llength $pins] pixel input clock pins at $uncertainty ps of hold uncertainty"

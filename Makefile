@@ -341,11 +341,16 @@ ci-eco:
 ci-2to1:
 	$(MAKE) --no-print-directory floorplan check-floorplan early DERIVATIVE=2to1 CHECK_FLOORPLAN_STAGE=2_floorplan
 
-# Revision 3's patches applied after revision 2's, its bench, its synthesis
-# and the early sign-off of that netlist. Its metal-only layout and the rest
-# run in its sign-off.
+# Revision 3's patches applied after revision 2's, and the respin's sources,
+# revision 3's with the power recovery's patches. The respin's bench stands in
+# for revision 3's, because it makes the same port checks on a superset of
+# revision 3's RTL. Both netlists, revision 3's and the respin's, are then
+# synthesized and given the early sign-off. Their layouts and the rest run in
+# their sign-offs.
 ci-2to1-eco2:
-	$(MAKE) --no-print-directory bench-run synth early DERIVATIVE=2to1 ECO=eco2
+	$(MAKE) --no-print-directory bench-run DERIVATIVE=2to1_b
+	$(MAKE) --no-print-directory synth early DERIVATIVE=2to1 ECO=eco2
+	$(MAKE) --no-print-directory synth early DERIVATIVE=2to1_b
 
 # The power recovery's patches applied after revision 2's, its bench, its
 # synthesis, placement and clock tree, which places and feeds the macro
@@ -757,7 +762,7 @@ views-lef-slot:
 # Run 55's abstract with one pin moved by a track must fail.
 views-lef-slot-bad:
 	mkdir -p $(VIEWS_DIR)/lef_bad
-	awk '/PIN apb_irq/ {pin = 1} pin && /RECT/ && !done {$$3 = $$3 + 0.144; $$5 = $$5 + 0.144; done = 1} {print}' \
+	awk '$$1 == "PIN" && $$2 == "apb_irq" {pin = 1} pin && $$1 == "RECT" && !done {$$3 = $$3 + 0.048; $$5 = $$5 + 0.048; done = 1} {print}' \
 	  $(VIEWS_SLOT_LEF) > $(VIEWS_DIR)/lef_bad/$(VIEW_NAME).lef
 	if $(MAKE) --no-print-directory views-lef-slot VIEWS_SLOT_LEF=$(VIEWS_DIR)/lef_bad/$(VIEW_NAME).lef \
 	    > $(VIEWS_DIR)/lef_bad/check.log 2>&1; then \
@@ -807,7 +812,7 @@ views-lef-run74:
 
 views-lef-run74-bad:
 	mkdir -p $(VIEWS_DIR)/lef_bad
-	awk '/PIN apb_irq/ {pin = 1} pin && /RECT/ && !done {$$3 = $$3 + 0.144; $$5 = $$5 + 0.144; done = 1} {print}' \
+	awk '$$1 == "PIN" && $$2 == "apb_irq" {pin = 1} pin && $$1 == "RECT" && !done {$$3 = $$3 + 0.048; $$5 = $$5 + 0.048; done = 1} {print}' \
 	  $(RUN74_VIEWS_LEF) > $(VIEWS_DIR)/lef_bad/$(VIEW_NAME).lef
 	if $(MAKE) --no-print-directory views-lef-run74 VIEWS_LEF_RUN74=$(VIEWS_DIR)/lef_bad/$(VIEW_NAME).lef \
 	    > $(VIEWS_DIR)/lef_bad/check.log 2>&1; then \

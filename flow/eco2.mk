@@ -108,7 +108,7 @@ views-lef-frozen:
 # Run 57's abstract with one pin moved by a track must fail.
 views-lef-frozen-bad:
 	mkdir -p $(VIEWS_DIR)/lef_bad
-	awk '/PIN apb_irq/ {pin = 1} pin && /RECT/ && !done {$$3 = $$3 + 0.144; $$5 = $$5 + 0.144; done = 1} {print}' \
+	awk '$$1 == "PIN" && $$2 == "apb_irq" {pin = 1} pin && $$1 == "RECT" && !done {$$3 = $$3 + 0.048; $$5 = $$5 + 0.048; done = 1} {print}' \
 	  $(VIEWS_START_DIR)/$(VIEW_NAME).lef > $(VIEWS_DIR)/lef_bad/$(VIEW_NAME).lef
 	if $(MAKE) --no-print-directory views-lef-frozen VIEWS_LEF_START=$(VIEWS_DIR)/lef_bad/$(VIEW_NAME).lef \
 	    > $(VIEWS_DIR)/lef_bad/check.log 2>&1; then \

@@ -4,7 +4,8 @@
 usage: cell_area_split.py LEF_DIR DEF[:POWER_TSV]...
 
 Splits the cells (all but macros, taps, decap and filler) into the routed
-ECO's hold cells, clock cells by where they stand in the tree, and the rest.
+ECO's hold cells, clock cells by where they stand in the tree, spare cells
+and the rest.
 With sign-off's table of power by instance after a DEF, each kind's power
 is summed too. Fails on a DEF without components, a master without a size,
 or a power table that misses a cell.
@@ -39,6 +40,8 @@ def cell_sizes(lef_dir):
 
 
 def kind(name, master):
+    if name.startswith("spare_"):
+        return "spare cells"
     if name.startswith("hold"):
         return "hold cells (routed ECO)"
     if not (name.startswith("clk") or master.startswith("ICG")):

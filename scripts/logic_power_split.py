@@ -24,6 +24,7 @@ TOLERANCE_MW = 0.01
 
 REPAIR = re.compile(r"^(rebuffer|split|wire|load_slew|remap|input|output)\d+$|^(max)_\w+$")
 SCAN_ENABLE = re.compile(r"^scan_en_(clone_)?buffer_")
+SPARE = re.compile(r"^spare_g\d+_")
 FAMILY = re.compile(r"^(.+?)x(?:\d|p\d)")
 
 CLOCK_GROUPS = [
@@ -387,6 +388,10 @@ def classify(name, row):
         label = clock_kind(name, master)
         # The SRAMs' clock buffers carry no tree builder's name.
         return label if label.startswith("clock") else "clock: feeder and macro buffers"
+    # Spare flops are clocked and scanned like any register, but serve no
+    # function until an ECO takes them.
+    if SPARE.match(name):
+        return "spare: flops" if row["class"] == "register" else "spare: gates and ties"
     if row["class"] == "register":
         return f"register: {short}, {row['clock']}"
     if hold_cell(name, short):
@@ -478,6 +483,12 @@ def main():
     for label in ["hold cells", "scan enable tree"] + sorted(label for label in classes if label.startswith("repair")):
         if label in classes:
             line(label, [classes[label]])
+    spares = sorted(label for label in classes if label.startswith("spare"))
+    if spares:
+        print(" spare cells")
+        for label in spares:
+            line(label, [classes[label]])
+        line("spare cells", [classes[label] for label in spares])
     print(" other logic by cell type")
     rest = sorted((label for label in classes if label.startswith("logic")), key=lambda label: -classes[label][4])
     for label in rest:

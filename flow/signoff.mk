@@ -210,7 +210,9 @@ recovery-bad-case:
 # ALL CHECKS
 
 SIGNOFF_CHECKS = signoff-vt signoff-utilization signoff-clocks signoff-pins signoff-scan-chains \
-  signoff-scan-shift $(if $(filter 2to1,$(DERIVATIVE)),spare-report) $(if $(filter 1 b c,$(LP) $(COMPACT)),signoff-macro-clocks loop-slack)
+  signoff-scan-shift $(if $(filter 2to1 2to1_b,$(DERIVATIVE)),spare-report) \
+  $(if $(filter 1 b c,$(LP) $(COMPACT))$(filter 2to1_b,$(DERIVATIVE)),signoff-macro-clocks loop-slack) \
+  $(if $(filter 2to1_b,$(DERIVATIVE)),copy-paths-check recovery-check constant-tree-slew)
 
 signoff-scripts:
 	status=0; \
@@ -294,9 +296,9 @@ signoff-scripts-bad:
 	  VIEW_SDC_ALONE=$(LAYOUT_SDC) SDC_CHECK_DIR=$(SIGNOFF_WORK)/bad/views_sdc; \
 	must_fail views "FAIL views: 1 differences over" views-compare \
 	  MODEL_TABLE=$(CASES)/view_model_bad.txt BLOCK_TABLE=$(CASES)/view_block_case.txt; \
-	$(if $(filter 2to1,$(DERIVATIVE)),must_fail spare_cells "FAIL spare: spare_g01 has no oai22" spare-report \
+	$(if $(filter 2to1 2to1_b,$(DERIVATIVE)),must_fail spare_cells "FAIL spare: spare_g01 has no oai22" spare-report \
 	  FINAL_LAYOUT=$(CASES)/spare_cells_bad.def SPARE_GROUPS=2 SPARE_CHANGE=;) \
-	$(if $(filter 2to1,$(DERIVATIVE)),sed -e '/u_lut_bank5.u_macro fakeregfile/s/ FS + HALO/ N + HALO/' \
+	$(if $(filter 2to1 2to1_b,$(DERIVATIVE)),sed -e '/u_lut_bank5.u_macro fakeregfile/s/ FS + HALO/ N + HALO/' \
 	  $(BAD_FLOORPLAN_DEF) > $(SIGNOFF_WORK)/bad/floorplan_bad.def; \
 	  must_fail floorplan "FAIL macro u_lut_banks.u_lut_bank5.u_macro" check-floorplan $(BAD_FLOORPLAN_ARGS) \
 	  CHECK_FLOORPLAN_STAGE=2_floorplan CHECK_FLOORPLAN_DEF=$(SIGNOFF_WORK)/bad/floorplan_bad.def; \
@@ -307,15 +309,16 @@ signoff-scripts-bad:
 	$(if $(filter 1 b c,$(COMPACT)),$(COMPACT_FLOORPLAN_BAD)) \
 	$(if $(filter b c,$(COMPACT)),test -f $(RUN66_PLACED_DEF) || $(MAKE) --no-print-directory check-floorplan LP=1 COMPACT= > /dev/null; \
 	  must_fail floorplan_run74 "FAIL floorplan compare: .* differences" floorplan-run74 \
-	  FLOORPLAN_RUN74_DEF=$(abspath $(RUN66_PLACED_DEF)); \
-	  test -f $(RUN74_FINAL_ODB) || $(MAKE) --no-print-directory final COMPACT=1 COMPACT_TRIAL= > /dev/null; \
+	  FLOORPLAN_RUN74_DEF=$(abspath $(RUN66_PLACED_DEF));) \
+	$(if $(filter b c,$(COMPACT))$(filter 2to1_b,$(DERIVATIVE)), \
+	  test -f $(RUN74_FINAL_ODB) || $(MAKE) --no-print-directory final COMPACT=1 COMPACT_TRIAL= DERIVATIVE= > /dev/null; \
 	  must_fail copy_paths "FAIL copy paths: .* copy paths have skew less credit over" copy-paths-check \
 	  COPY_CHECK_ODB=$(abspath $(RUN74_FINAL_ODB)) COPY_CHECK_SPEF=$(abspath $(RUN74_FINAL_SPEF));) \
-	$(if $(filter 1 b c,$(LP) $(COMPACT)),sed -e '/u_lut_bank3.u_read_gate.u_icg ICG/s/ ICG[0-9A-Za-z]*_ASAP7_75t_[A-Z]* / ICGx1_ASAP7_75t_L /' \
+	$(if $(filter 1 b c,$(LP) $(COMPACT))$(filter 2to1_b,$(DERIVATIVE)),sed -e '/u_lut_bank3.u_read_gate.u_icg ICG/s/ ICG[0-9A-Za-z]*_ASAP7_75t_[A-Z]* / ICGx1_ASAP7_75t_L /' \
 	  $(LAYOUT_RESULTS)/6_final.def > $(SIGNOFF_WORK)/bad/macro_gate_small.def; \
 	  must_fail macro_clocks "FAIL macro clocks: u_lut_banks.u_lut_bank3.u_macro/rclk transition" signoff-macro-clocks \
 	  MACRO_CLOCK_CORNERS=slow FINAL_LAYOUT=$(SIGNOFF_WORK)/bad/macro_gate_small.def;) \
-	$(if $(filter c,$(COMPACT)),$(RECOVERY_BAD) \
+	$(if $(filter c,$(COMPACT))$(filter 2to1_b,$(DERIVATIVE)),$(RECOVERY_BAD) \
 	  if $(MAKE) --no-print-directory constant-tree-slew-bad > $(SIGNOFF_WORK)/bad/constant_trees.log 2>&1; then \
 	    grep "failed as they should" $(SIGNOFF_WORK)/bad/constant_trees.log; \
 	  else \
@@ -325,4 +328,5 @@ signoff-scripts-bad:
 	  > $(SIGNOFF_WORK)/bad/spare_change_unlisted.txt; \
 	  must_fail spare_unlisted "spare spare_g15_and2_0 is used but the change does not list it" spare-report \
 	  SPARE_CHANGE=$(SIGNOFF_WORK)/bad/spare_change_unlisted.txt;) \
+	$(if $(filter 2to1_b,$(DERIVATIVE)),$(PIN_TABLE_RUN57_BAD)) \
 	exit $$status

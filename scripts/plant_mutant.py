@@ -5,8 +5,10 @@ white-box bench catches.
 usage: plant_mutant.py [--no-op] REVISION RTL_DIR OUT_DIR NUMBER
        plant_mutant.py --list REVISION
 
-REVISION is 1.0, 2, 3 or lp (tone_engine_lp). The copy goes to OUT_DIR/rtl,
-and OUT_DIR/expected.txt receives the bench message that catches the mutant.
+REVISION is 1.0, 2, 3, lp (tone_engine_lp) or 3lp (revision 3 with
+tone_engine_lp's gates, the 2:1 derivative's respin). The copy goes to
+OUT_DIR/rtl, and OUT_DIR/expected.txt receives the bench message that catches
+the mutant.
 With --no-op the copy is left as it is, for the bad case of the check.
 """
 import shutil
@@ -18,8 +20,9 @@ from pathlib import Path
 # Numbers below 900 are those of the sign-off's mutant list. Revision 2's
 # added logic moves the draw, so two of the three are numbered one higher
 # there, and revision 3's commit interrupt moves the last one once more.
-# tone_engine_lp draws revision 2's numbers.
-REVISIONS = ("1.0", "2", "3", "lp")
+# tone_engine_lp draws revision 2's numbers but for the first, one lower. The
+# respin (3lp) draws tone_engine_lp's first number and revision 3's last.
+REVISIONS = ("1.0", "2", "3", "lp", "3lp")
 
 GATE_ENABLE = ".enable    (valid | ~reset_n),"
 CURVE_ENABLE = ".enable    (valid[stage-1] | ~reset_n),"
@@ -28,13 +31,13 @@ CURVE_INSTANCE = "        .CURVE_SEGMENTS (CURVE_SEGMENTS)\n      ) u_tone_curve
 
 MUTANTS = [
     {
-        "numbers": {"1.0": 7, "2": 7, "3": 7, "lp": 6},
+        "numbers": {"1.0": 7, "2": 7, "3": 7, "lp": 6, "3lp": 6},
         "place": "luma_weight.sv:15, reset_n inverted in '~reset_n' of u_luma_weight.u_clock_gate.enable",
         "edits": [("luma_weight.sv", GATE_ENABLE, ".enable    (valid | ~(~reset_n)),")],
         "message": "stage 5 clock gate u_luma_weight.u_clock_gate blocked an edge that loads the stage",
     },
     {
-        "numbers": {"1.0": 13, "2": 14, "3": 14, "lp": 14},
+        "numbers": {"1.0": 13, "2": 14, "3": 14, "lp": 14, "3lp": 14},
         "place": "output_crossbar.sv:18, '~reset_n' stuck at 1 in u_output_crossbar.u_clock_gate.enable",
         "edits": [("output_crossbar.sv", GATE_ENABLE, ".enable    (valid | 1'b1),")],
         "message": "stage 16 clock gate u_output_crossbar.u_clock_gate passed an edge with the stage idle",
@@ -44,7 +47,7 @@ MUTANTS = [
     # tone_curve the top's generate indices as parameters, and ties reset_n to 0
     # inside '~reset_n' only where rendition 1, curve 1 and stage 15 meet.
     {
-        "numbers": {"1.0": 96, "2": 97, "3": 98, "lp": 97},
+        "numbers": {"1.0": 96, "2": 97, "3": 98, "lp": 97, "3lp": 98},
         "place": "tone_curve.sv:25, reset_n stuck at 0 in '~reset_n' of "
                  "g_rendition[1].g_curve[1].u_tone_curve.g_gate[15].u_clock_gate.enable",
         "edits": [
@@ -63,12 +66,13 @@ MUTANTS = [
         "message": "stage 15 clock gate g_rendition[1].g_curve[1].u_tone_curve.g_gate[15].u_clock_gate "
                    "passed an edge with the stage idle",
     },
-    # The 900s are the project's own power-only mutants of tone_engine_lp, not
-    # drawn by the sign-off. Each loads nothing that an output uses, so only
-    # the white-box bench sees them. The first gives one wrapper a parameter
-    # that holds its read gate open, and sets it on LUT bank 3 alone.
+    # The 900s are the project's own power-only mutants of tone_engine_lp and
+    # the respin, not drawn by the sign-off. Each loads nothing that an output
+    # uses, so only the white-box bench sees them. The first gives one wrapper
+    # a parameter that holds its read gate open, and sets it on LUT bank 3
+    # alone.
     {
-        "numbers": {"lp": 901},
+        "numbers": {"lp": 901, "3lp": 901},
         "place": "sram_128x64.sv, u_lut_banks.u_lut_bank3.u_read_gate.enable held at 1",
         "edits": [
             ("sram_128x64.sv", "module sram_128x64 (",
@@ -79,13 +83,13 @@ MUTANTS = [
         "message": "macro clock gate u_lut_banks.u_lut_bank3.u_read_gate passed an edge with its enable low",
     },
     {
-        "numbers": {"lp": 902},
+        "numbers": {"lp": 902, "3lp": 902},
         "place": "lut_banks.sv, LUT bank 5 read on every stage-7 pixel, its read_enable ORed with valid[7]",
         "edits": [("lut_banks.sv", ".read_enable (read_enable[5]),", ".read_enable (read_enable[5] | valid[7]),")],
         "message": "LUT bank 5 read clock had an edge for a bank that holds no corner",
     },
     {
-        "numbers": {"lp": 903},
+        "numbers": {"lp": 903, "3lp": 903},
         "place": "lut_banks.sv, g_read[6].u_clock_gate.enable back on valid[8] | ~reset_n",
         "edits": [("lut_banks.sv", ".enable    (read_enable_stage8[bank] | ~reset_n),",
                    ".enable    ((bank == 6 ? valid[8] : read_enable_stage8[bank]) | ~reset_n),")],
@@ -93,28 +97,28 @@ MUTANTS = [
     },
 ]
 
-# Revisions 2 and 3 have the histogram window, only revision 3 has the
-# commit flag, and only tone_engine_lp gates the macro clocks in the wrapper,
-# which tells the RTL folders apart.
+# Revisions 2 and 3 have the histogram window, only revision 3 and the respin
+# have the commit flag, and only tone_engine_lp and the respin gate the macro
+# clocks in the wrapper, which tells the RTL folders apart.
 REVISION_MARK = "histogram_window.sv"
 COMMIT_MARK = ("register_file.sv", "commit_flag")
 LP_MARK = ("sram_128x64.sv", "u_read_gate")
 
 
-def revision_of(rtl_dir):
-    name, text = LP_MARK
+def marked(rtl_dir, mark):
+    name, text = mark
     path = rtl_dir / name
     if not path.is_file():
         fail(f"{path} does not exist")
-    if text in path.read_text():
-        return "lp"
+    return text in path.read_text()
+
+
+def revision_of(rtl_dir):
+    if marked(rtl_dir, LP_MARK):
+        return "3lp" if marked(rtl_dir, COMMIT_MARK) else "lp"
     if not (rtl_dir / REVISION_MARK).exists():
         return "1.0"
-    name, text = COMMIT_MARK
-    path = rtl_dir / name
-    if not path.is_file():
-        fail(f"{path} does not exist")
-    return "3" if text in path.read_text() else "2"
+    return "3" if marked(rtl_dir, COMMIT_MARK) else "2"
 
 
 def fail(message):

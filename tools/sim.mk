@@ -67,15 +67,16 @@ white-box:
 
 # The sign-off mutants that outlive the port-only bench are clock-gate enables
 # held open, and scripts/plant_mutant.py holds them by their sign-off numbers.
-# For tone_engine_lp it also holds three power-only mutants of the project's
-# own, numbered from 901. Each is planted in a copy of the RTL of the design
-# built, and every run of the design file on that copy must fail with the
-# message on the mutant's gate. A mutant's runs follow one another, and up to
-# MUTANT_JOBS mutants run side by side, each on one thread. The bad case plants
-# nothing under a mutant's number (WHITE_BOX_NO_OP), which must end in "not
-# caught".
+# For tone_engine_lp and the derivative's respin it also holds three
+# power-only mutants of the project's own, numbered from 901. Each is planted
+# in a copy of the RTL of the design built, and every run of the design file
+# on that copy must fail with the message on the mutant's gate. A mutant's
+# runs follow one another, and up to MUTANT_JOBS mutants run side by side, each
+# on one thread. The bad case plants nothing under a mutant's number
+# (WHITE_BOX_NO_OP), which must end in "not caught".
 WHITE_BOX_REVISION  = $(strip $(if $(filter .,$(SOURCE_DIR)),1.0,$(if $(filter build/2to1_eco2/source,$(SOURCE_DIR)),3,\
-                      $(if $(filter build/lp/source,$(SOURCE_DIR)),lp,2))))
+                      $(if $(filter build/lp/source,$(SOURCE_DIR)),lp,\
+                      $(if $(filter build/2to1_b/source,$(SOURCE_DIR)),3lp,2)))))
 WHITE_BOX_RTL_DIR   = $(patsubst ./%,%,$(SOURCE_DIR)/rtl)
 WHITE_BOX_MUTANTS  ?= $(shell python3 scripts/plant_mutant.py --list $(WHITE_BOX_REVISION))
 WHITE_BOX_NO_OP    ?=
@@ -138,8 +139,8 @@ white-box-mutants:
 	done; \
 	exit $$status
 
-# Mutant 13 (release 1.0), or 14 (revisions 2 and 3 and tone_engine_lp), left
-# out of its copy.
+# Mutant 13 (release 1.0), or 14 (revisions 2 and 3, tone_engine_lp and the
+# respin), left out of its copy.
 white-box-mutants-bad:
 	mkdir -p $(BUILD)
 	number=$$(python3 scripts/plant_mutant.py --list $(WHITE_BOX_REVISION) | cut -d ' ' -f 2); \

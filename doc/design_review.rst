@@ -22,7 +22,11 @@ compact strip's hold recovery, ``tone_engine_compact_b``, which gives the
 strip a new clock tree. They share their names with release 1.0's hand-off
 findings and are listed apart. A third table holds L1 to L5 from a review of
 the plan of the compact strip's power recovery, ``tone_engine_compact_c``,
-which takes the logic power of the register-file branches back.
+which takes the logic power of the register-file branches back. A fourth
+table holds R1 to R6 from the project's review of the plan of the 2:1
+derivative's respin, ``tone_engine_2to1_b``, which lays revision 3 out anew
+in the derivative's slot with the power recovery's SRAM clock gates. They
+share their names with the plan's first findings and are listed apart.
 
 .. list-table::
    :header-rows: 1
@@ -710,3 +714,84 @@ Power recovery of the compact strip
        split comes from sign-off's instance table, with the flow's gap on
        run 81 beside it.
      - the split and the trees' table in power-02
+
+Respin of the 2:1 derivative
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Each macro's two gates were to hang on the branch where run 57's SRAM
+       clock buffer stood. A gate's clock input is 5.75 fF against the
+       buffer's 2.26 fF, and in run 63 that took a branch to 65.6 fF and
+       81 ps of transition, the registers' spread to 60.8 ps and the layout
+       to 2,822 hold cells. In the cluster a pair's macros stand 18.6 um
+       apart on one channel, so a shared branch would see 23 fF instead of
+       4.5 fF. On the histogram's net the count registers' own gate would
+       slow.
+     - high
+     - Each macro keeps run 57's buffer, fed and placed as in run 57, with
+       its two gates side by side beside it and behind it. The histogram
+       banks' buffers hang on the net that feeds the count registers' gate.
+     - ``make signoff-macro-clocks DERIVATIVE=2to1_b`` (each macro clock
+       pin's transition and arrival against its registers at SS and FF);
+       the loop's line (``make loop-slack``)
+   * - R2
+     - A CI step of the respin's own would end last, since every group of
+       release 1.9's CI ended within 34 s of the last in its 24 min 22 s.
+       Its early run on the synthesized netlist, with no chains yet, meets
+       the sign-off command's fault on the two scan false paths.
+     - medium
+     - The respin's short bench runs in revision 3's step in place of
+       revision 3's own, and the step synthesizes both netlists and runs
+       the early sign-off on each. A 'tool:' row is added only if the
+       fault occurs. CI takes no longer than release 1.9's.
+     - CI from a clean clone
+   * - R3
+     - The white-box mutant table is chosen by source folder, and a folder
+       that no table names takes revision 2's numbers. The respin's RTL
+       matches no table, and the power-only mutants 901 to 903 would not be
+       planted.
+     - medium
+     - The sign-off mutants run on the respin first. Its survivors, with
+       901 to 903, get a table that its source folder selects. The bad case
+       that plants nothing stays.
+     - ``make white-box-mutants DERIVATIVE=2to1_b``; the sign-off command's
+       mutants
+   * - R4
+     - The third layout's leaf trees cannot keep the register clock spread
+       within run 81's 51.6 ps. Their 0.28 mW came from nets kept from the
+       builder, at 92 ps of spread at global route and 101.2 ps at
+       sign-off. The trials that let the builder balance them saved
+       0.10 mW (run 88) or left 1,205 copy paths under the margin (run 90).
+     - low
+     - The trees below the branches are left to the builder, and the logic
+       power budget carries their 0.22 mW.
+     - the register clock spread and the logic power split in
+       derivative-02
+   * - R5
+     - Only the pixel input's own registers were to take the measured gap.
+       The frame tags behind ``s_axis_pix_tuser`` set run 89's worst hold,
+       +10.7 ps, where the ECO had padded them at the clock's 10 ps only.
+     - low
+     - Every register whose D cone starts at a pixel input port takes the
+       measured 5.3 ps on top of the clock's 10 ps (15.3 ps of hold
+       uncertainty).
+     - the hold-end report by class (``make hold-ends``); the
+       ``hold_slack_ns`` goal
+   * - R6
+     - The area goal of 8,588 um2 holds by a few tens of um2 on the plan's
+       estimates. Synthesis with ``eco/lp1`` adds about 43 um2 and the
+       branches about 20 um2, and the cured copy paths save about 110 to
+       130 um2.
+     - low
+     - The layout record derives the area from run 57's cell classes
+       before the first layout.
+     - the area derivation in derivative-02; the ``cell_area_um2`` goal

@@ -9,7 +9,8 @@ the signed-off layout (layout run 50, signoff-05) unless another run is
 named. The 2:1 derivative, ``tone_engine_2to1``, has a section of its own,
 and so have its revision 3, the power recovery (``tone_engine_lp``), the
 compact strip (``tone_engine_compact``) and its second and third layouts
-(``tone_engine_compact_b`` and ``tone_engine_compact_c``).
+(``tone_engine_compact_b`` and ``tone_engine_compact_c``), and the
+derivative's respin (``tone_engine_2to1_b``).
 
 Views
 -----
@@ -767,6 +768,45 @@ for each SRAM that the limits add. The block draws 58.03 mW there, and its
 logic (the total less the SRAMs) 14.47 mW, of which the clock tree
 4.09 mW, against run 81's 58.30, 14.75 and 4.37 mW (signoff-14). Port skew
 reads 25.0 ps against the 47.05 ps bound.
+
+The 2:1 derivative's respin
+---------------------------
+
+``tone_engine_2to1_b`` is a drop-in replacement for revision 3 of the 2:1
+derivative. Its function, registers, ID (``0x54520003``), commit interrupt,
+ports, latency of 16 cycles on both writer ports and port budgets are
+revision 3's, and firmware that reads ID 3 sees no difference. It is a new
+base-layer layout of revision 3, synthesized whole with the power
+recovery's SRAM clock gating and four-bank LUT read, in the derivative's
+slot.
+
+Views. ``make views DERIVATIVE=2to1_b`` writes the hand-off set into
+``build/2to1_b/views`` under the macro name ``tone_engine_2to1``, with the
+derivative's file names and module name. The LEF must be equal to run 57's,
+so the outline (204.768 x 103.680 um), the pins, their order and layer and
+the supply straps are those of the derivative and revision 3, and the
+parent's floorplan stays as it is. The Liberty models, the netlist, the
+parasitics and the GDS are new, and a parent that takes the respin swaps
+those four, as for revision 3. ``make views-check DERIVATIVE=2to1_b``
+checks the names and compares the models with the block's own port timing.
+
+Inside. The parent supplies nothing new. ``scan_en`` opens the SRAM clock
+gates in shift, as it opens every gate of the block, and the scan ports and
+the number of chains (16) are revision 3's. The 27 groups of spare cells
+are placed afresh with run 57's kinds, grid and names, and all 378 cells
+are free, because revision 3's commit logic is now synthesized.
+
+Power and timing. Power is reported at TT in the workload's streaming
+window with the 2.5 mW for each SRAM that the limits add, as for the power
+recovery and the compact strip, and not over the whole workload as for the
+derivative and revision 3. The SRAMs are bounded at 48 mW in the window.
+The clock tree is new, so the clock insertion that the port budgets count
+from moves, and the parent's tree must take its lead on the block's pin from
+the respin's own figures rather than revision 3's. Port skew is checked
+again at sign-off against its 47.05 ps bound. The power in the window, the
+clock insertion at SS and FF, setup and hold and the models' agreement with
+the block are given in the respin's layout record (derivative-02) and its
+sign-off record.
 
 What was not checked
 --------------------

@@ -2041,6 +2041,284 @@ Layout run 89 signs off (signoff-14) with logic power in the window at
 the hold cell target (1,474 against 1,450) and run 81's register clock
 spread (101.2 against 51.6 ps); power-02 gives each with its report.
 
+2:1 derivative, respin
+----------------------
+
+``tone_engine_2to1_b`` is the 2:1 derivative's next base-layer
+implementation. It is revision 3 in function, synthesized whole in place of
+a change on spare cells, with the power recovery's SRAM clock gates, and it
+is laid out anew in run 57's slot so that it takes revision 3's place in the
+parent. Its settings (``flow/config_2to1_b.mk``) take the derivative's and
+add the corner crossbar's region, the SRAM clock gates, the register file's
+branches and the compact strip's routed ECO with its power recovery. ``make
+DERIVATIVE=2to1_b`` builds it in ``build/2to1_b``, and every earlier release
+stays as released.
+
+Function and sources
+~~~~~~~~~~~~~~~~~~~~
+
+The function is exactly revision 3's: its registers with the ID
+``0x54520003`` and the commit interrupt, its ports, one pixel per clock and
+a latency of 16 cycles on both writer ports. Revision 3's model is the
+reference.
+
+There is no new RTL. Release 1.0's RTL is copied to ``build/2to1_b/source``,
+and the patches of ``eco/eco1`` (revision 2), ``eco/eco2`` (revision 3) and
+``eco/lp1`` (the SRAM clock gating and the four-bank LUT read) are applied
+to it in that order. A patch that does not apply without fuzz stops the
+build. ``eco/lp1`` has no model patch, so the model and the bench's twelve
+runs are revision 3's, and the white-box build adds the power recovery's
+probes on the macro clock gates.
+
+The design is synthesized whole with release 1.0's settings at 941 ps into
+``build/2to1_b/synth``. That netlist is the equivalence reference of the
+sign-off configuration (``signoff/tone_engine_2to1_b.toml``). The commit
+logic is therefore in ordinary cells, and no spare cell is used.
+
+Slot and pins
+~~~~~~~~~~~~~
+
+The slot and pins are frozen against run 57's final DEF. The die is
+204.768 x 103.680 um and the core 200.448 x 99.360 um. The west edge carries
+158 pins and the east edge 86, in release 1.0's order, and the north and
+south edges carry none. The sign-off configuration's frozen table starts
+from that DEF and keeps its ports, pins, pin order and outline. The views
+take the macro name ``tone_engine_2to1``, and the LEF must be equal to run
+57's, so a parent that holds revision 3 keeps its floorplan.
+
+Run 57's macro arrangement is kept (*The 2:1 derivative*, *Macros*):
+
+- four LUT pairs round the middle band, the north pairs MY then R0 and the
+  south pairs R180 then MX;
+- the histogram pair at the north edge, west of the cluster;
+- the cluster at 0.21 of the free width.
+
+The halos, the cut rows and the power grid are run 57's too.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Every SRAM clock pin is behind a gate of its own, as in ``tone_engine_lp``
+(*Power recovery*, *Macro clock gates in the layout*). Each macro keeps run
+57's SRAM clock buffer, fed and placed as in run 57 on the band side of the
+macro. The macro's two gates (ICGx8DC) stand side by side beside the buffer
+and behind it. The branch therefore sees the buffer's 2.26 fF for each
+macro, as in run 57.
+
+The gates must not take the buffer's place on the branch. A gate's clock
+input is 5.75 fF, and in run 63 gates hung that way took a branch to
+65.6 fF and 81 ps of transition, the registers' spread to 60.8 ps and the
+layout to 2,822 hold cells. In the cluster a pair's macros stand 18.6 um
+apart on one channel, so a branch shared by the pair would see 23 fF
+instead of 4.5 fF.
+
+The histogram banks' buffers hang on the net that feeds the count
+registers' gate (``u_histogram.u_h2_gate``), so that the banks that launch
+the loop and the registers that capture it share that net. In run 57 the
+loop's worst path started at histogram bank 1, clocked 38 ps after the
+count registers' branch. The buffers stay in front of the gates there too,
+because the gates' inputs on that net would slow the count registers' own
+gate.
+
+Corner crossbar
+~~~~~~~~~~~~~~~
+
+In run 57 placement pulled the corner crossbar's registers to the cluster's
+east end (x 83.6 um), 69.0 um from the farthest LUT read pin. The respin
+holds every cell of ``u_corner_crossbar`` to a region of 24 x 8.1 um at the
+band's middle. The region is centred on the middle of the cluster's width
+(x 59.6 um) and halfway between the north and south pairs (y 51.9 um).
+
+The read pins stand on the four pin edges at x 40.760, 50.976, 67.976 and
+78.192 um, in the 9.1 um of each edge nearest the band (up to y 77.0 um in
+the north and down to y 26.7 um in the south). From the region's centre the
+farthest of them is 18.9 um away in x and 25.2 um in y, 44 um in all. That
+leaves about 6 um under the target of 50 um for the mean of the crossbar's
+registers to lie off the centre.
+
+Register-file branches
+~~~~~~~~~~~~~~~~~~~~~~
+
+The copy groups hang under BUFx12f branch buffers as in
+``tone_engine_compact_b`` (*Compact strip, second layout*, *Clock
+branches*). Each curve's active gate is copied once for each further 13
+knots as an ICGx4, and the copies' scan overrides take a BUFx6f per curve.
+The trees below the branches are left to the tree builder.
+
+The third layout's leaf trees are not used. Their 0.28 mW came from nets
+kept from the builder, at 92 ps of register spread at global route and
+101.2 ps at sign-off. The trials that let the builder balance them saved
+0.10 mW (run 88) or left 1,205 copy paths under the margin (run 90). The
+respin's spread target of 51.6 ps rules them out, and the logic power
+budget carries the branches' 0.22 mW.
+
+Spare cells
+~~~~~~~~~~~
+
+Fresh spare cells are placed under the derivative's rules (*The 2:1
+derivative*, *Spare cells*), in 27 groups of 14 on a grid of about 25 um,
+378 in all. A group holds two NAND2, two NOR2, two INV, one AND2, one OR2,
+one AOI22, one OAI22, one BUF and two scan flops, all LVT at the smallest
+drive, with its tie cell.
+
+- Every input is tied through the group's tie cell, and every output is
+  open.
+- The gates and ties are fixed and dont_touch.
+- The flops are on ``clk`` and stitched into the chains by location.
+- The cells take run 57's names (``spare_*``), and all are free.
+
+Routed ECO
+~~~~~~~~~~
+
+The routed ECO is that of the compact strip's third layout (*Compact strip,
+third layout*, *Power recovery in the routed ECO*):
+
+- hold is padded to 13.5 ps at FF and setup taken to 55 ps, on extracted
+  wires;
+- the hold repair keeps 55 ps of setup;
+- the count registers keep the loop's target through every repair, as they
+  keep 70 ps of setup uncertainty in the tree's and the global route's
+  repairs;
+- where the route leaves a margin unmet, the repairs run again, three
+  rounds at most;
+- run 89's power recovery moves a cell from SLVT to LVT or one drive down
+  only where every path through it keeps 60 ps of setup and its output
+  slew stays under 250 ps.
+
+The recovery leaves dont-touch cells and registers alone, so no ``spare_*``
+cell changes.
+
+The ECO's 13.5 ps leaves 3.5 ps over the locked +10 ps for the gap between
+the flow's extraction and sign-off's. A class of ends whose measured gap is
+larger takes the gap on top of the clock's 10 ps, as hold uncertainty at its
+clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Measured gap
+     - Hold uncertainty
+   * - SRAM inputs behind gated clocks
+     - 4.9 ps (run 74)
+     - 15 ps
+   * - Pixel input's registers, and every register whose D cone starts at a
+       pixel input port
+     - 5.3 ps (run 81)
+     - 15.3 ps
+
+The other classes keep the clock's 10 ps. The second class reaches past the
+pixel input's own registers because run 89's worst hold, +10.7 ps, was at a
+frame tag register behind ``s_axis_pix_tuser``, which its ECO had padded at
+the clock's 10 ps only.
+
+Targets
+~~~~~~~
+
+Locked: the derivative's limits with the power window (``die_area_um2`` at
+most 21,231), and four goals, ``macro_power_mw`` at most 48,
+``hold_slack_ns`` at least 0.010, ``setup_slack_ns`` at least 0.050 and
+``cell_area_um2`` at most 8,588.
+
+The project's own, against run 57 (run 58 where it differs) and run 89:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Run 57
+     - Run 89
+   * - SRAM power in the window
+     - at most 48 mW (locked)
+     - about 84 mW
+     - 43.55 mW
+   * - Logic power in the window
+     - at most run 57's, measured first
+     - 
+     - 14.47 mW
+   * - Setup at SS, both modes
+     - at least +50 ps (locked), aim run 57's +55.2 ps
+     - +55.2 ps
+     - +60.9 ps
+   * - Hold at FF, both modes
+     - at least +10 ps (locked)
+     - +10.4 ps (run 58 +10.5 ps)
+     - +10.7 ps
+   * - Histogram loop on the flow's extracted wires, final layout
+     - at least run 57's, read at global route too
+     - +73.8 ps
+     - +97.8 ps
+   * - Hold cells (register file's copies)
+     - at most release 1.0's 1,837 (at most 430)
+     - 3,635 (2,120)
+     - 1,474 (18)
+   * - Standard-cell area
+     - at most 8,588 um2 (locked)
+     - 8,588.1 um2
+     - 8,485.0 um2
+   * - Farthest LUT read pin from the corner crossbar
+     - at most 50 um
+     - 69.0 um
+     - 
+   * - Register clock spread at SS
+     - at most run 81's 51.6 ps
+     - 26.1 ps
+     - 101.2 ps
+   * - Spare cells
+     - run 57's kinds and grid, all free
+     - 378 (17 used in run 58)
+     - none
+   * - SLVT share, IR drop per rail
+     - at most 25%, at most 3%
+     - 1.56%, 0.77%
+     - 2.37%, 0.44%
+   * - Global route over the physical capacity, over the derated
+     - none, reported against run 57
+     - overflow 9 (final report's total)
+     - 0, 23 edges
+   * - DRC after detailed routing
+     - 0
+     - 0
+     - 0
+   * - Port skew
+     - within sign-off's 47.05 ps
+     - 13.1 ps (run 58 13.3 ps)
+     - 25.0 ps
+
+Run 57's logic power in the window has not been measured, because the
+derivative was signed off on the whole workload. It is read on run 57
+before the respin's first layout and then sets that row, which carries the
+SRAM gates and the branches' 0.22 mW.
+
+The area goal holds by a few tens of um2 on the plan's estimates against
+run 57's 8,588.1 um2. Synthesis with ``eco/lp1`` adds about 43 um2 and the
+branches about 20 um2, and curing the copy paths saves about 110 to
+130 um2. The layout record therefore derives the area from run 57's cell
+classes before the first layout.
+
+A shortfall is recorded with its report and listed as open.
+
+Verification of the respin
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CI runs the respin's bench at its short length in revision 3's step, in
+place of revision 3's own bench, because both are revision 3's function
+against revision 3's model. That step synthesizes both netlists and runs the
+early sign-off on each. A step of the respin's own would end last, since
+every group of release 1.9's CI ended within 34 s of the last, and CI must
+take no longer than release 1.9's 24 min 22 s. The respin's early run, on a
+netlist with no chains yet, gets a 'tool:' row of its own in
+``signoff/pending`` only if it meets the sign-off command's fault on the
+two scan false paths.
+
+The white-box mutant runs choose their mutant table by source folder, and a
+folder that no table names takes revision 2's numbers, so the power-only
+mutants 901 to 903 would not be planted. The sign-off command's mutants are
+run on the respin first. Its survivors, with 901 to 903, then get a table
+that ``build/2to1_b/source`` selects, and the bad case that plants nothing
+stays.
+
 Verification
 ------------
 

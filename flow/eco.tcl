@@ -271,9 +271,11 @@ if {$markers > 0} {
 # With ECO_ROUNDS, the repairs run again, without the recovery, while the
 # routed wires leave setup or hold under the margins: routing 5,111 nets
 # again after the recovery took setup from 55.8 to 43.4 ps and hold from
-# 13.5 to 8.0 ps in trial 3.
+# 13.5 to 8.0 ps in trial 3. A slew or capacitance violation left on the
+# routed wires takes a round too, because the respin's second round ended
+# with a delay cell at 325.7 ps against the 320 ps limit.
 set rounds [expr {[eco_setting ECO_ROUNDS] eq "" ? 1 : [eco_setting ECO_ROUNDS]}]
-for {set round 2} {$round <= $rounds && ($setup < $setup_margin || $hold < $hold_margin)} {incr round} {
+for {set round 2} {$round <= $rounds && ($setup < $setup_margin || $hold < $hold_margin || $limits > 0)} {incr round} {
   puts "ECO: round $round"
   eco_round 0
   drt::check_drc -output_file $drc_file

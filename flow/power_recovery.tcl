@@ -8,7 +8,8 @@
 # The count registers keep the loop's target because the caller has their
 # setup uncertainty raised while this runs.
 #
-# Left alone: the clock network (any pin on a clock net, and every gate),
+# Left alone: spare cells (spare_*), counted apart so that the report lists
+# them, the clock network (any pin on a clock net, and every gate),
 # registers, the kit's delay cells and the hold repair's buffers, cells
 # marked dont-touch, and cells with no timed path in any mode and corner
 # (the test_mode and scan_en trees, which are constant in both modes).
@@ -155,6 +156,9 @@ proc recovery_slew {inst} {
 proc recovery_excluded {inst} {
   set master [$inst getMaster]
   set name [$master getName]
+  if {[string match spare_* [$inst getName]]} {
+    return "spare cell"
+  }
   if {[$master isBlock] || [$master getType] ne "CORE"} {
     return "macro or physical cell"
   }

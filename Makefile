@@ -344,13 +344,22 @@ ci-2to1:
 # Revision 3's patches applied after revision 2's, and the respin's sources,
 # revision 3's with the power recovery's patches. The respin's bench stands in
 # for revision 3's, because it makes the same port checks on a superset of
-# revision 3's RTL. Both netlists, revision 3's and the respin's, are then
-# synthesized and given the early sign-off. Their layouts and the rest run in
-# their sign-offs.
+# revision 3's RTL. Both netlists, revision 3's and the respin's, are
+# synthesized and given the early sign-off beside the bench, once the
+# respin's sources are written. Their layouts and the rest run in their
+# sign-offs.
 ci-2to1-eco2:
-	$(MAKE) --no-print-directory bench-run DERIVATIVE=2to1_b
-	$(MAKE) --no-print-directory synth early DERIVATIVE=2to1 ECO=eco2
-	$(MAKE) --no-print-directory synth early DERIVATIVE=2to1_b
+	$(MAKE) --no-print-directory build/2to1_b/source/files.mk DERIVATIVE=2to1_b
+	mkdir -p $(BUILD)/ci_logs
+	( $(MAKE) --no-print-directory bench-run DERIVATIVE=2to1_b > $(BUILD)/ci_logs/ci-2to1-b-bench.log 2>&1; \
+	  echo $$? > $(BUILD)/ci_logs/ci-2to1-b-bench.status ) & \
+	$(MAKE) --no-print-directory synth early DERIVATIVE=2to1 ECO=eco2 \
+	  && $(MAKE) --no-print-directory synth early DERIVATIVE=2to1_b; status=$$?; \
+	wait; \
+	cat $(BUILD)/ci_logs/ci-2to1-b-bench.log; \
+	bench=$$(cat $(BUILD)/ci_logs/ci-2to1-b-bench.status 2>/dev/null || echo "no status"); \
+	echo "ci-2to1-eco2 respin bench: exit $$bench"; \
+	test $$status = 0 && test "$$bench" = 0
 
 # The power recovery's patches applied after revision 2's, its bench, its
 # synthesis, placement and clock tree, which places and feeds the macro

@@ -55,6 +55,28 @@ PIN_TABLE_RUN57_BAD = \
 	  pin-table-run57-check PIN_TABLE_LAYOUT=$(SIGNOFF_WORK)/bad/pin_moved_run57.def \
 	  PIN_TABLE_WORK=$(SIGNOFF_WORK)/bad/pin_table;
 
+# LAYOUT PICTURE
+
+# Run 57 above the respin's kept layout at one scale, 1600 pixels for the
+# slot's 204.768 um. The respin's DEF is not built here, because only the
+# layout that the layouts table names may be drawn.
+RESPIN_PICTURES  := build/2to1_b/pictures
+RESPIN_FINAL_DEF := build/2to1_b/layout/results/asap7/tone_engine/base/6_final.def
+RESPIN_LEF       := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+.PHONY: respin-pictures
+respin-pictures:
+	test -f $(RUN57_FINAL_DEF) || $(MAKE) --no-print-directory final DERIVATIVE=2to1 DERIVATIVE_TRIAL=
+	mkdir -p $(RESPIN_PICTURES)
+	python3 scripts/respin_image.py $(RUN57_FINAL_DEF) 1600 $(RESPIN_PICTURES)/run57.mvg $(RESPIN_LEF) \
+	  --layouts runs/layouts.tsv
+	python3 scripts/respin_image.py $(RESPIN_FINAL_DEF) 1600 $(RESPIN_PICTURES)/respin.mvg $(RESPIN_LEF) \
+	  --layouts runs/layouts.tsv
+	convert mvg:$(RESPIN_PICTURES)/run57.mvg $(RESPIN_PICTURES)/run57.png
+	convert mvg:$(RESPIN_PICTURES)/respin.mvg $(RESPIN_PICTURES)/respin.png
+	convert $(RESPIN_PICTURES)/run57.png $(RESPIN_PICTURES)/respin.png -background white \
+	  -gravity west -splice 0x12 -append -depth 8 doc/layout_2to1_b.png
+
 ifeq ($(DERIVATIVE),2to1_b)
 
 # The floorplan cases are made from the respin's floorplan DEF, which no

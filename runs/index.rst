@@ -538,3 +538,44 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - as before
      - as before
+   * - derivative-02, run 57 rebuilt from committed files (power in the
+       streaming window by a study configuration)
+     - GDS as released; power check alone
+     - +55.2
+     - 0
+     - +10.4
+     - 9
+     - 0
+     - 11,397 (8,588.1 of standard cells)
+     - +73.8
+   * - derivative-02, runs 91 and 92 (respin's floorplans at global route:
+       crossbar region 24 and 40 um wide; run 91 kept)
+     - global route (``DERIVATIVE=2to1_b``, ``DERIVATIVE_TRIAL=2``)
+     - +25.1, +25.8
+     - 0
+     - 
+     - 15, 23 edges over the derated capacity (run 57: 6); 0 over the
+       physical
+     - 
+     - 
+     - +130.4, +79.5
+   * - derivative-02, run 91 routed (the first ECO left a delay cell at
+       325.7 ps, which sign-off failed; the ECO's third round cleared it)
+     - GDS
+     - +60.0
+     - 0
+     - +12.6
+     - 15 edges over the derated capacity, 0 over the physical
+     - 0
+     - 11,268 (8,459.2 of standard cells)
+     - +109.2
+   * - signoff-15, run 91 (``tone_engine_2to1_b``)
+     - GDS, SIGNOFF PASS (``signoff run --record``; the project's checks
+       beside it)
+     - +60.0
+     - 0
+     - +12.6
+     - 15 edges, 0 over the physical
+     - 0
+     - 11,268
+     - +109.2

@@ -803,10 +803,36 @@ derivative and revision 3. The SRAMs are bounded at 48 mW in the window.
 The clock tree is new, so the clock insertion that the port budgets count
 from moves, and the parent's tree must take its lead on the block's pin from
 the respin's own figures rather than revision 3's. Port skew is checked
-again at sign-off against its 47.05 ps bound. The power in the window, the
-clock insertion at SS and FF, setup and hold and the models' agreement with
-the block are given in the respin's layout record (derivative-02) and its
-sign-off record.
+again at sign-off against its 47.05 ps bound.
+
+.. list-table:: The respin against revision 3 (run 91, signoff-15; run 58, signoff-10)
+   :header-rows: 1
+
+   * - Figure
+     - Revision 3
+     - Respin
+   * - Power at TT in the streaming window, of which the SRAMs
+     - 98.1 mW, 83.5 mW (run 57's study, derivative-02)
+     - 58.1 mW, 43.5 mW
+   * - ``clk`` insertion at SS, mean and spread (own script)
+     - 271.8 ps, 26.5 ps
+     - 261.8 ps, 31.4 ps
+   * - ``clk`` insertion at FF, mean
+     - 
+     - 157.5 ps
+   * - Setup at SS, hold at FF
+     - +55.2 ps, +10.5 ps
+     - +60.0 ps, +12.6 ps
+   * - Port skew at SS
+     - 13.3 ps
+     - 12.7 ps
+   * - Models against the block, SS and FF
+     - within 1.0 ps
+     - within 1.0 ps on 170 ports (largest 0.8 ps)
+
+The clock reaches the respin's registers about 10 ps earlier at SS than
+revision 3's, so a parent that closed its interface on revision 3's models
+should time it again on the respin's.
 
 What was not checked
 --------------------

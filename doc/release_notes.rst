@@ -1,6 +1,53 @@
 Release notes
 =============
 
+Release 1.10
+------------
+
+Release 1.10 adds ``tone_engine_2to1_b``, the 2:1 derivative's respin. It
+is revision 3 in function (ID ``0x54520003``, the commit interrupt, latency
+16 cycles on both writer ports), synthesized whole from release 1.0's RTL
+with the patches of ``eco/eco1``, ``eco/eco2`` and ``eco/lp1`` applied in
+that order and no new RTL, and laid out anew in run 57's slot and pins. It
+is a drop-in for the derivative's revision 3, with the LEF equal to run
+57's and views under the macro name ``tone_engine_2to1``, and ``make
+DERIVATIVE=2to1_b`` builds it in ``build/2to1_b``. Every earlier level
+stays as released, and each released layout rebuilds byte for byte.
+
+- Each SRAM clock pin is behind a gate of its own, as in
+  ``tone_engine_lp``. Run 57's SRAM clock buffer stays, fed and placed as
+  before, with the macro's two gates beside it, and the histogram banks'
+  buffers hang on the net that feeds the count registers' gate.
+- The corner crossbar's registers stand in a region at the middle of the
+  band between the LUT pairs, the register file's copy groups under branch
+  buffers as in ``tone_engine_compact_b``, and 378 fresh spare cells on run
+  57's grid, all free.
+- The routed ECO is the compact strip's third layout's with its power
+  recovery. Every register whose D cone starts at a pixel input port now
+  takes the pixel input's measured hold gap, and a slew or capacitance
+  violation left on the routed wires takes another repair round.
+- The locked goals are the SRAMs at most 48 mW in the streaming window,
+  hold at least +10 ps, setup at least +50 ps and standard cells at most
+  run 57's 8,588 um2.
+- ``make signoff DERIVATIVE=2to1_b`` runs the derivative's scripts, the pin
+  table against run 57's, the compact strip's copy-path, recovery and
+  constant-tree checks and the white-box runs with the respin's own mutant
+  table, with their bad cases in ``make signoff-scripts-bad
+  DERIVATIVE=2to1_b``.
+- Layout run 91 signs off (signoff-15) with the SRAMs at 43.52 mW against
+  run 57's 83.52 and the logic at 14.562 mW against 14.608. Setup is +60.0
+  ps and hold +12.6 ps, with 1,553 hold cells against 3,635 and 8,459.2 um2
+  of standard cells. The loop gains 35 ps on run 57 (+109.2 ps) and the
+  farthest LUT read pin comes from 69.0 to 45.3 um. The read words' length
+  and the edges over the derated capacity stay open (derivative-02).
+
+CI runs the respin's bench in revision 3's step, in place of revision 3's,
+beside the syntheses and early runs of both. The early run on the respin's
+synthesized netlist meets the sign-off command's fault on the two scan
+false paths and has a 'tool:' row. The LEF bad cases of the earlier views
+checks did not move a pin (they rewrote its DIRECTION line) and now move it
+by one M4 track.
+
 Release 1.9
 -----------
 

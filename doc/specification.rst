@@ -2231,11 +2231,11 @@ The project's own, against run 57 (run 58 where it differs) and run 89:
      - Run 89
    * - SRAM power in the window
      - at most 48 mW (locked)
-     - about 84 mW
+     - 83.52 mW
      - 43.55 mW
    * - Logic power in the window
-     - at most run 57's, measured first
-     - 
+     - at most run 57's
+     - 14.608 mW
      - 14.47 mW
    * - Setup at SS, both modes
      - at least +50 ps (locked), aim run 57's +55.2 ps
@@ -2286,10 +2286,11 @@ The project's own, against run 57 (run 58 where it differs) and run 89:
      - 13.1 ps (run 58 13.3 ps)
      - 25.0 ps
 
-Run 57's logic power in the window has not been measured, because the
-derivative was signed off on the whole workload. It is read on run 57
-before the respin's first layout and then sets that row, which carries the
-SRAM gates and the branches' 0.22 mW.
+Run 57's power in the window was measured on the released layout before
+the respin's first layout, with a study configuration that adds the window
+to the derivative's released one (derivative-02). Its SRAMs draw 83.52 mW
+and its logic 14.608 mW, which sets the logic row and carries the SRAM
+gates and the branches' 0.22 mW.
 
 The area goal holds by a few tens of um2 on the plan's estimates against
 run 57's 8,588.1 um2. Synthesis with ``eco/lp1`` adds about 43 um2 and the
@@ -2298,6 +2299,22 @@ branches about 20 um2, and curing the copy paths saves about 110 to
 classes before the first layout.
 
 A shortfall is recorded with its report and listed as open.
+
+Results of the respin
+~~~~~~~~~~~~~~~~~~~~~
+
+Layout run 91 signs off (signoff-15) with every locked goal and every
+target of the table above met. The SRAMs draw 43.52 mW in the window and
+the logic 14.562 mW, 0.046 mW under run 57's. Setup is +60.0 ps and hold
++12.6 ps in both modes, with 1,553 hold cells (32 on the register file's
+copies) and 8,459.2 um2 of standard cells. The loop stands at +130.4 ps on
+the global route's wires and +109.2 ps on the flow's extracted ones, the
+farthest LUT read pin 45.3 um from the crossbar, the register clock spread
+at SS at 31.4 ps and port skew at 12.7 ps. The 378 spare cells are all
+free, within 28.1 um of every site. The read words are longer than run
+57's (12,781 against 10,433 um routed) and the global route leaves 15
+edges over the derated capacity against 6, none over the physical; both
+are open in derivative-02.
 
 Verification of the respin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2310,7 +2327,7 @@ every group of release 1.9's CI ended within 34 s of the last, and CI must
 take no longer than release 1.9's 24 min 22 s. The respin's early run, on a
 netlist with no chains yet, gets a 'tool:' row of its own in
 ``signoff/pending`` only if it meets the sign-off command's fault on the
-two scan false paths.
+two scan false paths. It does, and has that row.
 
 The white-box mutant runs choose their mutant table by source folder, and a
 folder that no table names takes revision 2's numbers, so the power-only

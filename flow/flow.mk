@@ -307,6 +307,30 @@ leaf-positions-bad:
 	  || { tail -5 $(LAYOUT_WORK)/leaf_positions_bad.log; echo "leaf positions failed without naming the cause"; exit 1; }
 	echo "leaf positions failed as it should"
 
+# PORT SKEW
+
+# The port registers' clock arrival at SS against their mean, for each
+# clock's budgeted ports, on any stage from the global route on: the
+# extracted wires where PORT_SKEW_SPEF names them, else the global route's
+# (scripts/port_skew.tcl). The bad case is a placed test layout without a
+# clock tree or global route.
+PORT_SKEW_LAYOUT ?= $(R)/5_1_grt.odb
+PORT_SKEW_SPEF   ?=
+
+.PHONY: port-skew port-skew-bad
+port-skew:
+	$(call final_check,port_skew) RUN_LOG_NAME_STEM=port_skew_$(basename $(notdir $(PORT_SKEW_LAYOUT))) \
+	  FINAL_LAYOUT=$(abspath $(PORT_SKEW_LAYOUT)) CLOCK_SDC=$(LAYOUT_SDC) \
+	  $(if $(PORT_SKEW_SPEF),FINAL_SPEF=$(abspath $(PORT_SKEW_SPEF)))
+
+port-skew-bad:
+	if $(MAKE) --no-print-directory port-skew PORT_SKEW_LAYOUT=$(LAYOUT_ROOT)/tests/cases/pin_sides_bad.def \
+	    > $(LAYOUT_WORK)/port_skew_bad.log 2>&1; then \
+	  echo "port skew passed a layout without a tree"; exit 1; fi
+	grep "FAIL port skew" $(LAYOUT_WORK)/port_skew_bad.log \
+	  || { tail -5 $(LAYOUT_WORK)/port_skew_bad.log; echo "port skew failed without naming the cause"; exit 1; }
+	echo "port skew failed as it should"
+
 # HOLD ENDS
 
 # Every end under the routed ECO's hold margin on a stage's database, by

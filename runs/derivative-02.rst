@@ -499,6 +499,10 @@ Trial 1 was kept.
      - 9 tracks on 9 edges, 6 (0)
      - 35 tracks on 34 edges, 15 (0)
      - 42 tracks on 42 edges, 23 (0)
+   * - Port skew at SS on ``clk`` and ``pclk`` (``make port-skew``)
+     - 11.0, 1.9 ps
+     - 7.9, 4.2 ps
+     - 9.0, 2.5 ps
    * - Clock cells
      - 840, 236.1 um2
      - 980, 274.2 um2
@@ -513,8 +517,14 @@ the capture clock came 5.5 ps earlier. The routed ECO takes setup to 55 ps
 as on the strip, where run 81 stood at +24.8 ps at global route. The
 congestion of trial 1 lies on the region's east edge, where the
 crossbar's outputs leave for the interpolators, and over the east LUT
-column's write masks; none is over the physical capacity. Port skew was
-not read before routing; sign-off reads it below.
+column's write masks; none is over the physical capacity. Port skew at
+global route comes from ``make port-skew`` (``scripts/port_skew.tcl``),
+which takes the 213 ``clk`` and 82 ``pclk`` registers on the budgeted
+ports that sign-off counts and their distance from their mean arrival. On
+the final layouts it reads 11.8 ps on run 91 and 11.2 ps on run 57 where
+sign-off reads 12.7 and 13.1 ps, so it stands 1 to 2 ps under sign-off's.
+Its bad case is a placed test layout with no global route, on which it
+fails for want of parasitics.
 
 SRAM clocks
 -----------
@@ -532,22 +542,27 @@ registers on its port:
 
    * - 
      - Global route, SS
+     - Global route, FF
      - Final, SS
      - Final, FF
    * - Histogram bank 0, rclk and wclk
      - -9.5, -12.3
+     - -0.4, -1.2
      - -10.3, -12.9
      - -1.2, -2.9
    * - Histogram bank 1, rclk and wclk
      - -12.2, -12.7
+     - -4.0, -2.3
      - -11.8, -11.8
      - -4.4, -2.6
    * - wclk less rclk, banks 0 and 1
      - -1.5, +0.8
+     - -2.1, +0.6
      - -1.0, +1.5
      - -1.8, +1.6
    * - LUT banks, range of offsets
      - -4.7 to +13.5
+     - +2.9 to +20.9
      - -8.2 to +11.2
      - +0.4 to +13.0
 
@@ -703,6 +718,5 @@ What failed or stays open
   shallower common path at the interpolators. The ECO repaired it, and
   sign-off reads +60.0 ps.
 - Edges over the derated capacity rose from 6 to 15 (none physical).
-- Run 57's port skew was not read at global route, nor the respin's.
 - The split of hold cells by target register and the count on the copies
   come from one-off traces of the DEFs, not from a project script.

@@ -26,7 +26,17 @@ and the constant trees' slew with the constants lifted (``scan_en`` worst
 204.3 ps, ``test_mode`` 74.5 ps, limit 320 ps). ``make views views-check
 DERIVATIVE=2to1_b`` passed with the LEF equal to run 57's (and failing with
 a pin moved by one track) and the models within 1.0 ps of the block on 170
-ports at SS and FF (largest difference 0.8 ps).
+ports at SS and FF (largest difference 0.8 ps). ``make signoff-scripts-bad
+DERIVATIVE=2to1_b`` showed every check failing on its bad input, 18 cases,
+among them the recovery check on ``_69209_`` sized from XOR2x2 to XOR2x1
+(44.2 ps of setup through it), the macro clocks with ``u_lut_bank3``'s read
+gate as ICGx1 (284.5 ps of transition against 227 ps), the constant trees
+with the ``scan_en`` tree's heaviest buffer as a delay cell, and the pins
+with ``apb_irq`` moved by one M4 track against run 57's table. Once the
+record was committed, ``make signoff DERIVATIVE=2to1_b`` ran every step of
+the level on the same layout, the four-state run, the white-box runs and
+the white-box mutants 6, 14, 98, 901, 902 and 903 among them, and gave
+SIGNOFF PASS with the record 19 of 19 (24 min 46 s).
 
 ::
 

@@ -33,7 +33,7 @@ among them the recovery check on ``_69209_`` sized from XOR2x2 to XOR2x1
 gate as ICGx1 (284.5 ps of transition against 227 ps), the constant trees
 with the ``scan_en`` tree's heaviest buffer as a delay cell, and the pins
 with ``apb_irq`` moved by one M4 track against run 57's table. Once the
-record was committed, ``make signoff DERIVATIVE=2to1_b`` ran every step of
+record was written, ``make signoff DERIVATIVE=2to1_b`` ran every step of
 the level on the same layout, the four-state run, the white-box runs and
 the white-box mutants 6, 14, 98, 901, 902 and 903 among them, and gave
 SIGNOFF PASS with the record 19 of 19 (24 min 46 s).

@@ -580,16 +580,28 @@ On the extracted wires it started at setup +21.7 ps and hold +1.6 ps. The
 setup repair took setup to 55.2 ps, and the recovery changed 1,895 cells
 at 60 ps (436 SLVT to LVT, 1,411 sized down, 48 both) in four passes,
 leaving alone 378 spare cells, 12,194 registers, 835 dont-touch cells,
-798 hold cells and 459 clock cells among others (counts of the kept
-ECO, which lists the spare cells apart). Routing 5,028 nets again
-left setup 54.7 ps, hold 13.0 ps and one slew violation, and the second
+798 hold cells and 459 clock cells among others. The recovery's report in
+the kept ECO's log (``5_4_eco.log``) lists the spare cells apart::
+
+  Power recovery: 1895 cells changed at 60 ps
+  Power recovery: left alone, no weaker master        26593
+  Power recovery: left alone, under the margin         2154
+  Power recovery: left alone, register                12194
+  Power recovery: left alone, dont-touch                835
+  Power recovery: left alone, macro or physical cell   2599
+  Power recovery: left alone, spare cell                378
+  Power recovery: left alone, hold cell                 798
+  Power recovery: left alone, clock network             459
+  Power recovery: left alone, no timed path               3
+
+Routing 5,028 nets again left setup 54.7 ps, hold 13.0 ps and one slew violation, and the second
 round (60 nets) left 55.1 ps, 13.5 ps and the same violation, a delay cell
-``hold4198`` driving an SRAM write net. The round loop stopped there because
+``hold4198`` driving a write data net to LUT banks 4 and 7. The round loop stopped there because
 both margins were met, and a sign-off run on that database failed
 ``electrical`` on it (325.7 ps against 320 ps at SS, both modes) beside a
 record check with no row yet, with 28 checks passed, setup +60.0 ps and
 hold +12.6 ps. The ECO now takes a round for a slew or capacitance
-violation as well as for a margin. Its third round routed 2 nets again and
+violation as well as for a margin. Its third round sized ``hold4198`` to a BUFx2, routed 2 nets again and
 left none, with setup 55.1 ps and hold 13.5 ps, and no recovered cell was
 changed again by the repairs. That database is the kept layout (DEF SHA-256
 5ea101e8...). The change leaves every released layout as it was: runs 50,

@@ -152,3 +152,39 @@ white-box-mutants-bad:
 	if grep "^mutant $$number: not caught" $(BUILD)/white_box_mutants_bad.log; then \
 	  echo "white-box mutants failed as they should"; \
 	else echo "white-box mutants failed without 'not caught', see $(BUILD)/white_box_mutants_bad.log"; exit 1; fi
+
+# RESET WRITE TRIALS, BAD CASE
+
+# The respin's reset_core run writes a curve knot and a LUT node with rst_n
+# falling at every core cycle across the access, and requires that a write
+# that completed with PSLVERR changed nothing. Its bad case runs that test on
+# a copy of the respin's sources with eco/ack1/rtl.patch taken back out,
+# where the core reset clears an acknowledge that the APB side has not seen,
+# and must fail on a knot or node that changed under PSLVERR.
+RESET_WRITES_BAD_DIR := $(BUILD)/reset_writes_bad
+
+.PHONY: reset-writes-bad
+
+reset-writes-bad:
+	test "$(SOURCE_DIR)" = build/2to1_b/source \
+	  || { echo "reset-writes-bad: only the respin (DERIVATIVE=2to1_b) has the reset write trials"; exit 1; }
+	rm -rf $(RESET_WRITES_BAD_DIR)
+	mkdir -p $(RESET_WRITES_BAD_DIR)
+	cp -r $(SOURCE_DIR)/rtl $(SOURCE_DIR)/model $(SOURCE_DIR)/tb $(RESET_WRITES_BAD_DIR)/
+	patch -R -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(RESET_WRITES_BAD_DIR) < eco/ack1/rtl.patch \
+	  || { echo "reset-writes-bad: eco/ack1/rtl.patch does not come back out of the respin's sources"; exit 1; }
+	printf '%s\n' macros/fakeregfile_128x64.sv $(patsubst $(SOURCE_DIR)/%,$(RESET_WRITES_BAD_DIR)/%,$(RTL_FILES)) \
+	  $(wildcard tb/cells/*.sv) \
+	  $(addprefix $(RESET_WRITES_BAD_DIR)/,model/tone_model_pkg.sv tb/tone_bench_pkg.sv tb/tone_engine_tb.sv) \
+	  > $(RESET_WRITES_BAD_DIR)/files.f
+	clk=$$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    print([c["period_ns"] for c in d["clocks"] if c["port"] == "clk"][0])' $(DESIGN_FILE)) \
+	  || { echo "reset-writes-bad: no clk period in $(DESIGN_FILE)"; exit 1; }; \
+	poppy sim --timescale 1ns/1ps -f $(RESET_WRITES_BAD_DIR)/files.f --top tone_engine_tb \
+	  +test=reset_core +seed=8 +period_ns=$$clk > $(RESET_WRITES_BAD_DIR)/sim.log 2>&1; \
+	if grep -qx "BENCH PASS" $(RESET_WRITES_BAD_DIR)/sim.log; then \
+	  echo "reset write trials passed the sources without the fix, see $(RESET_WRITES_BAD_DIR)/sim.log"; exit 1; fi; \
+	if grep -m 3 "after a write of .* that completed with PSLVERR at rst_n step\|is .*, expected" \
+	    $(RESET_WRITES_BAD_DIR)/sim.log; then \
+	  echo "reset write trials failed on the sources without the fix, as they should"; \
+	else echo "reset write trials failed without a knot or pixel message, see $(RESET_WRITES_BAD_DIR)/sim.log"; exit 1; fi

@@ -68,8 +68,9 @@ endif
 # its spare cells (flow/eco2.mk).
 #
 # DERIVATIVE=2to1_b is the derivative's respin, tone_engine_2to1_b: revision
-# 3 in function, synthesized whole from release 1.0's RTL with the patches in
-# eco/eco1, eco/eco2 and eco/lp1 applied in that order, laid out anew in run
+# 3 in function with the acknowledge kept through a core reset, synthesized
+# whole from release 1.0's RTL with the patches in eco/eco1, eco/eco2,
+# eco/lp1 and eco/ack1 applied in that order, laid out anew in run
 # 57's slot and pins with the power recovery's SRAM clock gates, the
 # register file's branches, the compact strip's routed ECO with the power
 # recovery, and fresh spare cells, in build/2to1_b (flow/config_2to1_b.mk).
@@ -92,7 +93,8 @@ LAYOUT_FLOORPLAN_HOOKS := $(addprefix $(CURDIR)/flow/,macros_2to1.tcl floorplan_
 SOURCE_DIR  := build/2to1_b/source
 ECO_PATCHES := eco/eco1/model.patch eco/eco1/rtl.patch eco/eco1/bench.patch \
                eco/eco2/model.patch eco/eco2/rtl.patch eco/eco2/bench.patch \
-               eco/lp1/rtl.patch eco/lp1/bench.patch
+               eco/lp1/rtl.patch eco/lp1/bench.patch \
+               eco/ack1/model.patch eco/ack1/rtl.patch eco/ack1/bench.patch
 export RESPIN_NETLIST := $(abspath build/2to1_b)/synth/tone_engine.v
 include $(SOURCE_DIR)/files.mk
 else ifeq ($(DERIVATIVE),2to1)
@@ -342,12 +344,14 @@ ci-2to1:
 	$(MAKE) --no-print-directory floorplan check-floorplan early DERIVATIVE=2to1 CHECK_FLOORPLAN_STAGE=2_floorplan
 
 # Revision 3's patches applied after revision 2's, and the respin's sources,
-# revision 3's with the power recovery's patches. The respin's bench stands in
-# for revision 3's, because it makes the same port checks on a superset of
-# revision 3's RTL. Both netlists, revision 3's and the respin's, are
-# synthesized and given the early sign-off beside the bench, once the
-# respin's sources are written. Their layouts and the rest run in their
-# sign-offs.
+# revision 3's with the power recovery's patches and the acknowledge kept
+# through a core reset. The respin's bench runs in place of revision 3's: it
+# makes revision 3's port checks and stricter ones at a core reset, on the
+# respin's RTL, which differs from revision 3's in that reset alone;
+# revision 3's own bench runs in its sign-off. Both netlists, revision 3's
+# and the respin's, are synthesized and given the early sign-off beside the
+# bench, once the respin's sources are written. Their layouts and the rest
+# run in their sign-offs.
 ci-2to1-eco2:
 	$(MAKE) --no-print-directory build/2to1_b/source/files.mk DERIVATIVE=2to1_b
 	mkdir -p $(BUILD)/ci_logs

@@ -775,10 +775,18 @@ The 2:1 derivative's respin
 ``tone_engine_2to1_b`` is a drop-in replacement for revision 3 of the 2:1
 derivative. Its function, registers, ID (``0x54520003``), commit interrupt,
 ports, latency of 16 cycles on both writer ports and port budgets are
-revision 3's, and firmware that reads ID 3 sees no difference. It is a new
-base-layer layout of revision 3, synthesized whole with the power
-recovery's SRAM clock gating and four-bank LUT read, in the derivative's
-slot.
+revision 3's. It is a new base-layer layout of revision 3, synthesized
+whole with the power recovery's SRAM clock gating and four-bank LUT read,
+in the derivative's slot.
+
+It differs from revision 3 at a core reset alone: an access that the core
+performed before the reset acted completes normally, and one that
+completes with PSLVERR changed nothing (interface, *Requests that meet*).
+Firmware that reads ID 3 cannot tell the two apart. On revision 3 and every
+other level, a curve knot or LUT_HDR write that completes with PSLVERR
+around a core reset may still have been performed, so firmware
+writes that knot again after the reset, or that node with LUT_INDEX and
+LUT_SDR before it; on the respin this is harmless.
 
 Views. ``make views DERIVATIVE=2to1_b`` writes the hand-off set into
 ``build/2to1_b/views`` under the macro name ``tone_engine_2to1``, with the

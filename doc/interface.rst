@@ -191,8 +191,9 @@ refused write complete with PSLVERR, and a read then returns zero. A write
 with PSLVERR changes nothing.
 
 The bridge takes an access in its first access cycle (PSEL and PENABLE
-high). While the APB side sees the core in reset, every access completes
-with PSLVERR after one wait state and is not performed. PRDATA is not
+high). While the APB side sees the core in reset, every access whose first
+access cycle falls then completes with PSLVERR after one wait state and is
+not performed. PRDATA is not
 defined for a write that completes without PSLVERR.
 
 Registers
@@ -442,7 +443,19 @@ Requests that meet
    * - Access in flight when ``presetn`` asserts
      - May or may not be performed. The next access after the reset is
        performed normally and is completed by its own acknowledge.
-   * - Access in flight when ``rst_n`` asserts
+   * - Access in flight when ``rst_n`` asserts (``tone_engine_2to1_b``)
+     - Completes normally if the core performed it before the reset acted,
+       and otherwise with PSLVERR, not performed. The core keeps a
+       performed access's acknowledge through the reset until the request
+       falls, so the APB side may complete it normally while it sees the
+       core in reset. A write that was performed is then cleared by the
+       reset where its register has one; a curve knot's shadow and a LUT
+       word keep it.
+   * - Access in flight when ``rst_n`` asserts (every other level)
      - Completes with PSLVERR when the APB side sees the core in reset, or
-       completes normally if the core had finished it. A write that was
-       performed is then cleared by the reset where its register has one.
+       completes normally if the core had finished it. The reset clears the
+       acknowledge at once, so an access that the core performed at the
+       edge before the reset acted completes with PSLVERR where no ``pclk``
+       edge sampled the acknowledge, and a curve knot or LUT node keeps
+       such a write. A write that was performed is cleared by the reset
+       where its register has one.

@@ -2057,18 +2057,46 @@ stays as released.
 Function and sources
 ~~~~~~~~~~~~~~~~~~~~
 
-The function is exactly revision 3's: its registers with the ID
-``0x54520003`` and the commit interrupt, its ports, one pixel per clock and
-a latency of 16 cycles on both writer ports. Revision 3's model is the
-reference.
+The function is revision 3's: its registers with the ID ``0x54520003`` and
+the commit interrupt, its ports, one pixel per clock and a latency of 16
+cycles on both writer ports. It differs in one point, an access at a core
+reset (below). Revision 3's model is the reference, with the knots'
+shadows kept through ``rst_n``.
 
-There is no new RTL. Release 1.0's RTL is copied to ``build/2to1_b/source``,
-and the patches of ``eco/eco1`` (revision 2), ``eco/eco2`` (revision 3) and
-``eco/lp1`` (the SRAM clock gating and the four-bank LUT read) are applied
-to it in that order. A patch that does not apply without fuzz stops the
-build. ``eco/lp1`` has no model patch, so the model and the bench's twelve
-runs are revision 3's, and the white-box build adds the power recovery's
-probes on the macro clock gates.
+Release 1.0's RTL is copied to ``build/2to1_b/source``, and the patches of
+``eco/eco1`` (revision 2), ``eco/eco2`` (revision 3), ``eco/lp1`` (the SRAM
+clock gating and the four-bank LUT read) and ``eco/ack1`` (the acknowledge
+kept through a core reset) are applied to it in that order. A patch that
+does not apply without fuzz stops the build. The bench's twelve runs are
+revision 3's with the reset write trials of ``eco/ack1`` in
+``reset_core``, and the white-box build adds the power recovery's probes on
+the macro clock gates.
+
+Access at a core reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset returns the register file's handshake to IDLE, except that an
+access the core has performed keeps its acknowledge, and the handshake its
+ACKNOWLEDGE state, until the synchronized request falls. The APB side then
+completes that access normally, so an access that completes with PSLVERR at
+a core reset was not performed, for every register and for the LUT node
+write. A write performed before the reset acts is then cleared by it where
+its register has a reset; a curve knot's shadow and a LUT word keep it.
+
+The acknowledge rises at least one core edge before the core-in-reset flag,
+and each crosses into ``pclk`` on its own two-flop synchronizer, so the APB
+side sees the acknowledge no later than the flag, and the bridge refuses an
+access only while it sees the flag without the acknowledge. The request
+falls with the access's completion, and the handshake returns to IDLE once
+the core sees it fall, in reset or, where ``rst_n`` has risen by then, as
+it does outside reset. The reset lengths and the reasons of the crossings stand as given in
+*Clocks and resets* and the sign-off configuration.
+
+In every other level the reset clears the acknowledge at once. An access
+that the core performed at the edge before the reset acted can then
+complete with PSLVERR when no ``pclk`` edge sampled the acknowledge, while
+a curve knot or LUT node keeps the write; those levels stay as released
+with that fault (release notes, 1.11).
 
 The design is synthesized whole with release 1.0's settings at 941 ps into
 ``build/2to1_b/synth``. That netlist is the equivalence reference of the

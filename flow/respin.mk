@@ -2,8 +2,10 @@
 
 # The project's checks on tone_engine_2to1_b that make signoff runs before
 # the sign-off command, in order. signoff-scripts takes the derivative's
-# scripts and the compact strip's third layout's (SIGNOFF_CHECKS).
-RESPIN_SIGNOFF_STEPS = check-floorplan pin-table-run57-check signoff-scripts
+# scripts and the compact strip's third layout's (SIGNOFF_CHECKS), and
+# reset-writes-bad shows the bench's reset write trials failing on the
+# sources without eco/ack1's fix.
+RESPIN_SIGNOFF_STEPS = check-floorplan pin-table-run57-check signoff-scripts reset-writes-bad
 
 # PINS OF RUN 57
 

@@ -1,9 +1,8 @@
 # RELEASE 1.0 AND EVERY SPEED GRADE
 
 # What the block's configurations share: the scan ports' budget in function,
-# the macro, the scan that layout inserts, the structure allowances, the clock
-# crossings and the coverage exclusion. The RTL, bench and pins are the same
-# in every grade.
+# the macro, the scan that layout inserts, the structure allowances and the
+# clock crossings. The RTL, bench and pins are the same in every grade.
 
 # SCAN PORTS IN FUNCTION
 
@@ -73,7 +72,16 @@ reason = "the core holds the read data and error while the acknowledge is high, 
 
 # COVERAGE
 
-[[coverage.exclude]]
-module = "register_file"
-text = ["if (!request_seen)"]
-reason = "aimed at the PERFORM branch taken when the request is low: the request is a pclk flop that stays high for at least one pclk period (five clk edges at 941 ps, six at 833 ps), and the core leaves IDLE only on its rise, so it is still high in PERFORM, and after a core reset of 32 clk cycles the APB side has already dropped a refused request. The text also matches the ACKNOWLEDGE and HIST_WAIT lines of that form, which the bench covers"
+# No line is excluded. The one line that no input reaches is the register
+# file's PERFORM branch taken when the request is low: the request is a pclk
+# flop that stays high for at least one pclk period (five clk edges at 941
+# ps, six at 833 ps), the core leaves IDLE only while it is high, so it is
+# still high at the next edge, in PERFORM, and after a core reset of 32 clk
+# cycles the APB side has already dropped a refused request. The sign-off
+# command matches an exclusion's text against a line's code alone, not its
+# file and line, and that line's code is part of the HIST_WAIT and
+# ACKNOWLEDGE lines, which the bench reaches, so any exclusion of it would
+# hide them too. The line is therefore counted as not covered, and
+# signoff/uncovered/NAME.txt names it by file and line for each
+# configuration: make coverage-uncovered fails on any other line in the
+# sign-off's list of lines not covered.

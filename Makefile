@@ -292,7 +292,8 @@ help:
 	@echo "DERIVATIVE=2to1 ECO=eco2  any target for revision 3 of tone_engine_2to1, the commit interrupt"
 	@echo "               as a metal-only change on its spare cells, in build/2to1_eco2"
 	@echo "DERIVATIVE=2to1_b  any target for tone_engine_2to1_b, the derivative's respin: revision 3"
-	@echo "               with the power recovery, laid out anew in the 2:1 slot, in build/2to1_b"
+	@echo "               with the power recovery and the acknowledge kept through a core reset, laid"
+	@echo "               out anew in the 2:1 slot, in build/2to1_b"
 	@echo "LP=1           any target for tone_engine_lp, revision 2 with its SRAM clocks gated by their"
 	@echo "               accesses, laid out anew in release 1.0's outline, in build/lp"
 	@echo "COMPACT=1      any target for tone_engine_compact, tone_engine_lp's netlist in the shorter"
@@ -304,8 +305,13 @@ help:
 
 # CI
 
-ci: ci-bench white-box grade-files-check synth floorplan place check-floorplan check-place placed-equiv \
-  early ci-eco ci-side-by-side
+ci: ci-bench ci-coverage-uncovered white-box grade-files-check synth floorplan place check-floorplan \
+  check-place placed-equiv early ci-eco ci-side-by-side
+
+# Release 1.0's lines not covered in CI's coverage run, held to its named list.
+.PHONY: ci-coverage-uncovered
+ci-coverage-uncovered:
+	$(MAKE) --no-print-directory coverage-uncovered UNCOVERED_LIST=$(BUILD)/signoff/ci/coverage/uncovered.txt
 
 # The grade, the derivative and revision 3 share no build folder, so their
 # steps run side by side once revision 2's synthesis, which the derivative
@@ -471,6 +477,7 @@ endif
 
 signoff-run:
 	$(SIGNOFF) --out $(BUILD)/signoff/full
+	$(MAKE) --no-print-directory coverage-uncovered
 
 # A grade's sign-off holds its pins and outline to release 1.0's final layout,
 # which is built first in its own folder.

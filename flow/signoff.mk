@@ -330,3 +330,34 @@ signoff-scripts-bad:
 	  SPARE_CHANGE=$(SIGNOFF_WORK)/bad/spare_change_unlisted.txt;) \
 	$(if $(filter 2to1_b,$(DERIVATIVE)),$(PIN_TABLE_RUN57_BAD)) \
 	exit $$status
+
+# LINES NOT COVERED
+
+# The sign-off configurations exclude no line from coverage (see the shared
+# configuration's COVERAGE). The one line that no input reaches is named by
+# file and line for each configuration in signoff/uncovered/NAME.txt, and the
+# sign-off's list of lines not covered must hold exactly the named lines. The
+# list is read from the whole sign-off run, or from CI's run of the coverage
+# check (UNCOVERED_LIST). The bad case adds the HIST_WAIT line of the same
+# form, as if the bench had stopped reaching it.
+UNCOVERED_NAMED ?= signoff/uncovered/$(basename $(notdir $(CONFIG))).txt
+UNCOVERED_LIST  ?= $(BUILD)/signoff/full/coverage/uncovered.txt
+
+.PHONY: coverage-uncovered coverage-uncovered-bad
+
+coverage-uncovered:
+	python3 scripts/check_uncovered.py $(UNCOVERED_NAMED) $(UNCOVERED_LIST)
+
+coverage-uncovered-bad:
+	mkdir -p $(BUILD)/coverage_uncovered_bad
+	file=$$(grep -v '^#' $(UNCOVERED_NAMED) | head -n 1 | cut -f 1 | cut -d : -f 1); \
+	line=$$(grep -n -x ' *end else if (!request_seen)' $$file | cut -d : -f 1); \
+	test -n "$$line" || { echo "coverage-uncovered-bad: no HIST_WAIT line in $$file"; exit 1; }; \
+	{ grep -v '^#' $(UNCOVERED_NAMED); \
+	  printf '%s:%s\tregister_file\telsif\tend else if (!request_seen)\n' $$file $$line; } \
+	  > $(BUILD)/coverage_uncovered_bad/uncovered.txt
+	if python3 scripts/check_uncovered.py $(UNCOVERED_NAMED) $(BUILD)/coverage_uncovered_bad/uncovered.txt \
+	    > $(BUILD)/coverage_uncovered_bad/check.log 2>&1; then \
+	  echo "coverage-uncovered passed its bad input, see $(BUILD)/coverage_uncovered_bad"; exit 1; fi
+	grep "not covered and not named" $(BUILD)/coverage_uncovered_bad/check.log \
+	  && echo "coverage-uncovered failed as it should"

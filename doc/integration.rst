@@ -813,7 +813,7 @@ from moves, and the parent's tree must take its lead on the block's pin from
 the respin's own figures rather than revision 3's. Port skew is checked
 again at sign-off against its 47.05 ps bound.
 
-.. list-table:: The respin against revision 3 (run 91, signoff-15; run 58, signoff-10)
+.. list-table:: The respin against revision 3 (run 93, signoff-16 and reset-01; run 58, signoff-10)
    :header-rows: 1
 
    * - Figure
@@ -824,21 +824,21 @@ again at sign-off against its 47.05 ps bound.
      - 58.1 mW, 43.5 mW
    * - ``clk`` insertion at SS, mean and spread (own script)
      - 271.8 ps, 26.5 ps
-     - 261.8 ps, 31.4 ps
+     - 254.0 ps, 33.2 ps
    * - ``clk`` insertion at FF, mean
      - 
-     - 157.5 ps
+     - 154.4 ps
    * - Setup at SS, hold at FF
      - +55.2 ps, +10.5 ps
-     - +60.0 ps, +12.6 ps
+     - +60.7 ps, +12.5 ps
    * - Port skew at SS
      - 13.3 ps
-     - 12.7 ps
+     - 9.7 ps
    * - Models against the block, SS and FF
      - within 1.0 ps
-     - within 1.0 ps on 170 ports (largest 0.8 ps)
+     - within 1.0 ps on 170 ports (largest 0.5 ps)
 
-The clock reaches the respin's registers about 10 ps earlier at SS than
+The clock reaches the respin's registers about 18 ps earlier at SS than
 revision 3's, so a parent that closed its interface on revision 3's models
 should time it again on the respin's.
 

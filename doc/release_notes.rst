@@ -1,6 +1,51 @@
 Release notes
 =============
 
+Release 1.11
+------------
+
+Release 1.11 corrects the register file of ``tone_engine_2to1_b``, the
+2:1 derivative's respin, and lays it out again (layout run 93). An access
+that the core performs just before a core reset now completes normally, and
+an access that completes with PSLVERR has changed nothing, for every
+register and for the LUT node write. The respin's function is otherwise
+revision 3's (ID ``0x54520003``), its slot, pins and LEF are run 57's, and
+``make DERIVATIVE=2to1_b`` builds it in ``build/2to1_b`` with the patches of
+``eco/ack1`` applied after those of ``eco/lp1``.
+
+- The core reset used to clear the acknowledge of an access that the core
+  had just performed. Where no ``pclk`` edge sampled it in the one core
+  cycle that it stood, the APB side saw the core in reset and completed the
+  access with PSLVERR, while a curve knot's shadow or a LUT word kept the
+  write. The core now keeps the acknowledge, and the ACKNOWLEDGE state,
+  through the reset until the request falls.
+- **Every other level keeps this fault, as released**: release 1.0, the
+  833 ps grade, revision 2, the derivative, revision 3,
+  ``tone_engine_lp``, ``tone_engine_compact``, ``tone_engine_compact_b``,
+  ``tone_engine_compact_c``, and the respin as released in 1.10 (run 91).
+  On them a CURVE or LUT_HDR write that completes with PSLVERR around a
+  core reset may have been performed; firmware writes the knot, or the
+  node with LUT_INDEX and LUT_SDR, again after the reset.
+- The respin's bench writes a knot and a LUT node with ``rst_n`` falling at
+  each of 45 core cycles across the access, reads the knot back and sends
+  pixels through the node, and requires that a write completed with PSLVERR
+  changed neither (``reset_core``). ``make reset-writes-bad
+  DERIVATIVE=2to1_b`` runs it on the sources without the fix, where it
+  fails. The bench and model no longer forget a node or knot at a core
+  reset.
+- No configuration excludes a line from coverage any more. The one line
+  that no input reaches, the register file's PERFORM branch taken when the
+  request is low, is named by file and line for each configuration in
+  ``signoff/uncovered``, and ``make coverage-uncovered`` holds the
+  sign-off's list of lines not covered to it. The exclusion it replaces
+  also hid two lines that the bench reaches; coverage is now 99.5% of lines
+  and 99.3 to 99.4% of branches in every configuration.
+- Layout run 93 signs off (signoff-16) with the SRAMs at 43.52 mW in the
+  window, the logic at 14.577 mW, setup +60.7 ps, hold +12.5 ps and
+  8,480.3 um2 of standard cells, its LEF equal to run 57's. The global
+  route leaves 4 edges over the derated capacity (run 91: 15); the read
+  words stay longer than run 57's (reset-01).
+
 Release 1.10
 ------------
 

@@ -2331,18 +2331,19 @@ A shortfall is recorded with its report and listed as open.
 Results of the respin
 ~~~~~~~~~~~~~~~~~~~~~
 
-Layout run 91 signs off (signoff-15) with every locked goal and every
-target of the table above met. The SRAMs draw 43.52 mW in the window and
-the logic 14.562 mW, 0.046 mW under run 57's. Setup is +60.0 ps and hold
-+12.6 ps in both modes, with 1,553 hold cells (32 on the register file's
-copies) and 8,459.2 um2 of standard cells. The loop stands at +130.4 ps on
-the global route's wires and +109.2 ps on the flow's extracted ones, the
-farthest LUT read pin 45.3 um from the crossbar, the register clock spread
-at SS at 31.4 ps and port skew at 12.7 ps. The 378 spare cells are all
-free, within 28.1 um of every site. The read words are longer than run
-57's (12,781 against 10,433 um routed) and the global route leaves 15
-edges over the derated capacity against 6, none over the physical; both
-are open in derivative-02.
+Layout run 93, with ``eco/ack1``, signs off (signoff-16) with every locked
+goal and every target of the table above met that was measured on it; the
+hold cells on the register file's copies were not counted (reset-01). The
+SRAMs draw 43.52 mW in the window and the logic 14.577 mW, 0.031 mW under
+run 57's. Setup is +60.7 ps and hold +12.5 ps in both modes, with 1,406
+hold cells and 8,480.3 um2 of standard cells. The loop stands at +102.9 ps
+on the flow's extracted wires, the farthest LUT read pin 46.7 um from the
+crossbar, the register clock spread at SS at 33.2 ps and port skew at 9.7
+ps. The 378 spare cells are all free, within 28.1 um of every site. The
+global route leaves 4 edges over the derated capacity; the read words are
+longer than run 57's (13,728 against 10,117 um half perimeter) and stay
+open. The first layout, run 91 (signoff-15, derivative-02), had the fault
+of every other level.
 
 Verification of the respin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

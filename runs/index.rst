@@ -593,3 +593,24 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - as before
      - as before
+   * - reset-01, run 93 routed (``tone_engine_2to1_b`` with ``eco/ack1``;
+       the flow's second ECO round met its margins)
+     - GDS
+     - +60.7
+     - 0
+     - +12.5
+     - 4 edges over the adjusted capacity at global route, 0 over the
+       physical
+     - 0
+     - 11,289 (8,480.3 of standard cells)
+     - +102.9
+   * - signoff-16, run 93 (``tone_engine_2to1_b`` with ``eco/ack1``)
+     - GDS, SIGNOFF PASS (``signoff run --record``; the project's checks
+       beside it)
+     - +60.7
+     - 0
+     - +12.5
+     - 4 edges, 0 over the physical
+     - 0
+     - 11,289
+     - +102.9

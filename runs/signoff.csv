@@ -54,19 +54,19 @@ tone_engine_2to1_b,bench_latency_cycles,16
 tone_engine_2to1_b,bench_pixels_per_kilocycle,1000
 tone_engine_2to1_b,bench_traffic_end_ns,107362
 tone_engine_2to1_b,bench_traffic_start_ns,65205
-tone_engine_2to1_b,cell_area_um2,8459.23
+tone_engine_2to1_b,cell_area_um2,8480.27
 tone_engine_2to1_b,core_area_um2,19916.5
 tone_engine_2to1_b,die_area_um2,21230.3
 tone_engine_2to1_b,excepted_endpoints,366
 tone_engine_2to1_b,exceptions,16
-tone_engine_2to1_b,hold_slack_ns,0.012561
+tone_engine_2to1_b,hold_slack_ns,0.012543
 tone_engine_2to1_b,max_delays_ns,5.941
 tone_engine_2to1_b,period_ns,0.941
-tone_engine_2to1_b,power_mw,58.0796
-tone_engine_2to1_b,setup_slack_ns,0.059994
-tone_engine_2to1_b,synth_cells,42009
+tone_engine_2to1_b,power_mw,58.099
+tone_engine_2to1_b,setup_slack_ns,0.060666
+tone_engine_2to1_b,synth_cells,42106
 tone_engine_2to1_b,timed_endpoints,49856
-tone_engine_2to1_b,wire_length_um,421307
+tone_engine_2to1_b,wire_length_um,411053
 tone_engine_2to1_eco2,bench_latency_cycles,16
 tone_engine_2to1_eco2,bench_pixels_per_kilocycle,1000
 tone_engine_2to1_eco2,bench_traffic_end_ns,107362

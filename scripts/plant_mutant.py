@@ -21,7 +21,8 @@ from pathlib import Path
 # added logic moves the draw, so two of the three are numbered one higher
 # there, and revision 3's commit interrupt moves the last one once more.
 # tone_engine_lp draws revision 2's numbers but for the first, one lower. The
-# respin (3lp) draws tone_engine_lp's first number and revision 3's last.
+# respin (3lp), whose register file keeps the acknowledge through a core
+# reset (eco/ack1), draws tone_engine_lp's numbers (signoff-16).
 REVISIONS = ("1.0", "2", "3", "lp", "3lp")
 
 GATE_ENABLE = ".enable    (valid | ~reset_n),"
@@ -47,7 +48,7 @@ MUTANTS = [
     # tone_curve the top's generate indices as parameters, and ties reset_n to 0
     # inside '~reset_n' only where rendition 1, curve 1 and stage 15 meet.
     {
-        "numbers": {"1.0": 96, "2": 97, "3": 98, "lp": 97, "3lp": 98},
+        "numbers": {"1.0": 96, "2": 97, "3": 98, "lp": 97, "3lp": 97},
         "place": "tone_curve.sv:25, reset_n stuck at 0 in '~reset_n' of "
                  "g_rendition[1].g_curve[1].u_tone_curve.g_gate[15].u_clock_gate.enable",
         "edits": [

@@ -593,6 +593,16 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - as before
      - as before
+   * - coverage-01, no layout (coverage of every configuration with no
+       exclusion, ``signoff run --only coverage``)
+     - coverage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - reset-01, run 93 routed (``tone_engine_2to1_b`` with ``eco/ack1``;
        the flow's second ECO round met its margins)
      - GDS

@@ -193,8 +193,7 @@ with PSLVERR changes nothing.
 The bridge takes an access in its first access cycle (PSEL and PENABLE
 high). While the APB side sees the core in reset, every access whose first
 access cycle falls then completes with PSLVERR after one wait state and is
-not performed. PRDATA is not
-defined for a write that completes without PSLVERR.
+not performed. PRDATA is not defined for a write.
 
 Registers
 ---------
@@ -289,7 +288,7 @@ Registers
      - none
      - [9:0] knot ``k`` of curve ``c`` at ``0x1000 + 0x200 c + 4 k``;
        curves 0 to 2 are SDR R, G, B and 3 to 5 HDR R, G, B; ``k`` runs
-       from 0 to ``CURVE_SEGMENTS``
+       from 0 to ``CURVE_SEGMENTS``; a higher ``k`` is unmapped
 
 The ID gives the block revision:
 
@@ -376,12 +375,12 @@ Commit interrupt
 In revision 3 the commit flag (IRQ_STATUS bit 1) is set at the edge at
 which commit pending clears, the edge after the token pixel leaves stage
 16. For a token pixel accepted at edge ``E`` that is edge ``E + 17``, one
-edge after the writers sample the pixel. From that edge the shadows accept
-writes again. Writing 1 to bit 1 clears the flag, and writing 0 leaves it.
-A COMMIT write refused because a commit is pending sets nothing, so the
-flag is set once for the pending commit. The core reset clears the flag,
-its enable and commit pending, and a token in flight at the reset sets
-nothing.
+edge after the writers sample the pixel. A write that the core performs at
+that edge is still refused, and later writes are accepted. Writing 1 to
+bit 1 clears the flag, and writing 0 leaves it. A COMMIT write refused
+because a commit is pending sets nothing, so the flag is set once for the
+pending commit. The core reset clears the flag, its enable and commit
+pending, and a token in flight at the reset sets nothing.
 
 ``apb_irq`` is high when the swap flag and enable bit 0 are both set, or
 the commit flag and enable bit 1 are both set. The request is registered in

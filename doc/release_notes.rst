@@ -40,6 +40,9 @@ revision 3's (ID ``0x54520003``), its slot, pins and LEF are run 57's, and
   sign-off's list of lines not covered to it. The exclusion it replaces
   also hid two lines that the bench reaches; coverage is now 99.5% of lines
   and 99.3 to 99.4% of branches in every configuration.
+- The specification's reset table, clock and interrupt sentences and the
+  interface's APB, CURVE and commit interrupt sentences now state what the
+  design does where they left behaviour open.
 - Layout run 93 signs off (signoff-16) with the SRAMs at 43.52 mW in the
   window, the logic at 14.577 mW, setup +60.7 ps, hold +12.5 ps and
   8,480.3 um2 of standard cells, its LEF equal to run 57's. The global

@@ -40,7 +40,9 @@ enable includes that reset, so gated registers are reset too. With
 ``test_mode`` high the synchronizer is bypassed and the raw reset drives the
 domain directly, for scan capture.
 
-Both clocks must run while either reset is asserted.
+Both clocks must run while either reset is asserted. Outside reset, either
+clock may stop while no APB access is in progress, and ``clk`` only while
+no pixel is in the pipeline.
 
 .. list-table:: Reset lengths and effects
    :header-rows: 1
@@ -51,19 +53,21 @@ Both clocks must run while either reset is asserted.
    * - ``rst_n``
      - 32 ``clk`` cycles (30.1 ns)
      - Clears the pixel path valid flags, the histogram state and valid
-       bits, commit state, LUT index and staging registers, IRQ flag and
-       enable, frame counter, matrix and route registers. ``s_axis_pix_tready`` is the synchronizer's output, so it
-       is low exactly while the core is in reset. APB
-       accesses complete with PSLVERR after one wait state while the APB
-       side sees the core in reset. The curve knots have no reset, and their
-       shadow copies keep their value through ``rst_n``.
+       bits, commit state, LUT index and staging registers, IRQ flags and
+       enables, frame counter, and the matrix, route and histogram window
+       registers, shadow and active copies. ``s_axis_pix_tready`` is the
+       synchronizer's output, so it is low exactly while the core is in
+       reset. APB accesses complete with PSLVERR after one wait state while
+       the APB side sees the core in reset. The LUT words and the curve
+       knots' shadows keep their value, and each active knot loads from its
+       shadow.
    * - ``presetn``
      - 8 ``pclk`` cycles (40 ns)
      - Clears the APB side of the bridge. An access in flight may or may not
        be performed. The core drops a waiting access when the request falls,
        and the APB side raises no new request until the returned acknowledge
        is low, so no acknowledge left from the old access can complete a
-       later one.
+       later one. ``apb_irq`` keeps following the interrupt request.
 
 The ``rst_n`` length covers two edges of its synchronizer, one edge for the
 synchronous reset to act, and two ``pclk`` periods for the core-in-reset flag
@@ -73,10 +77,10 @@ the core seeing it (three ``clk`` edges) and the acknowledge falling through
 the APB side's synchronizer (two ``pclk`` edges).
 
 After ``rst_n`` rises, the APB side still sees the core in reset for up to
-four ``pclk`` cycles, and accesses started then complete with PSLVERR and are
-not performed. After ``presetn`` rises, an access that starts in the first
-cycle is held with PREADY low until the internal reset has ended and is then
-performed.
+four ``pclk`` cycles, and accesses whose first access cycle falls then
+complete with PSLVERR and are not performed. After ``presetn`` rises, an
+access that starts in the first cycle is held with PREADY low until the
+internal reset has ended and is then performed.
 
 Pixel format
 ------------
@@ -421,7 +425,7 @@ served.
 Frame counter and interrupt. The frame counter counts histogram swaps. The
 IRQ flag is set at each swap and cleared by writing 1 to it (a set on the
 same edge wins). ``apb_irq`` is the flag ANDed with the enable, passed
-through a synchronizer into ``pclk``.
+through two ``pclk`` flops.
 
 Design for test
 ---------------

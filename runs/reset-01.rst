@@ -65,7 +65,10 @@ normally; PSLVERR at a core reset now means not performed, for every
 register and the LUT node write. No crossing, synchronizer or reset length
 changed, and the crossings' reasons in the sign-off configuration stand.
 Release 1.0's sources and the patches of ``eco/eco1``, ``eco/eco2`` and
-``eco/lp1`` are unchanged; every other level keeps the fault.
+``eco/lp1`` are unchanged; every other level keeps the fault. The change
+was laid out by the respin's own flow as a new layout, not as an ECO or
+metal change of run 91, so no ECO script or metal-change patch was written
+for it and none that the respin used before left its build.
 
 With the fix the simulator and the sign-off's bench both gave, in
 ``reset_core``:

@@ -624,3 +624,17 @@ layout runs (numbered in the order they were made) that it draws on.
      - 0
      - 11,289
      - +102.9
+   * - release-1.11, runs 50, 52, 55, 57, 58, 66, 74, 81, 89 and 93 rebuilt
+       from a clean clone (57, 74, 81, 89 and 93 byte for byte)
+     - GDS, SIGNOFF PASS (``make signoff``, ``make signoff LP=1``, ``make
+       signoff COMPACT=1``, ``COMPACT=b``, ``COMPACT=c`` and ``make signoff
+       DERIVATIVE=2to1_b``, records against signoff-05, signoff-08,
+       signoff-11 to signoff-14 and signoff-16), and SIGNOFF PASS with
+       ``--release`` on ``tone_engine_2to1_b``
+     - as before
+     - 0
+     - as before
+     - as before
+     - 0
+     - as before
+     - as before
